@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it against the
+requirements and the kit's data: areas and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below
+was shown with a failing case and fixed in the plan, and the specification states the result. A
+run that does not exist yet is marked "not yet run".
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``xi`` = 0, tap 0 of lane 0 takes pixel 4w-1, which is lane 3 of word w-1, about
+       2.5 mm away, in the multiplier's cycle. Every ``xi`` and the edge replication make every
+       lane read all four lanes.
+     - serious
+     - Window registers, then a select stage into per-lane operand registers as a cycle of its
+       own, then the multipliers.
+     - Select stage in the placement run record. Bench run over all 16 values of ``xi`` with edge
+       replication at both row ends, not yet run.
+   * - R2
+     - The accumulator's write register cannot sit both next to the macro and in its slice (lane 0
+       bit 0 near x = 26 um, its data pin on bank 1 near x = 1,718 um), so about 120 registers
+       fail the slice check. Tap registers and fraction bits had no column.
+     - serious
+     - ``acc_wdata_q`` is a slice register and its wire to the pin is a cycle of its own. One table
+       gives every datapath register's column.
+     - Slice check in the placement run record and the routing run record.
+   * - R3
+     - Frame f is dropped, so line f-7 never leaves and later lines shift. Slot f mod 8 still holds
+       stages 0 to 6 of line f-8, sweep f+1 adds to it, and a uniform pixel of 4,000 leaves as
+       46,464 after wrapping.
+     - serious
+     - Every frame that starts advances the schedule, an unswept frame gets an accumulator-only
+       pass, and a slot with count 0 is written without being read.
+     - Bench run with dropped and malformed frames checking line count, partial flags and later
+       values, not yet run.
+   * - R4
+     - With ``hresetn`` released through a synchronizer, the slave is still in reset at the
+       master's first address phase, and the transfer is lost with OKAY.
+     - serious
+     - ``hresetn`` is used directly and timed as an AHB input.
+     - Bench run with a write and a read in the first cycle after each reset, not yet run.
+   * - R5
+     - With toggle handshakes, after an odd number of table writes req = ack = 1. ``hresetn``
+       alone drops req and the ``clk`` side writes cleared data. ``rst_n`` alone replays the last
+       control write. A reset in the capture cycle mixes an entry.
+     - serious
+     - Four-phase level handshakes that act only while the receiver's acknowledge is low, held
+       data without reset, each side aware of the other's reset, ERROR toward a domain in reset,
+       reload of the control copy after ``rst_n``, a minimum reset length of 100 ns.
+     - Bench runs with each reset alone and both together at 100 ns, in each cycle of a table
+       write, a control write and a snapshot, from a random start state, not yet run.
+   * - R6
+     - Switching ``A_BIST_EN`` while the writer or the accumulator tail is active breaks the
+       macro's idle rule. A table write during BIST completes with OKAY and does nothing.
+     - serious
+     - ``bist_port`` owns the switch and holds every enable low around each change. The writer
+       drops frames, table accesses get ERROR, the session clears ``TABLE_VALID``.
+       ``A_BIST_CLK`` shares ``A_CLK``'s net.
+     - Wrapper assertion on the idle rule, active in every run (``+test=workload``). Bench run
+       entering and leaving BIST with frames and table accesses in flight, not yet run.
+   * - R7
+     - Entry p holds [0, 1024, 0, 0] and software writes [-64, 576, 576, -64] as two 32-bit
+       halves. A sweep between the two SRAM writes uses [-64, 576, 64, 0] for a whole frame.
+     - serious
+     - The low half is held in the register file and the whole entry is committed in one
+       handshake on the high write. A sweep uses the entry as read at its start.
+     - Bench run whose table writes race sweep starts, not yet run.
+   * - R8
+     - A loop hop at -0.40 ns passes the -0.42 ns gate after placement, then loses about 0.25 ns
+       to the tree's skew and OCV and more to routing. The loop can take neither a sixth cycle
+       (same bank) nor a seventh (over the cap of five).
+     - serious
+     - The SRAM reads and the loop's four register hops must show +0.4 ns after placement, and
+       the rest -0.42 ns.
+     - Placement run record.
+   * - R9
+     - At ``LANES`` = 2 (about 350,000 um2 of cells) the core is about 3,197 x 754 um, and four
+       row memories with halos need 3,178 um before the pixel gap.
+     - serious
+     - The plan states the cell-area condition for ``LANES`` = 4 and a ``LANES`` = 2 floorplan
+       (one row memory in the south band, kernel SRAM over an accumulator) that is reviewed again
+       before use.
+     - Trial synthesis run record (cell area, outline, choice of ``LANES``), not yet run.
+   * - R10
+     - Hold at ``A_ADDR``, ``A_DIN`` and ``A_BM`` is up to 1.38 ns at the slow corner and 0.64 ns
+       at the fast. A register 20 um away misses it by about 0.4 ns.
+     - minor
+     - The budget counts one delay cell for each SRAM input driven from close by, about 500.
+     - Routing run record (hold at slow and fast).
+   * - R11
+     - The read-path budget used a flop setup of 0.15 ns. The reset scan flop needs about 0.33 ns,
+       so the margin is 0.8 ns, not 1.0.
+     - minor
+     - The budget uses 0.33 ns.
+     - The specification's timing budget (section SRAM read).
+   * - R12
+     - Lane 3's data travels about 1.65 mm to the line output port registers in the free stretch
+       of the south edge.
+     - minor
+     - A full-cycle crossing of its own.
+     - Placement run record.
+   * - R13
+     - Read like the X and Y formats, "signed 1.10" is 11 bits and cannot hold unity, and a signed
+       13-bit blended operand reads 6,000 as negative.
+     - minor
+     - Taps are signed 2.10 in 12 bits with unity at 1024. Products are unsigned 13-bit by signed
+       12-bit.
+     - Bench run with unity, negative and largest taps on full-scale pixels, not yet run.
+   * - R14
+     - A short frame followed early by the next was dropped although a buffer was free, because
+       the rule looked at the active sweep.
+     - minor
+     - Buffers are free, filling or full, and a frame is dropped only when none is free.
+     - Bench run with a short frame followed early by a good one, not yet run.
+   * - R15
+     - Row 7 with 130 words wraps to word 0 and writes into the buffer being swept.
+     - minor
+     - Extra words are dropped and counted, and the frame is kept.
+     - Bench run with a long row in each row position, not yet run.
+   * - R16
+     - A sample 20 cycles after the frame's last word arrives after the sweep has started, and no
+       rule binds it to a frame.
+     - minor
+     - A frame's sample is the last one between its start of frame and the start of its sweep.
+       With none, the previous sample is reused and counted.
+     - Bench run with late and missing samples, not yet run.
+
+A later review of the plan's enable, reset and BIST rules found four more cases.
+
+.. list-table:: Later findings
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The block is disabled with lines in flight and enabled again. The old slot counts survive,
+       so the new frames' rows are added to old line sums.
+     - serious
+     - Slot counts are cleared and both buffers freed whenever the block starts running.
+     - Bench run that disables and re-enables in mid-traffic, not yet run.
+   * - R18
+     - ``rst_n`` asserts during a kernel SRAM write and damages the entry, while ``TABLE_VALID``
+       on ``hclk`` survives, so the block runs on the damaged table once its control copy is
+       reloaded.
+     - serious
+     - ``rst_n`` clears ``TABLE_VALID`` through the ``hclk`` side's view of the ``clk`` domain's
+       reset.
+     - Bench run with ``rst_n`` at the minimum length in each cycle of a table write, not yet run.
+   * - R19
+     - BIST overwrites the row and accumulator memories while lines are in flight and their slot
+       counts stay valid, so the first lines after the session carry test patterns.
+     - serious
+     - BIST entry stops the block (the pass is abandoned, buffers freed, counts cleared), and the
+       session clears ``TABLE_VALID``.
+     - Bench run entering BIST with frames in flight, not yet run.
+   * - R20
+     - A ninth row after a full frame makes the frame malformed after its sweep has begun, and
+       frees the buffer being swept.
+     - serious
+     - The frame is judged at the last word of its eighth row, and later rows are dropped and
+       counted as overrun.
+     - Bench run with extra rows after a full frame, not yet run.

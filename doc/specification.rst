@@ -1,0 +1,638 @@
+pargasite-tdi specification
+===========================
+
+The block corrects stage jitter in one 512-column tap of a TDI line sensor. Each frame brings
+eight stage rows of 512 pixels and one encoder error sample (X, Y). We store the frame in one
+of two row buffers, and while the next frame arrives we sweep the stored one row by row. Each
+output row is blended from two adjacent stage rows by the Y fraction, shifted by X with a
+four-tap kernel, rounded, and added into the line that it images. A line leaves once all eight
+stages have added into it, so one line leaves per frame. The chip carries four instances, one
+per tap. The top module and the sign-off level are both ``tdi_corrector``, implemented flat.
+
+Everything seen at the ports and registers, with the exact framing, reset and BIST rules, is
+given in the interface specification. This document describes how the block is built and why
+it is sized as it is.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 44 18
+
+   * - Unit
+     - Instance
+     - Job
+     - Memories
+   * - Frame writer
+     - ``u_frame_writer``
+     - Pixel port registers, framing check, buffer choice, row-memory writes
+     - ``u_row_mem_f{0,1}_p{0,1}`` (four 512x64)
+   * - Sequencer
+     - ``u_sequencer``
+     - Running state, control copy, buffer states, pass queue, frame count, slot counts,
+       encoder samples, pass engine (row-memory reads and tokens), counters and events
+     -
+   * - Fetch
+     - ``u_datapath.u_row_fetch``
+     - Lane fetch registers fed from the four row-memory read-data registers
+     -
+   * - Y blend
+     - ``u_datapath.u_y_blend``
+     - Blend of rows A and B by the Y fraction, per lane
+     -
+   * - X interpolator
+     - ``u_datapath.u_x_interp``
+     - Window of blended words, select stage across lanes with edge replication, lane tap
+       registers, LANES x 4 multipliers, four-way sum
+     -
+   * - Rounding
+     - ``u_datapath.u_pixel_round``
+     - Round half up and clamp
+     -
+   * - Accumulator
+     - ``u_datapath.u_line_accum``
+     - Read-modify-write of eight lines in flight, line output port registers
+     - ``u_acc_mem_b{0,1}`` (two 512x64)
+   * - Kernel table
+     - ``u_kernel_table``
+     - Clk side of the table handshake, kernel SRAM arbitration, hold register for the sweep's taps
+     - ``u_kernel_mem`` (one 64x64)
+   * - Register file
+     - ``u_ahb_regs``
+     - AHB-Lite slave on ``hclk``, CTRL, interrupt, hclk sides of the three handshakes, snapshot registers
+     -
+   * - BIST port
+     - ``u_bist_port``
+     - BIST port registers, the switch into and out of BIST, read-data select
+     -
+
+SRAMs sit behind ``sram_sp``, which also owns each macro's read-data register ``rdata_q``.
+Clock gates sit behind ``clock_gate`` (the kit's ``sg13g2_slgcp_1``), and synchronizers behind
+``sync_bit`` and ``reset_sync``. The sizing parameter ``LANES`` is the number of pixels corrected
+per cycle. It is 4, and may be set to 2 after trial synthesis. Three is excluded because a 4-pixel
+word does not split into three lanes.
+
+Formats and fixed points
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Input pixel
+     - unsigned 12.0
+     - 0 to 4095
+   * - X error (``enc_x``)
+     - signed 4.6, 10 bits
+     - -8.0 to +7.984 pixels, ``xi`` = ``enc_x[9:6]`` as signed, phase = ``enc_x[5:0]``
+   * - Y error (``enc_y``)
+     - signed 1.6, 7 bits
+     - -1.0 to +0.984 rows, ``yi`` = -1 if ``enc_y[6]`` else 0, ``fy`` = ``enc_y[5:0]``
+   * - Kernel tap
+     - signed 2.10, 12 bits
+     - -2.0 to +1.999, unity is 1024, four taps per entry
+   * - Blended pixel ``B12``
+     - unsigned 12.1, 13 bits
+     - at most 8190, no clamp needed
+   * - Corrected pixel
+     - unsigned 12.1, 13 bits
+     - clamped to 0..8191
+   * - Line pixel
+     - unsigned, 16 bits
+     - sum of up to eight corrected pixels in half-LSB units, at most 65,528
+
+Output row ``s`` (0..7) of a frame uses stage rows ``r0 = clamp(s+yi, 0, 7)`` (A) and
+``r1 = clamp(s+yi+1, 0, 7)`` (B), and for every column the blend is
+
+``B12 = (A*(64-fy) + B*fy + 16) >> 5``
+
+Output pixel ``x`` (0..511) takes ``P_k``, the blended pixel at column
+``clamp(x+xi-1+k, 0, 511)`` for k = 0..3, and forms
+
+``S = sum of tap[phase][k] * P_k``
+
+from unsigned 13-bit by signed 12-bit products into a 27-bit signed sum. The corrected pixel is
+``clamp((S + 512) >>> 10, 0, 8191)``, where the shift is arithmetic (floor). Both roundings are
+half up. In frame ``f`` (counted from the start of running) stage ``s`` adds into line slot
+``(f - s) mod 8``, and the slot's sum leaves as the line pixel. The reference model is the
+authority for anything not stated here.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take X = +1.25 pixels and Y = -0.75 rows. Then ``enc_x`` = 0x050 (``xi`` = 1, phase = 16) and
+``enc_y`` = 0x50 (``yi`` = -1, ``fy`` = 16). Kernel entry 16 holds the taps [-72, 912, 200, -16],
+which sum to 1024. Software writes it as ``KERNEL_LO[16]`` = 0x00390FB8 and
+``KERNEL_HI[16]`` = 0x00FF00C8.
+
+For output row ``s`` = 3 the sweep reads stage rows 2 (A) and 3 (B). Output pixel ``x`` = 100
+takes columns 100 + 1 - 1 + k, that is 100 to 103, which are the four pixels of word 25 in each
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Column
+     - A (row 2)
+     - B (row 3)
+     - A*48 + B*16 + 16
+     - ``B12`` (>> 5)
+     - Tap
+     - Product
+   * - 0
+     - 100
+     - 1000
+     - 1100
+     - 65,616
+     - 2,050
+     - -72
+     - -147,600
+   * - 1
+     - 101
+     - 1011
+     - 1120
+     - 66,464
+     - 2,077
+     - 912
+     - 1,894,224
+   * - 2
+     - 102
+     - 1030
+     - 1150
+     - 67,856
+     - 2,120
+     - 200
+     - 424,000
+   * - 3
+     - 103
+     - 1060
+     - 1200
+     - 70,096
+     - 2,190
+     - -16
+     - -35,040
+
+Column 101 shows the blend's rounding. Its exact value is 0.75 x 1011 + 0.25 x 1120 = 1,038.25
+pixels, or 2,076.5 half-LSBs, which rounds up to 2,077. The sum is S = 2,135,584, and
+(2,135,584 + 512) >>> 10 = 2,086, so the corrected pixel is 2,086 (1,043.0 pixels). No clamp
+applies.
+
+If this is frame 21, stage 3 adds into slot (21 - 3) mod 8 = 2, which holds line 18. Suppose
+stages 0 to 2 (frames 18 to 20) left 6,252 there with a count of 3. The word is then written back
+as 8,338 and the count becomes 4. In frame 25, stage 7 adds the last contribution, and the sum
+leaves in bits [15:0] of word 25 of the line, near 8 x 2,086 = 16,688 for a steady scene.
+
+Pipeline and throughput
+-----------------------
+
+The pass engine in the sequencer issues one word per cycle, with a token that carries the word's
+row data selects, blend and shift parameters, and accumulator actions. Cycle T is the cycle in
+which the row-memory read request is at the SRAM pins. With ``LANES`` = 4 the stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Stage
+     - Register
+     - Holds word w in cycle
+   * - Row read
+     - ``rdata_q`` of the row-memory wrappers
+     - T+2
+   * - Fetch
+     - ``fetch_a_q``, ``fetch_b_q``
+     - T+3
+   * - Blend
+     - ``blend_q``
+     - T+4
+   * - Window
+     - ``window_q[6]``
+     - T+5
+   * - Select
+     - ``operand_q`` (when word w+3 is in ``window_q[6]``)
+     - T+9
+   * - Multiply
+     - ``product_q``
+     - T+10
+   * - Sum
+     - ``sum_q``
+     - T+11
+   * - Round
+     - ``pixel_q``
+     - T+12
+   * - Accumulator read
+     - address at the pins of ``u_acc_mem_b{w mod 2}``
+     - T+9
+   * - Accumulator read data
+     - ``rdata_q`` of that wrapper
+     - T+11
+   * - Accumulator lane
+     - ``acc_read_q`` (zero for a slot with count 0)
+     - T+12
+   * - Accumulator sum
+     - ``acc_sum_q``
+     - T+13
+   * - Accumulator write
+     - ``acc_wdata_q`` at the data pins, write of word w
+     - T+14
+   * - Line out
+     - ``line_*_q`` port registers
+     - T+14
+
+The window holds seven words (w-3 to w+3) of every lane because ``x+xi-1+k`` reaches 9 pixels
+either side of ``x``. The X window runs across row boundaries and replicates the edge pixels of
+each row.
+
+A row is 512 / 4 = 128 words, so a sweep of eight rows takes 8 x 128 = 1,024 cycles with no
+bubble from row to row. The sensor needs 1,024 cycles to deliver a frame at four pixels per cycle,
+plus at least 16 cycles of blanking, so the minimum frame period is 1,024 + 16 = 1,040 cycles. A
+sweep starts at most 4 cycles after its frame's last word and ends 1,027 cycles after it, which is
+13 cycles before the next frame but one can start and need that buffer. One line leaves per
+frame, so the line rate is 120 MHz / 1,040 = 115,385 lines/s. The workload run measures the
+period between line starts and prints it as ``FIGURE line_cycles``.
+
+At ``LANES`` = 2 a sweep takes 2,048 cycles, the minimum frame period becomes 2,048 + 16 = 2,064
+cycles and the line rate 58,140 lines/s.
+
+Line schedule
+-------------
+
+Each row buffer is free, filling or full. A frame that starts takes a free buffer, and a frame
+that finds none is dropped. A frame is judged at the last word of its eighth row. A full frame
+gets a sweep, and any other frame that started while running (dropped or malformed) gets an
+accumulator-only pass of 128 words in its turn. Every frame that starts therefore advances the
+frame count ``f`` and the line stream stays aligned to it.
+
+In frame ``f`` stage ``s`` adds into slot ``(f - s) mod 8``, so line ``L`` gets stage 0 from frame
+``L`` and stage 7 from frame ``L + 7``, which also sends it out. Each slot counts its
+contributions. A slot whose count is zero is not read, so its stale contents count as zero. Stage
+7 reads the slot, adds its row, sends the sum out and clears the count without writing back. A
+line that leaves with fewer than eight contributions is flagged on ``line_partial``. The first
+seven lines after the start of running are partial for this reason (the pass of frame 6 sends out
+line -1, with stages 1 to 7 only).
+
+The accumulator banks are split by word parity, and each word is read at cycle R and written at
+R+5. The read and the write then fall on opposite banks as long as the words of a pass follow one
+another with no bubble. Stage 7 and accumulator-only rows write nothing, so the last five words
+of every pass write nothing and passes may follow each other with any gap.
+
+Example of a dropped frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Suppose the sensor sends frames 8, 9 and 10 back to back with no blanking. Frame 8 fills
+buffer 0 and its sweep starts within 4 cycles of its last word. Frame 9 fills buffer 1 in the next
+1,024 cycles and is judged full. Frame 10 starts in the cycle after frame 9's last word, while the
+sweep of frame 8 still holds buffer 0 for a few more cycles, so no buffer is free. Frame 10 is
+dropped (``CNT_DROPPED`` + 1), its words are ignored until the next start of frame, and it joins
+the pass queue behind the sweep of frame 9 as an accumulator-only pass. Frame 11 follows frame
+10's 1,024 ignored words and finds buffer 0 free again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 26 14
+
+   * - Line
+     - Slot
+     - Contributions
+     - Leaves in the pass of
+     - ``line_partial``
+   * - 2
+     - 2
+     - stages 0 to 7 (frames 2 to 9)
+     - frame 9 (sweep)
+     - 0
+   * - 3
+     - 3
+     - stages 0 to 6 (frames 3 to 9)
+     - frame 10 (accumulator-only)
+     - 1
+   * - 4 to 9
+     - 4 to 7, 0, 1
+     - seven stages, each missing the stage that frame 10 would have given
+     - frames 11 to 16
+     - 1
+   * - 10
+     - 2
+     - stages 1 to 7 (frames 11 to 17)
+     - frame 17
+     - 1
+   * - 11
+     - 3
+     - stages 0 to 7 (frames 11 to 18)
+     - frame 18
+     - 0
+
+Frame 10 still counts in ``CNT_FRAMES`` and its pass still sends out line 3, so the line count
+keeps pace with the frame count. The next eight lines leave flagged partial (``CNT_PARTIAL`` + 8),
+each short by the row that frame 10 would have added. When line 10 starts in slot 2 that slot
+still holds line 2's stages 0 to 6, but its count is zero, so frame 11's stage 1 writes it without
+reading it. A malformed frame takes the same path.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Clock
+     - Period
+     - Uncertainty (setup / hold)
+     - Domain
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 250 / 50 ps
+     - everything but the register file
+   * - ``hclk``
+     - 20 ns (50 MHz)
+     - 600 / 50 ps
+     - AHB slave, control and status registers
+
+The two clocks are asynchronous. There are two modes, ``func`` and ``shift``. In ``shift``,
+``scan_en`` and ``scan_mode`` are 1, both resets are held inactive and both clocks run at 40 ns
+(25 MHz) on the same ports.
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and released through a
+two-stage synchronizer, which ``scan_mode`` bypasses. ``hresetn`` resets the ``hclk`` domain and is
+used directly, because AHB-Lite releases it on a rising edge of ``hclk``. It is timed as an AHB
+input, so the slave takes an address phase in the first cycle after reset.
+
+Three crossings carry control, kernel entries and counter snapshots from ``hclk`` to ``clk``. Each
+is a four-phase level handshake with held data, and the receiver acts on a request only while
+its own acknowledge is low, so a reset of either side can neither replay nor invent a transfer.
+Single status bits cross through two-flop synchronizers. What each reset does alone, the minimum
+reset length of 100 ns and the first access after each reset are given in the interface
+specification (section Resets).
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle at 54% starting utilization, counted as the scan netlist's cell
+area plus the macros over the core. Cell area is an estimate until trial synthesis. The sizes
+below follow from the macro sizes in the kit's LEF, a core margin of 30.24 um (eight rows) for
+the core ring, a die height on a 0.84 um step, and a halo of 10 um around every macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Macros
+     - 6 x 784.48 x 191.34 + 784.48 x 64.36 = 951,103 um2
+   * - Cells (estimate, flops counted as scan flops)
+     - about 520,000 um2, about 31,000 cells
+   * - Core area at 54%
+     - (520,000 + 951,103) / 0.54 = 2.724 mm2
+   * - Die
+     - 3,454 x 864 um (4:1)
+   * - Core
+     - 3,394 x 803 um, 2.725 mm2, 54.0% utilization
+   * - North band (row memories)
+     - 4 x 784.48 um + 40 um of halos = 3,178 um, leaving a centre gap of 216 um
+   * - Middle band
+     - 397 um between the halos, 104 whole rows (393 um)
+   * - Slice pitch
+     - (3,394 - 20 - 250) / 64 = 48.8 um, so a lane is 781 um wide
+   * - Rows left to cells
+     - about 1.65 mm2, of which the cells fill about a third
+
+Data flows from north to south. The four row memories sit in a band along the north edge,
+unrotated with their pins facing south, in two pairs with 20 um between the macros of a pair and
+a gap at the centre for the pixel pins, ``clk``, ``rst_n`` and the writer. The row memories are
+placed on the row grid just below the top of the core, which costs 3 um of the middle band. The
+two accumulators sit at the centre of the south edge and the kernel SRAM east of them, mirrored so
+that their pins face north. The line output pins use the free stretch of the south edge west of
+the accumulators, about 880 um long. The encoder pins sit on the west edge of the middle band, and
+the AHB, BIST and scan pins on its east edge.
+
+The middle band is 803 - 2 x 191.34 - 2 x 10 = 400 um less the 3 um above, so 397 um. It holds the
+lanes from west to east. Each lane is 16 slices, one per bit column, LSB to MSB from west to east,
+and a column holds every datapath register of its bit from fetch at the top down to accumulate at
+the bottom. Spread over the whole core width the pitch would be 53 um. We keep 250 um at the east
+end for the register file, the crossings and the BIST port, and 20 um at the west end for the
+encoder port registers, so the 64 columns share 3,124 um and the pitch is 48.8 um (about 102
+sites). The multipliers are placed around their slices by global placement, and the sequencer sits
+at the centre. The slice column of every register is given in the interface specification
+(section Slice columns). The floorplan script places the slice registers by name before global
+placement and fixes them. Every SRAM read-data register lies within 50 um of its macro's data
+pins, in two rows next to the pins.
+
+The north band needs a core at least 3,178 um wide plus the centre gap, and we want about 70 um of
+gap for the 53 north pins, the pixel port registers and the clock entry. A core 3,250 um wide
+needs about 395,000 um2 of cells at 54% and 4:1. We keep the condition at about 420,000 um2 of
+cells or more, which leaves a gap of about 100 um. At ``LANES`` = 2 (about 350,000 um2 of cells)
+the core is about 3,197 x 754 um and the gap shrinks to 19 um, which is less than the two halos
+beside it. That floorplan would move one row memory to the south band and stack the kernel SRAM
+over an accumulator, and it is reviewed again before it is used.
+
+Timing budget
+-------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked. Figures from the
+kit's Liberty are the kit's. The rest are estimates until the runs table records placed and routed
+timing.
+
+SRAM read
+~~~~~~~~~
+
+The read path from an SRAM's clock pin to its read-data register binds the clock. The Liberty
+gives 6.42 to 6.73 ns from ``A_CLK`` to ``A_DOUT`` for the 512x64 macro and 5.15 to 5.46 ns for
+the 64x64, over its whole range of clock transition and load. We take the value at a clock
+transition of 0.35 ns and a load of 43 fF, which covers the read-data register at 50 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item (ns)
+     - 512x64
+     - 64x64
+   * - Clock period
+     - 8.333
+     - 8.333
+   * - ``A_CLK`` to ``A_DOUT``
+     - 6.60
+     - 5.36
+   * - 5% OCV on that delay
+     - 0.33
+     - 0.27
+   * - Setup uncertainty
+     - 0.25
+     - 0.25
+   * - Setup of ``sg13g2_sdfrbp_1`` (0.32 rising, 0.35 falling)
+     - 0.33
+     - 0.33
+   * - Left for the wire and the clock skew into ``rdata_q``
+     - 0.82
+     - 2.12
+   * - Left with the SRAM clock 0.3 ns early
+     - 1.12
+     - 2.42
+
+We keep the read-data register within 50 um of the data pins and clock the SRAMs up to 0.3 ns
+ahead of the registers. The address, data and mask pins can afford this because their setup is
+negative (-0.69 ns at ``A_ADDR`` and -0.83 ns at ``A_DIN`` and ``A_BM`` for transitions of 0.15 and
+0.05 ns). The enables need 0.36 ns (0.97 ns at worst), which leaves well over 6 ns for their
+registers and wires.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+Hold at the SRAM inputs is large at the slow corner, which is unusual, so the slow corner binds
+hold here as well as setup. The table takes clock and data transitions of 0.15 and 0.05 ns at the
+slow corner and 0.08 and 0.03 ns at the fast one (1.32 V, -55 C for the macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item (ns)
+     - Slow
+     - Fast
+   * - Hold at ``A_ADDR``
+     - 0.94
+     - 0.38
+   * - Hold at ``A_DIN`` and ``A_BM``
+     - 1.05
+     - 0.40
+   * - Hold at ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 0.47 to 0.50
+     - 0.22 to 0.23
+   * - Largest hold in the tables (``A_ADDR``)
+     - 1.38
+     - 0.64
+   * - Hold uncertainty
+     - 0.05
+     - 0.05
+   * - Clock to Q of ``sg13g2_sdfrbp_1``, less 5%
+     - 0.34
+     - 0.14
+   * - Shortfall at ``A_DIN`` from a register next to the pin
+     - 0.76
+     - 0.31
+   * - The same with the SRAM clock 0.3 ns early
+     - 0.46
+     - 0.01
+   * - Delay of one ``sg13g2_dlygate4sd3_1``
+     - 0.61 to 0.64
+     - 0.29
+
+A register that drives an SRAM address or data pin from close by therefore needs about one delay
+cell per pin. The row memories, the accumulators and the kernel SRAM have 4 x 73 + 2 x 73 + 54 = 492
+such pins, so we allow about 500 delay cells. The enables meet hold with the early clock. The BIST
+pins are driven through long buffer trees from the east end and should need few. The real count
+comes from hold repair after the clock tree and is recorded in the runs table.
+
+Long crossings
+~~~~~~~~~~~~~~
+
+Six transfers cross the block, each up to about 2.6 mm, in a full cycle of their own from one
+register to the next with no logic but a mux: row-memory data from ``rdata_q`` into
+``fetch_a_q`` and ``fetch_b_q``, the kernel taps from the hold register into ``tap_q``, the window
+select from ``window_q`` into ``operand_q``, accumulator read data into ``acc_read_q``, the
+accumulator's write data from ``acc_wdata_q`` to the data pins, and the line output from
+``acc_sum_q`` into the port registers. Each has 8.333 - 0.40 (clock to Q with OCV) - 0.33 - 0.25 =
+7.35 ns for its wire and repeaters, which we expect a repeated 2.6 mm wire to meet with room. The X
+path is window, select, multiply, four-way sum and round, one stage each. Every other path is one
+register-to-register hop within a lane.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+A word is read at cycle R and written at R+5. The five cycles are the SRAM read into ``rdata_q``,
+the hop into ``acc_read_q`` in the slice, the add into ``acc_sum_q``, the hop into ``acc_wdata_q``,
+and the wire from ``acc_wdata_q`` to the data pins. The distance must be odd so that the write
+meets the read of word w+5 on the other bank, and the requirements cap it at five. A sixth cycle
+would collide on one bank and a seventh would break the cap, so this loop cannot take another
+stage, and its four register hops and the SRAM reads must close as placed.
+
+Placement gates
+~~~~~~~~~~~~~~~
+
+After placement at the slow corner, with scan flops, clock gates, OCV and uncertainty in, the
+worst slack must be -0.42 ns or better, which is 5% of the period. The SRAM reads and the four
+register hops of the accumulator loop must show at least +0.4 ns there, because the clock tree's
+skew and OCV take about 0.25 ns and routing takes more, and these paths cannot be re-pipelined
+later.
+
+DFT
+---
+
+Full scan uses the kit's reset scan flops (``sg13g2_sdfrbp_1`` and its kin). Synthesis leaves the
+plain flops, which are swapped for their scan twins after the floorplan and stitched by location
+after a first global placement into eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7
+the ``hclk`` domain, so no chain mixes clocks and no lock-up latch is needed. No chain ends on the
+first stage of a synchronizer. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. The RTL
+ties ``scan_out`` to 0, and the scan netlist connects it. ``scan_mode`` bypasses the ``rst_n``
+synchronizer so that the reset stays controllable.
+
+Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``. Synthesis infers them on enable
+groups, and ``x_interp`` has one ``clock_gate`` per lane, enabled while a token is in flight in
+that part of the pipe. In ``shift`` every gate is open.
+
+The SRAMs are not in the chains and are tested through the BIST port. ``bist_port`` registers the
+bus at the east edge and drives every macro's ``A_BIST_*`` pins, with ``A_BIST_CLK`` on the same net
+as ``A_CLK`` and ``A_DLY`` tied to 1. The macros forbid any access in the cycle before and after
+``A_BIST_EN`` changes, so the switch first lets the datapath drain, then holds every ``A_MEN`` and
+``A_BIST_MEN`` low around each change. The write data and mask bytes are repeated eight times
+across the 64-bit word, which gives the usual data backgrounds with a narrow bus. The BIST
+latency and the rules at entry and exit are in the interface specification (section BIST).
+
+Power
+-----
+
+The grid has Metal1 rails under the cells, TopMetal1 stripes 4 um wide with one VDD and one VSS
+stripe in every 60 um, and Metal5 stripes 2 um wide every 16 um across each SRAM's upright Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). ``VDDARRAY!`` joins ``VDD``. The supply pins are
+the TopMetal1 stripes. Signals route on Metal1 to Metal5, and nothing of ours is drawn on
+TopMetal2, which belongs to the chip.
+
+Static IR drop must stay within 3% per rail, judged from feed points where an assumed chip
+TopMetal2 strap pair crosses our TopMetal1 stripes. TopMetal1 runs north to south and TopMetal2
+east to west in this kit, so the assumed straps run along the block's long axis, one pair every
+200 um of its height, and every TopMetal1 stripe gets a feed point at each crossing. The chip must
+budget its own drop above these points. Power is computed from the workload run's activity and
+recorded in the runs table.
+
+Verification
+------------
+
+The reference model (``model/tdi_model.py``) comes before the RTL. It is bit-exact at the pixel,
+encoder and line ports and follows the pass schedule cycle by cycle, and the case generator
+(``model/make_cases.py``) writes the test inputs into ``tests/cases/`` from fixed seeds.
+
+The self-checking testbench treats one accumulated line as its unit of work, as described in
+"Functional Decompositions for Hardware Verification" by K. McMillan. A line depends only on the
+eight stage rows of frames ``L`` to ``L+7``, their encoder samples, the kernel entries that their
+sweeps read, and its slot's count. Lines interact only through the slot counts, which the model
+tracks. So each line that leaves is checked on its own against the model's line (128 words in
+order, ``line_sol``, ``line_eol``, ``line_partial``), and a mismatch names the line, its frames and
+its slot. Counters and events are checked through snapshots against the model's counts. Where the interface leaves
+an order free (a sample or a kernel commit that races a sweep start), the testbench accepts each
+allowed outcome and nothing else.
+
+Runs are chosen with ``+test=NAME``. The workload run (``+test=workload``) sends frames at the
+minimum period of 1,040 cycles, prints ``FIGURE line_cycles`` and ``FIGURE lanes``, and gives the
+activity for power. The other runs, which the testbench defines, cover framing errors, kernel races, encoder timing, each reset
+alone and both together at the minimum length, and BIST entry and exit with traffic in flight.
+The design review lists which run covers each finding. Every run must end with ``BENCH PASS``, and
+all runs together stay under 40 s because gate simulation and mutants repeat them.
+
+Sign-off runs the same runs on the synthesized and the final netlists, draws mutants (the runs
+must catch 26 of 30 over all modules and 14 of 20 in control logic), and needs 90% line and branch
+coverage over all runs. The project's own checks add a scan shift simulation through every chain
+and a short four-state simulation in which no control output is unknown after reset. The SRAM
+wrapper asserts the BIST idle rule in every run.
+
+Measured figures
+----------------
+
+Cell count and area, the outline, placed and routed timing, hold cells, IR drop and power are
+recorded in the runs table, each with the run that made it. Until a figure is there, the figure
+given above is an estimate.
