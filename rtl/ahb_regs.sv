@@ -33,7 +33,8 @@ module ahb_regs (
   input  logic [4:0]             events,
   input  logic                   running,
   input  logic                   clk_up,
-  input  logic                   bist_active
+  input  logic                   bist_active,
+  output logic                   hclk_up
 );
 
   // Synchronizers from the clk domain
@@ -409,5 +410,20 @@ module ahb_regs (
   assign table_entry = table_entry_q;
   assign table_wdata = table_wdata_q;
   assign snap_req = snap_req_q;
+
+  // Reset state seen by the clk side
+  // The clk side synchronizes this register rather than the hresetn port, so the crossing
+  // starts at a register and not at the AHB input budget.
+  logic hclk_up_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hclk_up_q <= 1'b0;
+    end else begin
+      hclk_up_q <= 1'b1;
+    end
+  end
+
+  assign hclk_up = hclk_up_q;
 
 endmodule

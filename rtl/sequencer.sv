@@ -7,7 +7,7 @@
 module sequencer (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   hresetn,
+  input  logic                   hclk_up,
   input  logic                   enc_valid,
   input  logic [9:0]             enc_x,
   input  logic [6:0]             enc_y,
@@ -80,7 +80,7 @@ module sequencer (
   sync_bit #(.RESET_VALUE(1'b0)) u_hresetn_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (hresetn),
+    .d     (hclk_up),
     .q     (hclk_alive)
   );
 

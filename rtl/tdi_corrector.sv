@@ -80,6 +80,7 @@ module tdi_corrector #(
   logic             running;
   logic             clk_up;
   logic             bist_active;
+  logic             hclk_up;
 
   ahb_regs u_ahb_regs (
     .hclk          (hclk),
@@ -111,7 +112,8 @@ module tdi_corrector #(
     .events        (events),
     .running       (running),
     .clk_up        (clk_up),
-    .bist_active   (bist_active)
+    .bist_active   (bist_active),
+    .hclk_up       (hclk_up)
   );
 
   // Frame writer
@@ -170,7 +172,7 @@ module tdi_corrector #(
   sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (clk_rst_n),
-    .hresetn            (hresetn),
+    .hclk_up            (hclk_up),
     .enc_valid          (enc_valid),
     .enc_x              (enc_x),
     .enc_y              (enc_y),
