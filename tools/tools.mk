@@ -1,0 +1,40 @@
+# Tool command lines and the recipes that use their own options
+
+THREADS ?= 8
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM = poppy sim
+SIM_NETLIST_FLAGS = -nospecify
+EQUIV = eqcheck
+EQUIV_BUDGET_S ?= 3600
+
+# Synthesis
+# The netlist is the same at any thread count, so THREADS stays out of the stamp.
+SYNTH_SETTINGS = $(SYNTH) $(SYNTH_SCRIPT) $(RTL_FILES) $(shell $(SYNTH) --version)
+
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.rpt
+
+# Equivalence
+# The checker takes no link in its paths, and build/ is one: the job runs in the resolved folder.
+EQUIV_SETTINGS = $(EQUIV_NETLIST) $(CLOCKS) $(shell $(EQUIV) --version) $(shell $(SYNTH) --version)
+
+EQUIV_WORK = $(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/pass.inputs
+	@rm -f $@
+	rm -rf $(EQUIV_WORK)/in && mkdir -p $(EQUIV_WORK)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+		--findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $(RTL_FILES)
+	tclsh tools/equiv_job.tcl $(EQUIV_NETLIST) $(EQUIV_WORK) $(SYNTH_DIR)/hints $(THREADS) \
+		$(EQUIV_BUDGET_S) '$(CLOCKS)' '$(SLOW_LIBERTY)'
+	cd $(EQUIV_WORK) && /usr/bin/time -f 'equivalence took %e s' $(EQUIV) --config job.yaml
+	touch $@
