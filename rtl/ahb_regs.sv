@@ -320,7 +320,16 @@ module ahb_regs (
       read_data[4:0] = events_sync;
     end
     if (is_counter) begin
-      read_data[15:0] = snapshot_q[haddr[4:2]];
+      case (haddr[4:2])
+        3'd0: read_data[15:0] = snapshot_q[0];
+        3'd1: read_data[15:0] = snapshot_q[1];
+        3'd2: read_data[15:0] = snapshot_q[2];
+        3'd3: read_data[15:0] = snapshot_q[3];
+        3'd4: read_data[15:0] = snapshot_q[4];
+        3'd5: read_data[15:0] = snapshot_q[5];
+        3'd6: read_data[15:0] = snapshot_q[6];
+        default: read_data[15:0] = '0;
+      endcase
     end
   end
 

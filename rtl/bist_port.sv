@@ -188,7 +188,16 @@ module bist_port (
 
   always_ff @(posedge clk) begin
     if (read_valid_q[1]) begin
-      rdata_q <= sram_rdata[read_sel_d2_q];
+      case (read_sel_d2_q)
+        3'd0: rdata_q <= sram_rdata[0];
+        3'd1: rdata_q <= sram_rdata[1];
+        3'd2: rdata_q <= sram_rdata[2];
+        3'd3: rdata_q <= sram_rdata[3];
+        3'd4: rdata_q <= sram_rdata[4];
+        3'd5: rdata_q <= sram_rdata[5];
+        3'd6: rdata_q <= sram_rdata[6];
+        default: rdata_q <= '0;
+      endcase
     end
   end
 

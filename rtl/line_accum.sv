@@ -74,7 +74,7 @@ module line_accum #(
     end
 
     // A steady pass reads and writes words five apart, which always fall on opposite banks
-    assert property (@(posedge clk) !(read_here && write_here));
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_here && write_here));
 
     assign acc_men[b] = ctl_acc_men_q[b];
     assign acc_wen[b] = ctl_acc_wen_q[b];
