@@ -1,0 +1,67 @@
+# tdi_corrector: synthesis, layout, equivalence and sign-off
+
+TOP := tdi_corrector
+DESIGN_JSON ?= design.json
+BUILD := build
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CLOCKS := clk hclk
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR := $(BUILD)/$(TOP)
+PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
+PLACED_DEF := $(LAYOUT_DIR)/placed.def
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv
+
+# Layout and checks that make signoff needs beyond synthesis and equivalence
+SIGNOFF_PREREQUISITES ?= backend layout-checks checks-route
+
+.PHONY: all synth equiv bench early ci signoff FORCE
+all: synth
+
+# Content stamps
+# Each output has OUTPUT.inputs beside it: the hashes of its inputs and of its settings. The
+# stamp is rewritten only when that text changes, and the output depends on the stamp alone,
+# so a fresh checkout with a kept build/ redoes nothing while a changed input redoes its stage.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+include tools/tools.mk
+-include flow/flow.mk
+-include flow/route.mk
+-include checks/checks_sim.mk
+
+# Synthesis
+$(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) \
+		$(SIGNOFF_SDC_HELPER) $(SLOW_LIBERTY) FORCE
+	$(call update_stamp,$(SYNTH_SETTINGS))
+
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of the last netlist with the RTL
+$(EQUIV_DIR)/pass.inputs: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.tcl FORCE
+	$(call update_stamp,$(EQUIV_SETTINGS))
+
+equiv: $(EQUIV_DIR)/pass
+
+# Sign-off runs
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+ci: bench early equiv layout-checks
+
+signoff: synth equiv $(SIGNOFF_PREREQUISITES)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+
+FORCE:

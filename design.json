@@ -1,0 +1,47 @@
+{
+  "top": "tdi_corrector",
+  "files": [
+    "rtl/tdi_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_sp.sv",
+    "rtl/frame_writer.sv",
+    "rtl/sequencer.sv",
+    "rtl/row_fetch.sv",
+    "rtl/y_blend.sv",
+    "rtl/x_interp.sv",
+    "rtl/pixel_round.sv",
+    "rtl/line_accum.sv",
+    "rtl/tdi_datapath.sv",
+    "rtl/kernel_table.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/bist_port.sv",
+    "rtl/tdi_corrector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tdi_corrector_tb",
+    "files": ["tb/models/sg13g2_slgcp_1.v", "tb/tdi_corrector_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tdi_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "line_cycles_at_four_lanes", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Functional Decompositions for Hardware Verification (K. McMillan)"]}
+}
