@@ -1,0 +1,117 @@
+# Placement repair at the slow corner, and the placed timing report
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] slice_table.tcl]
+set_thread_count $threads
+
+read_views
+read_db $results/06_stitch.odb
+read_constraints
+
+# Design rules first. Function mode holds scan_en by case analysis, which would leave the
+# scan enable with all its loads: the case is lifted for this step so that it gets a tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# Reports
+set report $results/07_repair.timing.rpt
+set lines {}
+proc figure {label slack target} {
+  set verdict [expr {$slack eq "none" ? "none" : $slack >= $target ? "met" : "MISSED"}]
+  lappend ::lines [format "%-44s %8s ns  target %5.2f  %s" $label $slack $target $verdict]
+}
+proc worst {args} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+  if {$ends eq {}} {
+    return "none"
+  }
+  return [format "%.3f" [get_property [lindex $ends 0] slack]]
+}
+
+figure "worst slack" [format "%.3f" [sta::worst_slack -max]] $target_worst_slack
+lappend lines [format "%-44s %8.3f ns" "total negative slack" [sta::total_negative_slack -max]]
+
+# SRAM reads: A_DOUT into the read-data register
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+foreach macro [lsort $macros] {
+  set wrapper [wrapper_of $macro]
+  set registers [get_cells -quiet "${wrapper}.${read_data_register}*"]
+  figure "sram read $wrapper" [worst -through [get_pins $macro/${read_data_pin}*] -to $registers] \
+    $target_protected_slack
+}
+
+# Accumulator loop, hop by hop
+set acc_rdata [get_cells -quiet "u_acc_mem_b*.${read_data_register}*"]
+set acc_read [get_cells -quiet *.acc_read_q*]
+set acc_sum [get_cells -quiet *.acc_sum_q*]
+set acc_wdata [get_cells -quiet *.acc_wdata_q*]
+set acc_pins [get_pins $accumulator_memories/A_DIN*]
+figure "loop rdata_q -> acc_read_q" [worst -from $acc_rdata -to $acc_read] $target_protected_slack
+figure "loop acc_read_q -> acc_sum_q" [worst -from $acc_read -to $acc_sum] $target_protected_slack
+figure "loop acc_sum_q -> acc_wdata_q" [worst -from $acc_sum -to $acc_wdata] $target_protected_slack
+figure "loop acc_wdata_q -> SRAM A_DIN" [worst -from $acc_wdata -to $acc_pins] $target_protected_slack
+
+# Scan enable tree: buffers, inverters and their largest fanout
+set tree_cells 0
+set tree_fanout 0
+set nets [list [[[ord::get_db_block] findBTerm $scan_enable] getNet]]
+while {$nets ne {}} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set cell [get_cells [[$iterm getInst] getName]]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      incr tree_cells
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set tree_fanout [expr {max($tree_fanout, $loads)}]
+}
+lappend lines "scan enable tree: $tree_cells cells, largest fanout $tree_fanout"
+
+# Worst paths over all groups, one per endpoint
+set ends [find_timing_paths -path_delay max -group_path_count $report_paths -endpoint_path_count 1 \
+  -sort_by_slack]
+set ends [lrange [lsort -real -command {apply {{a b} {
+  expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0 [expr {$report_paths - 1}]]
+lappend lines "" "worst $report_paths paths: slack, start, end"
+foreach end $ends {
+  lappend lines [format "%7.3f  %s  %s" [get_property $end slack] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+set channel [open $report w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack \
+  -fields {fanout capacitance slew} > $results/07_repair.paths.rpt
+report_design_area
+
+# Outputs
+write_db $results/07_repair.odb
+write_def $results/placed.def
+write_verilog $results/placed.v

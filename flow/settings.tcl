@@ -1,0 +1,117 @@
+# Layout settings of tdi_corrector, by stage
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and inputs
+set design tdi_corrector
+set results [setting FLOW_RESULTS build/$design]
+set netlist [setting FLOW_NETLIST build/synth/$design.v]
+set sdc_file [setting FLOW_SDC constraints/func.sdc]
+set threads [setting FLOW_THREADS 8]
+
+# Kit
+# The platform's views, as sign-off reads them, but for the SRAM Liberty: the platform's copy
+# gives A_DOUT a max_capacitance in farads in a pF library, which no load meets, so the
+# kit's own copy (the same tables) is read instead.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set macro_lefs {}
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+  lappend slow_libs $kit_srams/lib/${master}_slow_1p08V_125C.lib
+}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# The platform's own bars, plus the scan clock gate that only the RTL may place
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+set utilization 0.54
+set aspect 4.0
+set core_margin 30.24
+# Die height rounds up to a 0.84 um step, so that the 4:1 width lands on both track pitches
+set die_height_step 0.84
+set macro_halo 10.0
+
+# Macros by instance query; lists run west to east
+set row_memories u_row_mem_f*_p*.*u_macro
+set accumulator_memories u_acc_mem_b*.*u_macro
+set kernel_memory u_kernel_mem.*u_macro
+
+# Tracks on Metal1..Metal5 follow the cells' grid, not the platform's
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Pins by edge; the middle band holds the pins of the west and east edges
+set pins_north {clk rst_n pix_*}
+set pins_south {line_*}
+set pins_west {enc_*}
+set pins_east {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready
+  hreadyout hrdata* hresp irq bist_* scan_*}
+
+# Scan
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 8
+# chains 0..6 on clk, chain 7 on hclk
+set scan_chain_clocks {clk clk clk clk clk clk clk hclk}
+# A chain must not end on the first stage of a synchronizer
+set scan_no_tail {*.sync_q\[0\]* *u_reset_sync.*}
+set scan_stripe_height 60.0
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set top_stripe_layer TopMetal1
+set top_stripe_width 4.0
+set top_stripe_pitch 60.0
+set top_stripe_offset 15.0
+set macro_stripe_layer Metal5
+set macro_stripe_width 2.0
+set macro_stripe_pitch 16.0
+set macro_stripe_offset 4.0
+
+# Global placement
+set place_density 0.60
+
+# Repair, and the placement targets of the timing budget: the SRAM reads and the accumulator
+# loop's hops cannot be pipelined later, so they keep the margin that the tree and routing take
+set setup_margin 0.0
+set report_paths 20
+set target_worst_slack -0.42
+set target_protected_slack 0.4
+
+# Shared set-up of the stages that read a database
+proc read_views {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
