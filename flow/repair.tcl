@@ -64,6 +64,20 @@ figure "loop acc_read_q -> acc_sum_q" [worst -from $acc_read -to $acc_sum] $targ
 figure "loop acc_sum_q -> acc_wdata_q" [worst -from $acc_sum -to $acc_wdata] $target_protected_slack
 figure "loop acc_wdata_q -> SRAM A_DIN" [worst -from $acc_wdata -to $acc_pins] $target_protected_slack
 
+# Crossings that have a full cycle of their own: the window select across lanes, the line
+# output to its port registers, row-memory data to the lanes and the kernel taps to the lanes
+set window [get_cells -quiet *.window_q*]
+set operand [get_cells -quiet *.operand_q*]
+set line_ports [get_cells -quiet *.line_*_q*]
+set row_rdata [get_cells -quiet "u_row_mem_f*.${read_data_register}*"]
+set fetch [get_cells -quiet *.fetch_*_q*]
+set taps [get_cells -quiet *.tap_q*]
+lappend lines [format "%-44s %8s ns" "crossing window_q -> operand_q" [worst -from $window -to $operand]]
+lappend lines [format "%-44s %8s ns" "crossing acc_sum_q -> line port registers" [worst -from $acc_sum -to $line_ports]]
+lappend lines [format "%-44s %8s ns" "crossing row rdata_q -> fetch registers" [worst -from $row_rdata -to $fetch]]
+lappend lines [format "%-44s %8s ns" "crossing -> lane tap registers" [worst -to $taps]]
+lappend lines [format "%-44s %8.3f ns" "worst hold (ideal clocks)" [sta::worst_slack -min]]
+
 # Scan enable tree: buffers, inverters and their largest fanout
 set tree_cells 0
 set tree_fanout 0

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner (1.08 V, 125 C) with 5%
+derates and the specification's uncertainty; before the clock tree they use ideal clocks and
+placement parasitics. Hold is the worst hold slack at the slow corner where the run reported
+one. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - 99c2c56
+     - synthesis
+     - (see record)
+     -
+     -
+     -
+     -
+     - 25,762
+     - 390,477
+   * - `r02 <r02_first_placement.rst>`_
+     - 99c2c56
+     - placement repair
+     - -1.032
+     - -1.032
+     - -0.62
+     -
+     -
+     - 30,736
+     - 479,669
+   * - `r03 <r03_placement.rst>`_
+     - 15a20bc
+     - placement repair
+     - +0.510
+     - 0.000
+     -
+     -
+     -
+     - 30,580
+     - 480,887
