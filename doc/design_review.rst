@@ -23,8 +23,8 @@ run that does not exist yet is marked "not yet run".
      - serious
      - Window registers, then a select stage into per-lane operand registers as a cycle of its
        own, then the multipliers.
-     - Select stage in the placement run record. Bench run over all 16 values of ``xi`` with edge
-       replication at both row ends, not yet run.
+     - Window select crossing at +2.511 ns after placement (r03). Bench run over all 16 values of
+       ``xi`` with edge replication at both row ends (``+test=kernel_edges``), not yet run.
    * - R2
      - The accumulator's write register cannot sit both next to the macro and in its slice (lane 0
        bit 0 near x = 26 um, its data pin on bank 1 near x = 1,718 um), so about 120 registers
@@ -32,14 +32,15 @@ run that does not exist yet is marked "not yet run".
      - serious
      - ``acc_wdata_q`` is a slice register and its wire to the pin is a cycle of its own. One table
        gives every datapath register's column.
-     - Slice check in the placement run record and the routing run record.
+     - Slice check after placement (r03). Slice check after routing, not yet run.
    * - R3
      - Frame f is dropped, so line f-7 never leaves and later lines shift. Slot f mod 8 still holds
        stages 0 to 6 of line f-8, sweep f+1 adds to it, and a uniform pixel of 4,000 leaves as
        46,464 after wrapping.
      - serious
-     - Every frame that starts advances the schedule, an unswept frame gets an accumulator-only
-       pass, and a slot with count 0 is written without being read.
+     - Every frame that resolves while running advances the schedule unless four passes already
+       wait, an unswept frame gets an accumulator-only pass, and a slot with count 0 is written
+       without being read.
      - Bench run with dropped and malformed frames checking line count, partial flags and later
        values, not yet run.
    * - R4
@@ -64,7 +65,8 @@ run that does not exist yet is marked "not yet run".
      - serious
      - ``bist_port`` owns the switch and holds every enable low around each change. The writer
        drops frames, table accesses get ERROR, the session clears ``TABLE_VALID``.
-       ``A_BIST_CLK`` shares ``A_CLK``'s net.
+       ``A_BIST_CLK`` shares ``A_CLK``'s net. ``rst_n`` must not be asserted during a session,
+       because it drops ``A_BIST_EN`` at once.
      - Wrapper assertion on the idle rule, active in every run (``+test=workload``). Bench run
        entering and leaving BIST with frames and table accesses in flight, not yet run.
    * - R7
@@ -81,7 +83,7 @@ run that does not exist yet is marked "not yet run".
      - serious
      - The SRAM reads and the loop's four register hops must show +0.4 ns after placement, and
        the rest -0.42 ns.
-     - Placement run record.
+     - Placement run record r03 (SRAM reads +0.991 ns or more, loop hops +2.720 ns or more).
    * - R9
      - At ``LANES`` = 2 (about 350,000 um2 of cells) the core is about 3,197 x 754 um, and four
        row memories with halos need 3,178 um before the pixel gap.
@@ -89,13 +91,14 @@ run that does not exist yet is marked "not yet run".
      - The plan states the cell-area condition for ``LANES`` = 4 and a ``LANES`` = 2 floorplan
        (one row memory in the south band, kernel SRAM over an accumulator) that is reviewed again
        before use.
-     - Trial synthesis run record (cell area, outline, choice of ``LANES``), not yet run.
+     - Trial synthesis run record r01 (443,581 um2 of cells counted as scan flops, ``LANES`` = 4
+       kept), with the outline in r02.
    * - R10
      - Hold at ``A_ADDR``, ``A_DIN`` and ``A_BM`` is up to 1.38 ns at the slow corner and 0.64 ns
        at the fast. A register 20 um away misses it by about 0.4 ns.
      - minor
      - The budget counts one delay cell for each SRAM input driven from close by, about 500.
-     - Routing run record (hold at slow and fast).
+     - Routing run record (hold at slow and fast), not yet run.
    * - R11
      - The read-path budget used a flop setup of 0.15 ns. The reset scan flop needs about 0.33 ns,
        so the margin is 0.8 ns, not 1.0.
@@ -107,7 +110,7 @@ run that does not exist yet is marked "not yet run".
        of the south edge.
      - minor
      - A full-cycle crossing of its own.
-     - Placement run record.
+     - Line output crossing at +5.770 ns after placement (r03).
    * - R13
      - Read like the X and Y formats, "signed 1.10" is 11 bits and cannot hold unity, and a signed
        13-bit blended operand reads 6,000 as negative.

@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-The image processor carries four instances of ``tdi_corrector``, one for each 512-column tap of
-the sensor. Each instance is a hard block of about 3,454 x 864 um (the LEF gives the final size)
-with its seven SRAMs inside. It sits between its tap receiver on the north edge and the defect
-detector on the south edge. The four instances share ``clk`` and ``hclk`` and nothing else, so
-each gets its own pixel stream, encoder samples, AHB select, interrupt, BIST bus and scan chains.
+The image processor carries four instances of ``tdi_corrector``, one for each 512-column tap of the
+sensor. Each instance is a hard block of 3,373.44 x 843.36 um as placed in r02 (the LEF gives the
+final size) with its seven SRAMs inside. It sits between its tap receiver on the north edge and the
+defect detector on the south edge. The four instances share ``clk`` and ``hclk`` and nothing else,
+so each gets its own pixel stream, encoder samples, AHB select, interrupt, BIST bus and scan chains.
 The ports, registers and protocols are given in the interface specification, and the sizes and
 budgets are derived in the specification.
 
@@ -25,12 +25,12 @@ Pins
      - ``clk``, ``rst_n``, ``pix_valid``, ``pix_sof``, ``pix_sor``, ``pix_data[47:0]``
      - 53
      - Metal2
-     - centre gap between the row-memory pairs, from the tap receiver
+     - centre gap between the row-memory pairs (x = 1,619.2 to 1,753.9 um), from the tap receiver
    * - South
      - ``line_valid``, ``line_sol``, ``line_eol``, ``line_partial``, ``line_data[63:0]``
      - 68
      - Metal2
-     - about 880 um west of the accumulators, to the defect detector
+     - x = 40 to 882 um, west of the accumulators, to the defect detector
    * - West
      - ``enc_valid``, ``enc_x[9:0]``, ``enc_y[6:0]``
      - 18
@@ -61,8 +61,8 @@ Clocks and resets
    * - ``hclk``
      - 50 MHz from the fabric, asynchronous to ``clk``.
    * - ``rst_n``
-     - Active low, asserted at any time, released at any time (the block synchronizes the release
-       to ``clk``). Each path from the pin is bounded to 8.333 ns.
+     - Active low, asserted at any time except during a BIST session, released at any time (the
+       block synchronizes the release to ``clk``). Each path from the pin is bounded to 8.333 ns.
    * - ``hresetn``
      - The fabric's AHB reset, asserted and released on an ``hclk`` edge and timed as an AHB input.
 
@@ -128,7 +128,7 @@ one VSS stripe in every 60 um along the whole block. There is one supply, and th
 ``VDDARRAY`` joins ``VDD`` inside the block.
 
 We assume the chip brings TopMetal2 strap pairs (VDD and VSS) that run east to west, along the
-block's long axis, one pair every 200 um of its height, so four pairs cross an 864 um block. Every
+block's long axis, one pair every 200 um of its height, so four pairs cross an 843 um block. Every
 TopMetal1 stripe is fed where it crosses a strap. The block's static IR drop is held within 3% per
 rail from those feed points, judged at the typical corner (36 mV at 1.2 V). The drops of the block
 and the chip add, so the chip must budget its own drop, from its pads to the straps, on top of
@@ -143,19 +143,23 @@ Each instance has eight chains: ``scan_in[i]`` feeds chain i and ``scan_out[i]``
 to 6 hold the ``clk`` domain and chain 7 the ``hclk`` domain. Shift needs ``scan_en`` = 1 and
 ``scan_mode`` = 1, both resets inactive, and both clocks at 25 MHz or slower. ``scan_mode`` also
 bypasses the ``rst_n`` synchronizer, so the tester controls the ``clk`` domain's reset directly. In
-function mode both are held at 0. Four instances give 32 chains, and if the chip joins them it must
-keep ``clk`` chains and ``hclk`` chains apart. The chain lengths come from the scan netlist and are
-recorded in the runs table.
+function mode both are held at 0, and ``scan_out`` is then a test output only. It shows the last
+flop of each chain, which may be a data register without reset, so it can be unknown after reset.
+Four instances give 32 chains, and if the chip joins them it must keep ``clk`` chains and ``hclk``
+chains apart. As placed in r03 the ``clk`` chains hold 478 or 479 flops each and the ``hclk``
+chain 278. The final lengths come from the scan netlist.
 
 BIST
 ----
 
 The SRAMs are tested through each instance's BIST bus. A session raises ``bist_en``, waits 32
 ``clk`` cycles, and then may present one access per cycle. A read presented in cycle t returns its
-word on ``bist_rdata`` from cycle t+4. Lowering ``bist_en`` ends the session, and function may
-resume 8 cycles later. A session clears ``TABLE_VALID``, so software must reload the kernel table
-before the block runs again, and frames that arrive during a session are dropped and counted. The
-macro select and the data patterns are given in the interface specification (section BIST).
+word on ``bist_rdata`` in cycle t+4. Lowering ``bist_en`` ends the session, and function may resume
+8 cycles later. ``rst_n`` must not be asserted during a session, because it breaks the macros' rule
+for switching into and out of BIST and leaves the SRAM contents undefined. A session clears
+``TABLE_VALID``, so software must reload the kernel table before the block runs again, and frames
+that arrive during a session are dropped and counted. The macro select and the data patterns are
+given in the interface specification (section BIST).
 
 Hand-off views
 --------------
@@ -189,4 +193,5 @@ Hand-off views
      - kept in the repository
 
 The placement scripts that go with the views are in ``flow/``. Figures that depend on the layout
-(outline, insertion delay, chain lengths) are recorded in the runs table.
+are recorded in the runs table: the outline in r02 and the chain lengths in r03. The clock
+insertion delay comes from the clock tree, which has not been run yet.

@@ -327,10 +327,12 @@ registers. Every input is driven by ``sg13g2_buf_4``, and every output drives 20
      - ``clk`` (0 to 6), ``hclk`` (7)
      - east
      - out 10 in ``shift``
-     - chain outputs
+     - chain outputs, a test output only
 
 In function mode ``scan_en`` and ``scan_mode`` are held at 0, and the scan data ports take the
-budgets of their neighbours (the BIST bus for chains 0 to 6, AHB for chain 7).
+budgets of their neighbours (the BIST bus for chains 0 to 6, AHB for chain 7). ``scan_out`` then
+shows the last flop of each chain, which may be a data register without reset, so it can be
+unknown after reset. It is not a control output.
 
 Pixel input
 -----------
@@ -364,16 +366,17 @@ Encoder samples
 ---------------
 
 ``enc_x`` and ``enc_y`` are read only when ``enc_valid`` = 1. Each buffer has its own sample
-register. A sample presented in cycle t is stored for every buffer whose frame started in cycle t
-or earlier (the cycle of its ``pix_sof`` counts) and whose sweep has not started by cycle t. When
-a sweep starts it uses its buffer's sample if one arrived. Otherwise it reuses the sample of the
-previous sweep (0 for both after ``rst_n``) and ``CNT_ENC_REUSE`` + 1.
+register. A sweep starts in the cycle before it issues its first word, and its sample and kernel
+entry are fixed in that cycle. A sample presented in cycle t is stored for every buffer whose
+frame started in cycle t or earlier (the cycle of its ``pix_sof`` counts) and whose sweep starts
+after cycle t. A sample stored before a frame starts never counts for that frame. When a sweep
+starts it uses its buffer's sample if one arrived. Otherwise it reuses the sample of the previous
+sweep, fresh or reused (0 for both after ``rst_n``), and ``CNT_ENC_REUSE`` + 1.
 
-With the pass engine free, a sweep starts 1 to 4 cycles after its frame's last word, so a sample
-presented in the cycle of the last word or up to 2 cycles after it always counts, and one
-presented 20 or more cycles after it never counts. Between these the order is free. When passes
-wait ahead of the sweep, the window stays open until the sweep starts, so a later sample can
-still count.
+With the pass engine free, a sweep issues its first word in cycle L+4, where L is the cycle in
+which its frame's last word is at the port. It starts in cycle L+3, so a sample presented up to
+cycle L+2 counts for it. When passes wait ahead of the sweep, the window stays open until the
+sweep starts, so a sample presented 20 or more cycles after the last word can still count.
 
 Line output
 -----------
@@ -385,10 +388,10 @@ whose slot count before stage 7 was not 7. ``line_sol``, ``line_eol`` and ``line
 whenever ``line_valid`` is 0, and ``line_data`` is then not specified. The latency from a frame's
 last word to its line is fixed but not specified.
 
-A line that was leaving when the block stopped ends without ``line_eol``. It may have fewer than
-128 words, its data is not specified, and it is not counted. The next line to leave begins with
-``line_sol``. ``line_valid``, ``line_sol``, ``line_eol`` and ``line_partial`` are 0 during
-``rst_n`` and after it until a line leaves.
+A line that was leaving when the block stopped ends without ``line_eol``. It may have fewer than 128
+words, its last words carry wrong values, and it is not counted or valid. The next line to leave
+begins with ``line_sol``. ``line_valid``, ``line_sol``, ``line_eol`` and ``line_partial`` are 0
+during ``rst_n`` and after it until a line leaves.
 
 Running and stopping
 --------------------
@@ -407,7 +410,9 @@ was issued still leaves whole.
 
 Every frame that resolves (judged full, made malformed, or dropped at its start for want of a
 buffer) while running advances ``f`` by one, counts in ``CNT_FRAMES`` and gets exactly one pass,
-in frame order. Stage ``s`` of frame ``f`` adds into slot ``(f - s) mod 8``.
+in frame order. ``f`` and ``CNT_FRAMES`` advance when the pass is queued: at the last word of a
+full frame, at the start of frame of a frame without a buffer, and at the word that makes a frame
+malformed. Stage ``s`` of frame ``f`` adds into slot ``(f - s) mod 8``.
 
 - A sweep of frame ``f`` takes 1,024 cycles, rows s = 0..7 in order, words 0..127, one word per
   cycle with no bubble. For s = 0..6 the row is added into slot ``(f - s) mod 8`` and written back,
@@ -416,16 +421,18 @@ in frame order. Stage ``s`` of frame ``f`` adds into slot ``(f - s) mod 8``.
 - An accumulator-only pass of frame ``f`` is one row of 128 words that sends slot
   ``(f - 7) mod 8`` out as a line, flagged partial, and clears its count. It adds nothing.
 - A slot whose count is 0 is not read, and its old contents count as 0.
-- The pass queue holds four passes that have not started. A frame that resolves while four wait
-  gets no pass, does not advance ``f``, is not counted in ``CNT_FRAMES``, frees its buffer and
-  counts in ``CNT_DROPPED`` (once, also when it was already dropped for want of a buffer). A
-  malformed frame that meets a full queue counts in ``CNT_MALFORMED`` as well. Since a pass takes
-  at least 128 cycles, this happens only with frames shorter than about 128 cycles.
-- With the engine free, a sweep issues its first word at most 4 cycles after the cycle in which its
-  frame's last word is at the port. Otherwise it starts when it reaches the head of the queue and
-  the previous pass has issued its last word. Passes may follow each other with no gap. At the
-  minimum frame period of 1,040 cycles (1,024 words and 16 idle cycles) no frame is dropped and
-  one line leaves every 1,040 cycles.
+- The pass queue holds four passes that have not issued their first word. The pass being issued
+  is not one of them. A frame that resolves while four wait gets no pass, does not advance ``f``,
+  is not counted in ``CNT_FRAMES``, frees its buffer and counts in ``CNT_DROPPED`` (once, also
+  when it was already dropped for want of a buffer). A malformed frame that meets a full queue
+  counts in ``CNT_MALFORMED`` as well. The queue is judged full even if a pass starts in the
+  same cycle. Since a pass takes at least 128 cycles, this happens only with frames shorter than
+  about 128 cycles.
+- With the engine free, a sweep issues its first word and its kernel SRAM read exactly 4 cycles
+  after the cycle in which its frame's last word is at the port. Otherwise it issues its first
+  word when it reaches the head of the queue and the previous pass has issued its last word.
+  Passes may follow each other with no gap. At the minimum frame period of 1,040 cycles (1,024
+  words and 16 idle cycles) no frame is dropped and one line leaves every 1,040 cycles.
 
 Register file
 -------------
@@ -485,7 +492,7 @@ The slave decodes ``haddr[11:0]``. Registers are 32 bits wide, and bits not list
      - ``CNT_OVERRUN``
      - RO
      - none
-     - [15:0] dropped words of long rows and of rows after a frame was judged full
+     - [15:0] dropped words, one per word, of long rows and of rows after a frame was judged full
    * - 0x030
      - ``CNT_ENC_REUSE``
      - RO
@@ -525,7 +532,8 @@ The slave decodes ``haddr[11:0]``. Registers are 32 bits wide, and bits not list
    * - ``BIST``
      - a BIST session is active, through a synchronizer
    * - ``BUSY``
-     - a control, table or snapshot handshake with the ``clk`` domain is in flight
+     - a control, table or snapshot handshake with the ``clk`` domain is in flight, or a control
+       transfer is still waiting to be sent
 
 The counters live in the ``clk`` domain. They are 16 bits, wrap at 65,536, and are cleared by
 ``rst_n`` only. Software reads them from the snapshot registers, which hold the values of the
@@ -536,14 +544,18 @@ synchronizers. ``irq`` is a register on ``hclk`` that follows ``EVENTS & IRQ_ENA
 
 ``TABLE_VALID`` is held at 0 while ``STATUS.CLK_RESET`` or ``STATUS.BIST`` reads 1. A write of 1
 to it then completes with OKAY but leaves it 0, so the block cannot run on a table that a reset or
-a BIST session may have damaged. Software reloads the table and then sets ``TABLE_VALID``.
+a BIST session may have damaged. The ``clk`` side also clears its own copy of ``TABLE_VALID``
+during a BIST session, and the kernel table refuses requests then. Software reloads the table and
+then sets ``TABLE_VALID``.
 
 AHB responses and wait states
 -----------------------------
 
 An address phase is taken when ``hsel`` = 1, ``hready`` = 1 and ``htrans`` is NONSEQ or SEQ.
-Bursts are served as single transfers. IDLE and BUSY transfers and cycles with ``hsel`` = 0 get a
-zero-wait OKAY. An ERROR is the usual two cycles (``hreadyout`` = 0 with ``hresp`` = 1, then
+It is decoded straight into the response and read-data registers, so register reads need no wait
+state, and a read right after a ``CTRL`` or ``IRQ_ENABLE`` write returns the new value. Bursts are
+served as single transfers. IDLE and BUSY transfers and cycles with ``hsel`` = 0 get a zero-wait
+OKAY. An ERROR is the usual two cycles (``hreadyout`` = 0 with ``hresp`` = 1, then
 ``hreadyout`` = 1 with ``hresp`` = 1). A write that ends in ERROR changes nothing. ``hrdata`` is
 defined only in the last cycle of an OKAY read.
 
@@ -554,10 +566,15 @@ defined only in the last cycle of an OKAY read.
    * - Transfer
      - Response
      - Wait states
-   * - ``hsize`` other than 2, or an address not in the map (unaligned ones included)
+   * - ``hsize`` other than 2, an unaligned address, or an address not in the map (0x03C
+       included)
      - ERROR
      - none before the two ERROR cycles
    * - Write to ``STATUS``, ``EVENTS`` or a counter
+     - ERROR
+     - none
+   * - Any ``KERNEL`` or ``SNAPSHOT`` access while ``STATUS.CLK_RESET`` or ``STATUS.BIST`` is 1,
+       ``KERNEL_LO`` writes and ``SNAPSHOT`` reads included
      - ERROR
      - none
    * - Read of ``CTRL``, ``STATUS``, ``IRQ_ENABLE``, ``EVENTS`` or a counter
@@ -566,30 +583,27 @@ defined only in the last cycle of an OKAY read.
    * - Write to ``CTRL`` or ``IRQ_ENABLE``
      - OKAY, always
      - none
-   * - Write to ``KERNEL_LO[p]``
+   * - Write to ``KERNEL_LO[p]``, otherwise
      - OKAY
      - none
-   * - Write to ``KERNEL_HI[p]``
+   * - Write to ``KERNEL_HI[p]``, otherwise
      - OKAY once the SRAM write is done
      - handshake
-   * - Read of ``KERNEL_LO[p]`` or ``KERNEL_HI[p]``
+   * - Read of ``KERNEL_LO[p]`` or ``KERNEL_HI[p]``, otherwise
      - OKAY with the half of entry p read from the SRAM
      - handshake
-   * - Write to ``SNAPSHOT``
+   * - Write to ``SNAPSHOT``, otherwise
      - OKAY once the copy is done
      - handshake
-   * - Read of ``SNAPSHOT``
+   * - Read of ``SNAPSHOT``, otherwise
      - OKAY, reads 0
-     - none
-   * - Any ``KERNEL`` or ``SNAPSHOT`` access while ``STATUS.CLK_RESET`` or ``STATUS.BIST`` is 1
-     - ERROR
      - none
 
 A handshake access holds ``hreadyout`` low while its request crosses to ``clk``, is served and
 is acknowledged. The number of wait states depends on the two clocks' phases and is not fixed.
 While the ``clk`` domain runs at 120 MHz it is at most 16 ``hclk`` cycles. ``STATUS.BUSY`` is 1 for
 the whole of each handshake, including the control transfer that follows every ``CTRL`` write,
-which does not stall the bus.
+which does not stall the bus, and while that transfer still waits to be sent.
 
 Where requests meet
 -------------------
@@ -672,8 +686,10 @@ Snapshot against events
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A snapshot copies all seven counters in one ``clk`` cycle, so they form a consistent set, and
-clears ``EVENTS`` in the same cycle. An event in that cycle is counted after the copy and leaves its
-``EVENTS`` bit set.
+clears ``EVENTS`` in the same cycle. An increment in that cycle stays in the counter but is not in
+the snapshot, and an event in that cycle leaves its ``EVENTS`` bit set. Because the bits cross
+through synchronizers, ``EVENTS`` can still show a cleared bit as 1 for about one ``hclk`` cycle
+after the ``SNAPSHOT`` write completes.
 
 BIST
 ----
@@ -705,31 +721,52 @@ BIST
 
 The macros see ``{8{bist_wdata}}`` as data and ``{8{bist_mask}}`` as bit mask.
 
-Entry
-  ``bist_en`` rising at the port stops the ``clk`` side at once (section Running and stopping).
-  Words already issued drain, then every memory enable is held low while ``A_BIST_EN`` rises on all
-  seven macros and for a cycle either side. Accesses presented 32 or more cycles after the cycle
-  in which ``bist_en`` was first presented high are executed, and earlier ones are ignored.
-  ``STATUS.BIST`` reads 1 a few ``hclk`` cycles after entry. ``bist_en`` already high when ``rst_n``
-  is released counts as a rising edge in the first cycle after release.
+The session's timing counts from t0, the first cycle in which ``bist_en`` is presented high, and
+t1, the first cycle in which it is presented low.
 
-Accesses
-  An access presented in cycle t (``bist_men`` = 1 with ``bist_ren`` or ``bist_wen``) acts on the
-  selected macro. A read's word appears on ``bist_rdata`` from cycle t+4 and holds until the next
-  read's word replaces it. Accesses may be presented in every cycle. ``bist_wen`` and ``bist_ren``
-  together make a write-through, whose read word is not checked.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-Exit
-  ``bist_en`` falling stops BIST accesses at once. ``A_BIST_EN`` falls with every enable held low
-  around the change, and function may run again 8 cycles after ``bist_en`` was first presented low.
+   * - Cycle
+     - Event
+   * - t0+2
+     - The session is active and the ``clk`` side stops (section Running and stopping). No word is
+       issued from t0+3, and words already issued drain.
+   * - t0+24 to t0+26
+     - Every ``A_MEN`` and ``A_BIST_MEN`` is held low.
+   * - t0+25
+     - ``A_BIST_EN`` rises on all seven macros.
+   * - t0+32
+     - The first access presented here is executed. Accesses presented up to t0+31 are ignored.
+   * - t1
+     - Accesses presented from this cycle on are blocked.
+   * - t1+2 to t1+4
+     - Every ``A_MEN`` and ``A_BIST_MEN`` is held low.
+   * - t1+3
+     - ``A_BIST_EN`` falls.
+   * - t1+8
+     - The session ends, and function may run again.
 
-Against function
-  During a session the writer takes no frame. A frame that starts in a session counts in
-  ``CNT_DROPPED`` and does not advance ``f``. A start of frame within 2 cycles of either edge of
-  ``bist_en`` may or may not be counted. ``KERNEL`` and ``SNAPSHOT`` accesses get ERROR while
-  ``STATUS.BIST`` reads 1, and ``TABLE_VALID`` is held at 0, so the block runs again only after
-  software reloads the table and sets ``TABLE_VALID``. The lines in flight are lost, and the
-  contents of every SRAM are whatever the session left.
+If ``bist_en`` falls before t0+32, the entry still completes and the exit starts at t0+33.
+``STATUS.BIST`` reads 1 a few ``hclk`` cycles after the session starts. ``bist_en`` already high
+when ``rst_n`` is released counts as a rising edge in the first cycle after release.
+
+An access presented in cycle t (``bist_men`` = 1 with ``bist_ren`` or ``bist_wen``) acts on the
+selected macro. A read's word appears on ``bist_rdata`` in cycle t+4 exactly and holds until the
+next read's word replaces it. Accesses may be presented in every cycle. ``bist_wen`` and
+``bist_ren`` together make a write-through, which also updates ``bist_rdata``.
+
+``rst_n`` must not be asserted during a session. It drops ``A_BIST_EN`` at once, which breaks the
+macros' rule that every enable is low in the cycle before, of and after a change of ``A_BIST_EN``
+(the SRAM wrapper's assertion fires), and the contents of every SRAM are undefined afterwards.
+
+During a session the writer takes no frame. A frame that starts in a session counts in
+``CNT_DROPPED`` and does not advance ``f``. A start of frame within a few cycles of either end of
+the session may or may not be counted. ``KERNEL`` and ``SNAPSHOT`` accesses get ERROR while
+``STATUS.BIST`` reads 1, and ``TABLE_VALID`` is held at 0, so the block runs again only after
+software reloads the table and sets ``TABLE_VALID``. The lines in flight are lost, and the
+contents of every SRAM are whatever the session left.
 
 Resets
 ------
@@ -750,41 +787,52 @@ No port accepts a transfer while the logic behind it is in reset.
      - Every ``clk`` register with a reset goes to reset: control copy, buffers, queue, slot counts,
        ``f``, counters, ``EVENTS`` bits, the last sample, BIST sequencing. Held data and snapshot
        registers keep their values.
-     - ``CTRL`` = 0, ``IRQ_ENABLE`` = 0, the ``hclk`` view of ``EVENTS`` and the handshake state
-       go to reset. Counters, ``EVENTS`` bits and the kernel SRAM are kept.
+     - ``CTRL`` = 0, ``IRQ_ENABLE`` = 0, the ``hclk`` view of ``EVENTS``, the handshake state and
+       ``hclk_up`` go to reset. Counters, ``EVENTS`` bits, the kernel SRAM and the ``KERNEL_LO``
+       hold register, which has no reset, are kept.
    * - Outputs
      - Line outputs 0 during and after reset, ``bist_rdata`` not specified.
      - ``hreadyout`` = 1, ``hresp`` = OKAY, ``irq`` = 0 during reset.
    * - Running
      - Stops. ``TABLE_VALID`` is cleared and held at 0 while ``STATUS.CLK_RESET`` reads 1, and
        ``ENABLE`` is kept.
-     - Stops, because the ``clk`` side treats its control copy as 0 while it sees ``hresetn``.
+     - Stops. The ``clk`` side sees ``hclk_up`` low through its synchronizer, forces its control
+       copy to 0 and serves no new request.
    * - Control transfer in flight
-     - The ``hclk`` side finishes it. When it sees the ``clk`` domain leave reset it sends ``CTRL``
-       again, so the copy is reloaded before the block can run.
-     - The ``clk`` side ends it without acting on it again.
+     - The ``hclk`` side drops it and queues it again. A request still high from before the reset
+       is not served, because the ``clk`` side must first see it low. When the ``hclk`` side sees
+       the ``clk`` domain leave reset it sends a control transfer with ``ENABLE`` kept and
+       ``TABLE_VALID`` = 0, so the block stays stopped until the table is reloaded and
+       ``TABLE_VALID`` is set.
+     - The ``clk`` side may still carry out a request raised just before the reset, but its
+       control copy stays forced to 0. Nothing is replayed.
    * - ``KERNEL_HI`` write in flight
      - Ends with ERROR (see below). The entry may be damaged, which is why ``TABLE_VALID`` is cleared.
-     - The transfer is cut by the reset. The entry holds the old or the new whole entry.
+     - The transfer is cut by the reset. The commit may or may not reach the SRAM, so the entry
+       holds the old or the new whole entry. It is never replayed or invented.
    * - ``KERNEL`` read or ``SNAPSHOT`` write in flight
      - Ends with ERROR (see below). The counters are cleared.
      - Cut by the reset. The snapshot registers hold the old or the new copy, and ``EVENTS`` may or
        may not be cleared.
    * - BIST session
-     - Ends at once without the guard cycles. The SRAM contents are not specified afterwards.
+     - Not allowed (section BIST). ``A_BIST_EN`` falls at once without the guard cycles, and the
+       SRAM contents are undefined afterwards.
      - No effect. ``STATUS.BIST`` shows the session again after reset.
    * - First access after release
      - The ``hclk`` side is not reset. ``KERNEL`` and ``SNAPSHOT`` accesses get ERROR until
        ``STATUS.CLK_RESET`` reads 0, which it does within 10 ``hclk`` cycles after ``rst_n`` is
        released. The first pixel word is ignored because the block is not running.
      - An address phase in the first ``hclk`` cycle after release is taken. ``CTRL``, ``STATUS``,
-       ``IRQ_ENABLE``, ``EVENTS`` and counters answer at once. A handshake access may wait longer
-       while the ``clk`` side finishes the cut handshake. ``EVENTS`` shows the ``clk`` side's bits
-       again within 3 ``hclk`` cycles.
+       ``IRQ_ENABLE``, ``EVENTS`` and counters answer at once. The acknowledge synchronizers reset
+       to 1, so a handshake access waits until the ``hclk`` side has seen the ``clk`` side's
+       acknowledge low, which may take longer while the ``clk`` side finishes the cut handshake.
+       ``EVENTS`` shows the ``clk`` side's bits again within 3 ``hclk`` cycles.
 
 The ``hclk`` side sees ``rst_n`` through a synchronizer. A handshake access that is still waiting
 4 ``hclk`` cycles after ``rst_n`` asserts ends with ERROR, and one that completes within those 4
-cycles may end with OKAY or ERROR. The ``clk`` side sees ``hresetn`` within 3 ``clk`` cycles.
+cycles may end with OKAY or ERROR. The ``clk`` side sees ``hresetn`` through ``hclk_up`` within
+about 3 ``clk`` cycles. ``hclk_up`` is set on the first ``hclk`` edge after release, so the
+``clk`` side sees the release one ``hclk`` cycle later than a synchronizer on the port would.
 
 With both resets asserted together, both domains go to reset as in the two columns, and when both
 are released the block is in its power-on state (``CTRL`` = 0, counters 0, snapshot registers and
@@ -830,7 +878,7 @@ and tap registers go by tap bit.
      - b
      - slice 16L + c
    * - ``u_x_interp``
-     - ``window_q[j]``, j = 0..6
+     - ``window_q[j]``, j = 0..6 in lane 3, j = 1..6 in lanes 0 to 2
      - 13
      - b
      - slice 16L + c
@@ -850,8 +898,8 @@ and tap registers go by tap bit.
      - clamp(b - 10, 0, 15)
      - slice 16L + c
    * - ``u_x_interp``
-     - ``sum_q``
-     - 27
+     - ``sum_q``, bits [26:9] only
+     - 18
      - clamp(b - 10, 0, 15)
      - slice 16L + c
    * - ``u_pixel_round``
@@ -875,8 +923,11 @@ and tap registers go by tap bit.
      - b
      - slice 16L + c
 
-That is 416 slice registers per lane and 1,664 in all. Any other register in these units is a
-control register, named with the prefix ``ctl_``, and has no slice. The line output port registers
-(``line_data_q`` and the rest) are port registers, and each ``rdata_q`` must lie within 50 um of
-its macro's data pins instead. A register outside its slice, or a bit column out of order along
-the long axis, fails the slice check after placement and after routing.
+``window_q[0]`` exists only in lane 3, because word w-3 is read only for its last pixel, and
+``sum_q`` keeps only bits [26:9], because lower bits cannot reach the rounded pixel. The column
+rules apply by bit index unchanged, so bit 9 of ``sum_q`` sits in column 0. That is 394 slice
+registers in each of lanes 0 to 2 and 407 in lane 3, 1,589 in all. Any other register in these units
+is a control register, named with the prefix ``ctl_``, and has no slice. The line output port
+registers (``line_data_q`` and the rest) are port registers, and each ``rdata_q`` must lie within 50
+um of its macro's data pins instead. A register outside its slice, or a bit column out of order
+along the long axis, fails the slice check after placement and after routing.

@@ -67,11 +67,13 @@ Units
      - BIST port registers, the switch into and out of BIST, read-data select
      -
 
-SRAMs sit behind ``sram_sp``, which also owns each macro's read-data register ``rdata_q``.
-Clock gates sit behind ``clock_gate`` (the kit's ``sg13g2_slgcp_1``), and synchronizers behind
-``sync_bit`` and ``reset_sync``. The sizing parameter ``LANES`` is the number of pixels corrected
-per cycle. It is 4, and may be set to 2 after trial synthesis. Three is excluded because a 4-pixel
-word does not split into three lanes.
+SRAMs sit behind ``sram_sp``, which also owns each macro's read-data register ``rdata_q``. The macro
+itself is the instance ``g_macro.u_macro`` of its wrapper (for example
+``u_row_mem_f0_p0.g_macro.u_macro``). Clock gates sit behind ``clock_gate`` (the kit's
+``sg13g2_slgcp_1``), and synchronizers behind ``sync_bit`` and ``reset_sync``. The sizing parameter
+``LANES`` is the number of pixels corrected per cycle. It is 4, which the first synthesis (r01)
+confirmed against the floorplan. Two was the fallback, and three is excluded because a 4-pixel word
+does not split into three lanes.
 
 Formats and fixed points
 ------------------------
@@ -207,14 +209,23 @@ which the row-memory read request is at the SRAM pins. With ``LANES`` = 4 the st
    * - Fetch
      - ``fetch_a_q``, ``fetch_b_q``
      - T+3
+   * - Kernel hold (first word of a sweep)
+     - ``taps_hold`` in the kernel table
+     - T+3
    * - Blend
      - ``blend_q``
      - T+4
    * - Window
      - ``window_q[6]``
      - T+5
+   * - Select code
+     - ``ctl_select_q[k]``
+     - T+8
    * - Select
      - ``operand_q`` (when word w+3 is in ``window_q[6]``)
+     - T+9
+   * - Lane taps (first word of a sweep)
+     - ``tap_q``
      - T+9
    * - Multiply
      - ``product_q``
@@ -244,17 +255,32 @@ which the row-memory read request is at the SRAM pins. With ``LANES`` = 4 the st
      - ``line_*_q`` port registers
      - T+14
 
-The window holds seven words (w-3 to w+3) of every lane because ``x+xi-1+k`` reaches 9 pixels
-either side of ``x``. The X window runs across row boundaries and replicates the edge pixels of
-each row.
+The window shifts in every cycle that its lane's clock gate is open. It spans words w-3 to w+3
+because ``x+xi-1+k`` reaches 9 pixels either side of ``x``. Of word w-3 only the last pixel is
+ever read, so ``window_q[0]`` exists only in lane 3, and lanes 0 to 2 hold ``window_q[1]`` to
+``window_q[6]``. The select for tap k of lane L is a 16:1 mux over window positions L+k+3 to
+L+k+18 (pixel positions in the 28-pixel window). Away from the row ends its code is ``xi`` + 8,
+and near the ends it is overridden to pick this row's edge pixel, so the window can run across
+row boundaries.
 
-A row is 512 / 4 = 128 words, so a sweep of eight rows takes 8 x 128 = 1,024 cycles with no
-bubble from row to row. The sensor needs 1,024 cycles to deliver a frame at four pixels per cycle,
-plus at least 16 cycles of blanking, so the minimum frame period is 1,024 + 16 = 1,040 cycles. A
-sweep starts at most 4 cycles after its frame's last word and ends 1,027 cycles after it, which is
-13 cycles before the next frame but one can start and need that buffer. One line leaves per
-frame, so the line rate is 120 MHz / 1,040 = 115,385 lines/s. The workload run measures the
-period between line starts and prints it as ``FIGURE line_cycles``.
+The sweep's first word and its kernel SRAM read are issued in the same cycle T. The hold register
+``taps_hold`` has the entry from T+3 and keeps it until 3 cycles after the next sweep's kernel
+read. Each lane loads ``tap_q`` from it at T+8, as the first word passes the select stage. The
+datapath reports itself busy from T+1 to T+14 of every word.
+
+A stop abandons the current pass at once. The last three words issued before it select window
+words that were never fetched, so the line that was leaving carries wrong values in its last
+words. It never ends with ``line_eol`` and is not a valid line.
+
+A row is 512 / 4 = 128 words, so a sweep of eight rows takes 8 x 128 = 1,024 cycles with no bubble
+from row to row. The sensor needs 1,024 cycles to deliver a frame at four pixels per cycle, plus at
+least 16 cycles of blanking, so the minimum frame period is 1,024 + 16 = 1,040 cycles. With the
+engine free, a sweep issues its first word 4 cycles after its frame's last word (cycle L+4 for a
+last word in cycle L) and its last word at L+1,027. That is 13 cycles before the next frame's last
+word, so at the minimum period every sweep finds the engine free, and the buffer is free again 29
+cycles before the frame after next takes it. One line leaves per frame, so the line rate is
+120 MHz / 1,040 = 115,385 lines/s. The workload run measures the period between line starts and
+prints it as ``FIGURE line_cycles``.
 
 At ``LANES`` = 2 a sweep takes 2,048 cycles, the minimum frame period becomes 2,048 + 16 = 2,064
 cycles and the line rate 58,140 lines/s.
@@ -265,8 +291,11 @@ Line schedule
 Each row buffer is free, filling or full. A frame that starts takes a free buffer, and a frame
 that finds none is dropped. A frame is judged at the last word of its eighth row. A full frame
 gets a sweep, and any other frame that started while running (dropped or malformed) gets an
-accumulator-only pass of 128 words in its turn. Every frame that starts therefore advances the
-frame count ``f`` and the line stream stays aligned to it.
+accumulator-only pass of 128 words in its turn. The frame count ``f`` advances when a frame's pass
+is queued: at the last word of a full frame, at the start of a frame that finds no free buffer,
+and at the word that makes a frame malformed. Up to four passes wait in the queue behind the one
+being issued. Only a frame that resolves while four wait gets no pass and leaves ``f`` as it is,
+so the line stream stays aligned to ``f``.
 
 In frame ``f`` stage ``s`` adds into slot ``(f - s) mod 8``, so line ``L`` gets stage 0 from frame
 ``L`` and stage 7 from frame ``L + 7``, which also sends it out. Each slot counts its
@@ -284,12 +313,12 @@ of every pass write nothing and passes may follow each other with any gap.
 Example of a dropped frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Suppose the sensor sends frames 8, 9 and 10 back to back with no blanking. Frame 8 fills
-buffer 0 and its sweep starts within 4 cycles of its last word. Frame 9 fills buffer 1 in the next
-1,024 cycles and is judged full. Frame 10 starts in the cycle after frame 9's last word, while the
-sweep of frame 8 still holds buffer 0 for a few more cycles, so no buffer is free. Frame 10 is
-dropped (``CNT_DROPPED`` + 1), its words are ignored until the next start of frame, and it joins
-the pass queue behind the sweep of frame 9 as an accumulator-only pass. Frame 11 follows frame
+Suppose the sensor sends frames 8, 9 and 10 back to back with no blanking. Frame 8 fills buffer 0
+and its sweep starts 4 cycles after its last word. Frame 9 fills buffer 1 in the next 1,024 cycles
+and is judged full. Frame 10 starts in the cycle after frame 9's last word, while the sweep of frame
+8 still holds buffer 0 for a few more cycles, so no buffer is free. Frame 10 is dropped
+(``CNT_DROPPED`` + 1), its words are ignored until the next start of frame, and at its start it
+joins the pass queue behind the sweep of frame 9 as an accumulator-only pass. Frame 11 follows frame
 10's 1,024 ignored words and finds buffer 0 free again.
 
 .. list-table::
@@ -360,22 +389,33 @@ The two clocks are asynchronous. There are two modes, ``func`` and ``shift``. In
 ``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and released through a
 two-stage synchronizer, which ``scan_mode`` bypasses. ``hresetn`` resets the ``hclk`` domain and is
 used directly, because AHB-Lite releases it on a rising edge of ``hclk``. It is timed as an AHB
-input, so the slave takes an address phase in the first cycle after reset.
+input, so the slave takes an address phase in the first cycle after reset. The ``clk`` side never
+samples the ``hresetn`` port. It synchronizes ``hclk_up``, an ``hclk`` register that ``hresetn``
+clears asynchronously and the first ``hclk`` edge after release sets, so the crossing starts at a
+register. Synchronizing the port itself put the 9 ns AHB input budget inside the 8.333 ns bound on
+the crossing, which no layout can meet (r02). Each side sees the other's reset within about
+3 cycles of its own clock.
 
 Three crossings carry control, kernel entries and counter snapshots from ``hclk`` to ``clk``. Each
-is a four-phase level handshake with held data, and the receiver acts on a request only while
-its own acknowledge is low, so a reset of either side can neither replay nor invent a transfer.
-Single status bits cross through two-flop synchronizers. What each reset does alone, the minimum
-reset length of 100 ns and the first access after each reset are given in the interface
-specification (section Resets).
+is a four-phase level handshake with held data. The ``hclk`` side raises a request only while its
+own request and the synchronized acknowledge are both low. The acknowledge synchronizers reset
+to 1, so after ``hresetn`` the ``hclk`` side waits until it has seen the ``clk`` side idle. The
+``clk`` side acts on a request only while its own acknowledge is low, the ``hclk`` domain is out of
+reset, and it has seen the request low once since its own reset (it is armed). The kernel table
+also waits until no table access is in progress. So a reset of either side can neither replay
+nor invent a transfer, and a request left high across an ``rst_n`` is not served. Single status
+bits cross through two-flop synchronizers. What each reset does alone, the minimum reset length
+of 100 ns and the first access after each reset are given in the interface specification
+(section Resets).
 
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle at 54% starting utilization, counted as the scan netlist's cell
-area plus the macros over the core. Cell area is an estimate until trial synthesis. The sizes
-below follow from the macro sizes in the kit's LEF, a core margin of 30.24 um (eight rows) for
-the core ring, a die height on a 0.84 um step, and a halo of 10 um around every macro.
+The outline is a 4:1 rectangle at 53.8% starting utilization, counted as the scan netlist's cell
+area plus the macros over the core. The cell area is that of the first synthesis (r01) with every
+register counted as a scan flop, and the outline is the one that the first placement (r02) made
+from it. The sizes follow from the macro sizes in the kit's LEF, a core margin of 30.24 um (eight
+rows) for the core ring, a die height on a 0.84 um step, and a halo of 10 um around every macro.
 
 .. list-table::
    :header-rows: 1
@@ -384,59 +424,64 @@ the core ring, a die height on a 0.84 um step, and a halo of 10 um around every 
    * - Item
      - Size
    * - Macros
-     - 6 x 784.48 x 191.34 + 784.48 x 64.36 = 951,103 um2
-   * - Cells (estimate, flops counted as scan flops)
-     - about 520,000 um2, about 31,000 cells
-   * - Core area at 54%
-     - (520,000 + 951,103) / 0.54 = 2.724 mm2
-   * - Die
-     - 3,454 x 864 um (4:1)
-   * - Core
-     - 3,394 x 803 um, 2.725 mm2, 54.0% utilization
+     - 6 x 784.48 x 191.34 + 784.48 x 64.36 = 951,104 um2
+   * - Cells, flops counted as scan flops (r01)
+     - 443,581 um2 (390,477 um2 and 25,762 cells as synthesized)
+   * - Core area at 53.8%
+     - (443,581 + 951,104) / 0.538 = 2.592 mm2
+   * - Die (r02)
+     - 3,373.44 x 843.36 um (4.000:1)
+   * - Core (r02)
+     - 3,312.96 x 782.46 um at (30.24, 30.24), 2.592 mm2
    * - North band (row memories)
-     - 4 x 784.48 um + 40 um of halos = 3,178 um, leaving a centre gap of 216 um
+     - 4 x 784.48 um + 2 x 20 um = 3,177.92 um, leaving a centre gap of 134.72 um
    * - Middle band
-     - 397 um between the halos, 104 whole rows (393 um)
+     - 378.34 um between the halos
    * - Slice pitch
-     - (3,394 - 20 - 250) / 64 = 48.8 um, so a lane is 781 um wide
+     - (3,312.96 - 20 - 250) / 64 = 47.55 um, so a lane is 760.7 um wide
    * - Rows left to cells
-     - about 1.65 mm2, of which the cells fill about a third
+     - 2.592 - 0.951 = 1.641 mm2 before the halos, of which the placed cells (480,887 um2 in r03)
+       fill about 29%
 
-Data flows from north to south. The four row memories sit in a band along the north edge,
-unrotated with their pins facing south, in two pairs with 20 um between the macros of a pair and
-a gap at the centre for the pixel pins, ``clk``, ``rst_n`` and the writer. The row memories are
-placed on the row grid just below the top of the core, which costs 3 um of the middle band. The
-two accumulators sit at the centre of the south edge and the kernel SRAM east of them, mirrored so
-that their pins face north. The line output pins use the free stretch of the south edge west of
-the accumulators, about 880 um long. The encoder pins sit on the west edge of the middle band, and
-the AHB, BIST and scan pins on its east edge.
+Data flows from north to south. The four row memories sit in a band along the north edge at
+y = 619.92 um, unrotated with their pins facing south, in two pairs with 20 um between the macros
+of a pair (x = 30.24 and 834.72 um, then 1,753.92 and 2,558.40 um). The gap at the centre, from
+x = 1,619.20 to 1,753.92 um, holds the pixel pins, ``clk``, ``rst_n`` and the writer. The row
+memories are placed on the row grid just below the top of the core, which costs 1.44 um of the
+middle band. The two accumulators sit at the centre of the south edge (x = 891.84 and 1,696.80 um)
+and the kernel SRAM east of them (x = 2,501.28 um), all at y = 30.24 um and mirrored so that their
+pins face north. The line output pins use the free stretch of the south edge west of the
+accumulators, from x = 40 to 882 um. The encoder pins sit on the west edge of the middle band, and
+the AHB, ``hclk``, BIST and scan pins on its east edge. Every pin is on Metal2 or Metal3.
 
-The middle band is 803 - 2 x 191.34 - 2 x 10 = 400 um less the 3 um above, so 397 um. It holds the
-lanes from west to east. Each lane is 16 slices, one per bit column, LSB to MSB from west to east,
-and a column holds every datapath register of its bit from fetch at the top down to accumulate at
-the bottom. Spread over the whole core width the pitch would be 53 um. We keep 250 um at the east
-end for the register file, the crossings and the BIST port, and 20 um at the west end for the
-encoder port registers, so the 64 columns share 3,124 um and the pitch is 48.8 um (about 102
-sites). The multipliers are placed around their slices by global placement, and the sequencer sits
-at the centre. The slice column of every register is given in the interface specification
-(section Slice columns). The floorplan script places the slice registers by name before global
-placement and fixes them. Every SRAM read-data register lies within 50 um of its macro's data
-pins, in two rows next to the pins.
+The middle band is 782.46 - 2 x 191.34 - 2 x 10 = 379.78 um less the 1.44 um above, so
+378.34 um. It holds the lanes from west to east. Each lane is 16 slices, one per bit column, LSB to
+MSB from west to east, and a column holds every datapath register of its bit from fetch at the
+top down to accumulate at the bottom. Spread over the whole core width the pitch would be 51.8 um.
+We keep 250 um at the east end for the register file, the crossings and the BIST port, and 20 um
+at the west end for the encoder port registers, so the 64 columns share 3,042.96 um and the pitch
+is 47.55 um (about 99 sites). The multipliers are placed around their slices by global placement,
+and the sequencer sits at the centre. The slice column of every register is given in the
+interface specification (section Slice columns). The floorplan script places the slice registers
+by name before global placement and fixes them. Every SRAM read-data register lies within 50 um of
+its macro's data pins, in two rows next to the pins (the farthest was 18.8 um in r02).
 
 The north band needs a core at least 3,178 um wide plus the centre gap, and we want about 70 um of
 gap for the 53 north pins, the pixel port registers and the clock entry. A core 3,250 um wide
-needs about 395,000 um2 of cells at 54% and 4:1. We keep the condition at about 420,000 um2 of
-cells or more, which leaves a gap of about 100 um. At ``LANES`` = 2 (about 350,000 um2 of cells)
-the core is about 3,197 x 754 um and the gap shrinks to 19 um, which is less than the two halos
-beside it. That floorplan would move one row memory to the south band and stack the kernel SRAM
-over an accumulator, and it is reviewed again before it is used.
+needs about 395,000 um2 of cells at 54% and 4:1, so we set the condition at about 420,000 um2 of
+cells or more. The first synthesis gave 443,581 um2 (r01), and the gap came out at 134.72 um, or
+114.72 um between the halos. At ``LANES`` = 2 (about 350,000 um2 of cells) the core would be about
+3,197 x 754 um and the gap 19 um, less than the two halos beside it. That case would have needed
+one row memory in the south band and the kernel SRAM stacked over an accumulator, and r01 showed
+it is not needed.
 
 Timing budget
 -------------
 
 All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked. Figures from the
-kit's Liberty are the kit's. The rest are estimates until the runs table records placed and routed
-timing.
+kit's Liberty are the kit's. The rest are estimates, checked where a run has measured them. The
+placed figures below come from r03 (ideal clocks, placement parasitics). The clock tree and
+routing have not been run yet.
 
 SRAM read
 ~~~~~~~~~
@@ -526,8 +571,10 @@ slow corner and 0.08 and 0.03 ns at the fast one (1.32 V, -55 C for the macros).
 A register that drives an SRAM address or data pin from close by therefore needs about one delay
 cell per pin. The row memories, the accumulators and the kernel SRAM have 4 x 73 + 2 x 73 + 54 = 492
 such pins, so we allow about 500 delay cells. The enables meet hold with the early clock. The BIST
-pins are driven through long buffer trees from the east end and should need few. The real count
-comes from hold repair after the clock tree and is recorded in the runs table.
+pins are driven through long buffer trees from the east end and should need few. At placement with
+ideal clocks the worst hold slack is -0.634 ns (r03), and r02 found -0.62 ns at the kernel SRAM's
+``A_DIN``, as this budget expects. The real count comes from hold repair after the clock tree,
+which has not been run yet.
 
 Long crossings
 ~~~~~~~~~~~~~~
@@ -538,7 +585,9 @@ register to the next with no logic but a mux: row-memory data from ``rdata_q`` i
 select from ``window_q`` into ``operand_q``, accumulator read data into ``acc_read_q``, the
 accumulator's write data from ``acc_wdata_q`` to the data pins, and the line output from
 ``acc_sum_q`` into the port registers. Each has 8.333 - 0.40 (clock to Q with OCV) - 0.33 - 0.25 =
-7.35 ns for its wire and repeaters, which we expect a repeated 2.6 mm wire to meet with room. The X
+7.35 ns for its wire and repeaters, which we expect a repeated 2.6 mm wire to meet with room. After
+placement (r03) the row data shows +3.183 ns, the taps +2.179 ns, the window select +2.511 ns and
+the line output +5.770 ns. The accumulator's two crossings are hops of its loop (below). The X
 path is window, select, multiply, four-way sum and round, one stage each. Every other path is one
 register-to-register hop within a lane.
 
@@ -561,6 +610,12 @@ register hops of the accumulator loop must show at least +0.4 ns there, because 
 skew and OCV take about 0.25 ns and routing takes more, and these paths cannot be re-pipelined
 later.
 
+r03 meets both gates. Its worst slack is +0.510 ns, in a tap multiplier (``tap_q`` to
+``product_q``), and the four-way sum follows at +0.54 ns. The row-memory and accumulator reads
+show +0.991 to +0.993 ns and the kernel SRAM read +2.324 ns. The loop hops show +4.486 ns
+(``rdata_q`` to ``acc_read_q``), +2.720 ns (to ``acc_sum_q``), +6.197 ns (to ``acc_wdata_q``) and
++6.264 ns (to the data pins).
+
 DFT
 ---
 
@@ -568,13 +623,18 @@ Full scan uses the kit's reset scan flops (``sg13g2_sdfrbp_1`` and its kin). Syn
 plain flops, which are swapped for their scan twins after the floorplan and stitched by location
 after a first global placement into eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7
 the ``hclk`` domain, so no chain mixes clocks and no lock-up latch is needed. No chain ends on the
-first stage of a synchronizer. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. The RTL
-ties ``scan_out`` to 0, and the scan netlist connects it. ``scan_mode`` bypasses the ``rst_n``
-synchronizer so that the reset stays controllable.
+first stage of a synchronizer. As placed in r03 the ``clk`` chains hold 478 or 479 flops each and
+the ``hclk`` chain 278. ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. The RTL ties
+``scan_out`` to 0, and the scan netlist connects it. ``scan_out`` is a test output. In function
+mode it shows the last flop of its chain, which may be a data register without reset, so it can be
+unknown after reset, and it is not counted among the control outputs. ``scan_mode`` bypasses the
+``rst_n`` synchronizer so that the reset stays controllable.
 
 Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``. Synthesis infers them on enable
-groups, and ``x_interp`` has one ``clock_gate`` per lane, enabled while a token is in flight in
-that part of the pipe. In ``shift`` every gate is open.
+groups (113 gates on 653 register bits in r01) and ties ``SCE`` low, so the scan swap moves every
+inferred gate's ``SCE`` onto ``scan_en``. ``x_interp`` has one ``clock_gate`` per lane, whose
+enable is registered from the OR of the token valid bits at stages 3 to 9. In ``shift`` every
+gate is open.
 
 The SRAMs are not in the chains and are tested through the BIST port. ``bist_port`` registers the
 bus at the east edge and drives every macro's ``A_BIST_*`` pins, with ``A_BIST_CLK`` on the same net
@@ -613,9 +673,9 @@ eight stage rows of frames ``L`` to ``L+7``, their encoder samples, the kernel e
 sweeps read, and its slot's count. Lines interact only through the slot counts, which the model
 tracks. So each line that leaves is checked on its own against the model's line (128 words in
 order, ``line_sol``, ``line_eol``, ``line_partial``), and a mismatch names the line, its frames and
-its slot. Counters and events are checked through snapshots against the model's counts. Where the interface leaves
-an order free (a sample or a kernel commit that races a sweep start), the testbench accepts each
-allowed outcome and nothing else.
+its slot. Counters and events are checked through snapshots against the model's counts. Where the
+interface leaves an order free (a kernel commit that races a sweep start), the testbench accepts
+each allowed outcome and nothing else.
 
 Runs are chosen with ``+test=NAME``. The workload run (``+test=workload``) sends frames at the
 minimum period of 1,040 cycles, prints ``FIGURE line_cycles`` and ``FIGURE lanes``, and gives the
@@ -627,12 +687,14 @@ all runs together stay under 40 s because gate simulation and mutants repeat the
 Sign-off runs the same runs on the synthesized and the final netlists, draws mutants (the runs
 must catch 26 of 30 over all modules and 14 of 20 in control logic), and needs 90% line and branch
 coverage over all runs. The project's own checks add a scan shift simulation through every chain
-and a short four-state simulation in which no control output is unknown after reset. The SRAM
-wrapper asserts the BIST idle rule in every run.
+and a short four-state simulation in which no control output is unknown after reset (``scan_out``
+is left out, see section DFT). The SRAM wrapper asserts the BIST idle rule in every run.
 
 Measured figures
 ----------------
 
-Cell count and area, the outline, placed and routed timing, hold cells, IR drop and power are
-recorded in the runs table, each with the run that made it. Until a figure is there, the figure
-given above is an estimate.
+The runs table records every measured figure with the run that made it, and the figures measured
+so far are given above with their runs: r01 for synthesis, r02 for the outline and r03 for
+placement, which placed 30,580 cells at 55.6% utilization. Clock insertion, routed timing, hold
+cells, IR drop and power have not been run yet, and until they are, the figures given above for
+them are estimates.
