@@ -50,21 +50,17 @@ foreach west [lrange $keys 0 end-1] east [lrange $keys 1 end] {
   }
 }
 
-# Registers of the table: synthesis may drop bits that drive nothing, so a short count is
-# only noted, but a register that is missing whole or is over-counted fails.
+# Registers of the table: every bit that the RTL holds, no more and no fewer
 set group 0
 set total 0
 foreach row $slice_table {
-  lassign $row unit register count width
-  set expected [expr {$count * $width * $slice_lanes}]
+  lassign $row unit register count width rule weight expected
   set have [expr {[dict exists $found $group] ? [dict get $found $group] : 0}]
   incr total $have
   puts [format "%-14s %-12s %5d of %5d" $unit $register $have $expected]
-  if {$have == 0 || $have > $expected} {
+  if {$have != $expected} {
     puts "FAIL count: $unit $register has $have slice registers, the table gives $expected"
     incr failures
-  } elseif {$have < $expected} {
-    puts "NOTE $unit $register: [expr {$expected - $have}] bits absent from the netlist"
   }
   incr group
 }

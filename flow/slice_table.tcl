@@ -1,22 +1,25 @@
 # Datapath slices: the register table and the column geometry
 
-# unit, register, count, width, column of bit b, weight of the free rows above the group
-# Rows run from fetch at the top of a column down to accumulate at its bottom.
+# unit, register, count, width, column of bit b, weight of the free rows above the group, and
+# the register bits of all lanes as the RTL holds them. Rows run from fetch at the top of a
+# column down to accumulate at its bottom.
+# window_q[0] is kept in lane 3 alone (lanes 0..2 never read word w-3), and sum_q holds bits
+# [26:9] alone (bits 8..0 cannot reach the rounded pixel).
 set slice_lanes 4
 set slice_columns 16
 set slice_table {
-  {u_row_fetch   fetch_a_q   1 12 {$b + 1}                   0}
-  {u_row_fetch   fetch_b_q   1 12 {$b + 1}                   0}
-  {u_y_blend     blend_q     1 13 {$b}                       2}
-  {u_x_interp    window_q    7 13 {$b}                       1}
-  {u_x_interp    tap_q       4 12 {$b}                       0.5}
-  {u_x_interp    operand_q   4 13 {$b}                       1}
-  {u_x_interp    product_q   4 25 {min(max($b - 10, 0), 15)} 4}
-  {u_x_interp    sum_q       1 27 {min(max($b - 10, 0), 15)} 2}
-  {u_pixel_round pixel_q     1 13 {$b}                       1}
-  {u_line_accum  acc_read_q  1 16 {$b}                       0.5}
-  {u_line_accum  acc_sum_q   1 16 {$b}                       1}
-  {u_line_accum  acc_wdata_q 1 16 {$b}                       0.5}
+  {u_row_fetch   fetch_a_q   1 12 {$b + 1}                   0    48}
+  {u_row_fetch   fetch_b_q   1 12 {$b + 1}                   0    48}
+  {u_y_blend     blend_q     1 13 {$b}                       2    52}
+  {u_x_interp    window_q    7 13 {$b}                       1   325}
+  {u_x_interp    tap_q       4 12 {$b}                       0.5 192}
+  {u_x_interp    operand_q   4 13 {$b}                       1   208}
+  {u_x_interp    product_q   4 25 {min(max($b - 10, 0), 15)} 4   400}
+  {u_x_interp    sum_q       1 27 {min(max($b - 10, 0), 15)} 2    72}
+  {u_pixel_round pixel_q     1 13 {$b}                       1    52}
+  {u_line_accum  acc_read_q  1 16 {$b}                       0.5  64}
+  {u_line_accum  acc_sum_q   1 16 {$b}                       1    64}
+  {u_line_accum  acc_wdata_q 1 16 {$b}                       0.5  64}
 }
 
 # Lanes span the middle band from the west edge to the register file at the east end
