@@ -38,3 +38,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/pass.inputs
 		$(EQUIV_BUDGET_S) '$(CLOCKS)' '$(SLOW_LIBERTY)'
 	cd $(EQUIV_WORK) && /usr/bin/time -f 'equivalence took %e s' $(EQUIV) --config job.yaml
 	touch $@
+
+# Clock tree
+# The place and route tool's tree builder spends skew on timing unless it is bounded.
+CTS_ARGS = -max_skew 0.15
