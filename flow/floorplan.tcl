@@ -163,6 +163,19 @@ foreach inst [$block getInsts] {
     [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
 }
 
+# Channel under the centre gap
+# The writer in the gap and the row-memory read data leave horizontally under the inner corners
+# of the row memories, where the first global route overflowed by five tracks. A partial
+# blockage keeps the placer's density there low enough to leave those tracks to the buses.
+set channel_top [expr {round(($north_y - $macro_halo) * 1000)}]
+set channel_bottom [expr {round(($north_y - $macro_halo - $gap_channel_depth) * 1000)}]
+set channel [odb::dbBlockage_create $block \
+  [expr {round(($gap_x0 - $gap_channel_reach) * 1000)}] $channel_bottom \
+  [expr {round(($gap_x1 + $gap_channel_reach) * 1000)}] $channel_top]
+$channel setMaxDensity $gap_channel_density
+# Soft, because the fetch rows of the slices lie under it and are placed first
+$channel setSoft
+
 # Pins
 set north_y0 $north_y
 set south_y1 [expr {$south_y + $acc_height}]

@@ -43,6 +43,10 @@ set core_margin 30.24
 # Die height rounds up to a 0.84 um step, so that the 4:1 width lands on both track pitches
 set die_height_step 0.84
 set macro_halo 10.0
+# Partial blockage under the inner corners of the row memories, by the centre gap
+set gap_channel_depth 50.0
+set gap_channel_reach 200.0
+set gap_channel_density 50
 
 # Macros by instance query; lists run west to east
 set row_memories u_row_mem_f*_p*.*u_macro

@@ -1,0 +1,114 @@
+# Clock trees for clk and hclk, SRAMs clocked early, post-tree timing repair
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# Slow and fast corners
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters { read_liberty -corner fast $kit_srams/lib/${master}_fast_1p32V_m55C.lib }
+read_db $results/07_repair.odb
+read_constraints
+
+# Tree
+# The kit's fanout limit of 8 holds for clock nets too, so leaf clusters stay
+# at 8 sinks and the root gets a repeater every 160 um along the strip (the
+# builder takes nothing under 40 rows, 151 um).
+# CTS_ARGS carries the layout tool's own options, such as its bound on skew.
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -apply_ndr none {*}[setting CTS_ARGS {}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register clock latency at the slow corner, SRAMs left out
+proc register_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] in $::sram_masters} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# SRAMs one level up the tree
+# The builder balances each SRAM with the registers on a buffer of its own. Its
+# clock pins are moved to that buffer's input net and the buffer is removed,
+# so the SRAM is clocked one buffer delay early (about 0.15 ns at the slow
+# corner, against the 0.3 ns that its read budget allows). Its address and data
+# pins have negative setup and can take it.
+set block [ord::get_db_block]
+set register_mean [register_latency clk]
+puts [format "clk register latency (slow) %.3f ns" $register_mean]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
+foreach name $macros {
+  set clock_pins [get_pins -of_objects [get_cells $name] -filter "is_clock"]
+  if {![llength $clock_pins]} continue
+  set leaf [get_nets -of_objects [lindex $clock_pins 0]]
+  set driver [lindex [get_pins -of_objects $leaf -filter "direction == output"] 0]
+  set buffer [$driver instance]
+  set leaf_loads [get_pins -of_objects $leaf -filter "direction == input"]
+  if {![string match sg13g2_buf_* [get_property $buffer ref_name]]} {
+    puts "WARNING: $name is clocked from [get_full_name $driver], not from a tree buffer, and stays there"
+    continue
+  }
+  set parent [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  set alone [expr {[llength $leaf_loads] == [llength $clock_pins]}]
+  set parent_loads [llength [get_pins -of_objects $parent -filter "direction == input"]]
+  set fanout [expr {$parent_loads + [llength $clock_pins] - ($alone ? 1 : 0)}]
+  if {$fanout > 8} {
+    puts "WARNING: $name stays on its own tree buffer: [get_full_name $parent] would drive $fanout pins"
+    continue
+  }
+  foreach pin $clock_pins {
+    disconnect_pin [get_full_name $leaf] $pin
+    connect_pin [get_full_name $parent] $pin
+  }
+  if {$alone} {
+    set buffer_name [get_full_name $buffer]
+    disconnect_pin [get_full_name $parent] [get_pins $buffer_name/A]
+    delete_instance $buffer_name
+    delete_net [get_full_name $leaf]
+  }
+  estimate_parasitics -placement
+  set arrival [get_property [lindex $clock_pins 0] arrival_max_rise]
+  puts [format "%s clocked from %s at %.3f ns, %.3f ns before the register mean" \
+    $name [get_full_name $parent] $arrival [expr {$register_mean - $arrival}]]
+}
+detailed_placement
+
+# Constraints again, against the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair at both corners
+# Hold into the SRAMs' address and data pins is long (up to 1.38 ns at the slow
+# corner), and a margin of 0.03 ns has been seen to leave nothing at sign-off,
+# so hold is repaired to 0.1 ns.
+set hold_margin 0.1
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Reports
+set reports $results/reports
+file mkdir $reports
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner > $reports/cts_skew_$corner.rpt
+  report_clock_latency -corner $corner > $reports/cts_latency_$corner.rpt
+  report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/cts_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold_$corner.rpt
+  puts "cts $corner worst setup and hold:"
+  report_checks -corner $corner -path_delay max -format end -group_path_count 1
+  report_checks -corner $corner -path_delay min -format end -group_path_count 1
+}
+
+write_db $results/08_cts.odb

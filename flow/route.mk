@@ -1,0 +1,152 @@
+# Clock tree, routing, ECO, GDS and hand-off views
+# Included by the Makefile, whose update_stamp and FORCE it uses, after tools/tools.mk (PNR).
+
+LAYOUT_DIR ?= build/$(TOP)
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC_FILES ?= $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+LAYOUT_THREADS ?= 8
+SHIFT_SDC ?= constraints/shift.sdc
+PLACED_DB ?= $(LAYOUT_DIR)/07_repair.odb
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+CORNERS = slow fast typ
+
+# Each stage's threads are pinned to as many fixed cores, so that run times
+# repeat on the shared machine.
+ROUTE_CORES ?= 0-$(shell expr $(LAYOUT_THREADS) - 1)
+ROUTE_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_SDC=$(LAYOUT_SDC) FLOW_THREADS=$(LAYOUT_THREADS) \
+	CTS_ARGS='$(CTS_ARGS)' 
+PINNED = taskset -c $(ROUTE_CORES)
+ROUTE_SETTINGS = flow/settings.tcl $(LAYOUT_SDC_FILES)
+
+# Stage outputs; the ECO's database becomes the final one unless ECO=0
+ECO ?= 1
+CTS_DB = $(LAYOUT_DIR)/08_cts.odb
+ROUTE_DB = $(LAYOUT_DIR)/09_route.odb
+ECO_DB = $(LAYOUT_DIR)/10_eco.odb
+LAST_DB = $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
+FINAL_DB = $(LAYOUT_DIR)/final.odb
+FINAL_GDS = $(LAYOUT_DIR)/final.gds
+VIEWS_DIR = $(LAYOUT_DIR)/views
+LAYOUT_PICTURE = $(LAYOUT_DIR)/layout.png
+LOGS = $(LAYOUT_DIR)/logs
+
+# A stage's log and run time go to the logs, its figures to the terminal, and its
+# last lines too if it fails. Arguments: command, log name, extra environment.
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "layout $(2)"
+	@start=$$(date +%s); \
+	$(ROUTE_ENV) $(3) $(PINNED) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	@grep -h '^\(clk register\|.* clocked from\|WARNING: \|global route\|antenna\|ECO\|worst\|tns\|wrote .*png\)' \
+	  $(LOGS)/$(2).log || true
+endef
+
+.PHONY: cts grt route eco final gds views backend
+
+# Clock tree
+$(CTS_DB).inputs: $(PLACED_DB) flow/cts.tcl $(ROUTE_SETTINGS) FORCE
+	$(call update_stamp,$(PNR) $(CTS_ARGS) $(LAYOUT_SDC))
+
+$(CTS_DB): $(CTS_DB).inputs
+	$(call run_stage,$(PNR) flow/cts.tcl,cts)
+
+cts: $(CTS_DB)
+
+# Global route alone, to judge overflow and timing before the detailed route
+grt: $(CTS_DB)
+	$(call run_stage,$(PNR) flow/route.tcl,grt,GLOBAL_ROUTE_ONLY=1)
+
+# Routing
+$(ROUTE_DB).inputs: $(CTS_DB) flow/route.tcl $(ROUTE_SETTINGS) FORCE
+	$(call update_stamp,$(PNR) $(LAYOUT_SDC))
+
+$(ROUTE_DB): $(ROUTE_DB).inputs
+	$(call run_stage,$(PNR) flow/route.tcl,route)
+
+route: $(ROUTE_DB)
+
+# ECO on the routed database
+$(ECO_DB).inputs: $(ROUTE_DB) flow/eco.tcl $(ROUTE_SETTINGS) FORCE
+	$(call update_stamp,$(PNR) $(LAYOUT_SDC))
+
+$(ECO_DB): $(ECO_DB).inputs
+	$(call run_stage,$(PNR) flow/eco.tcl,eco)
+
+eco: $(ECO_DB)
+
+# Final database, DEF, netlist and parasitics
+$(FINAL_DB): $(LAST_DB)
+	for ext in odb def v $(addsuffix .spef,$(CORNERS)); do \
+	  cp $(basename $<).$$ext $(LAYOUT_DIR)/final.$$ext || exit 1; done
+
+final: $(FINAL_DB)
+
+# GDS and picture
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+GDS_ARGS = --tech-lef $(firstword $(GDS_LEFS)) --lef $(wordlist 2,99,$(GDS_LEFS)) --cell-gds $(GDS_CELLS) \
+	--layer-map $(KLAYOUT_TECH)/sg13g2.map --layer-properties $(KLAYOUT_TECH)/sg13g2.lyp
+
+$(FINAL_GDS).inputs: $(FINAL_DB) flow/finish.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(call update_stamp,$(GDS_ARGS))
+
+$(FINAL_GDS): $(FINAL_GDS).inputs
+	$(call run_stage,$(PYTHON_EXE) flow/finish.py --def $(LAYOUT_DIR)/final.def --gds $@ \
+	  --picture $(LAYOUT_PICTURE) $(GDS_ARGS),finish)
+
+gds: $(FINAL_GDS)
+
+# Hand-off views: LEF, Liberty at slow and fast, netlist, SDC, SPEF and GDS
+$(VIEWS_DIR)/$(TOP).lef.inputs: $(FINAL_DB) flow/views.tcl $(ROUTE_SETTINGS) FORCE
+	$(call update_stamp,$(PNR) $(LAYOUT_SDC))
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP).lef.inputs
+	$(call run_stage,$(PNR) flow/views.tcl,views_abstract,VIEW_KIND=abstract)
+	$(call run_stage,$(PNR) flow/views.tcl,views_slow,VIEW_KIND=timing VIEW_CORNER=slow)
+	$(call run_stage,$(PNR) flow/views.tcl,views_fast,VIEW_KIND=timing VIEW_CORNER=fast)
+	for corner in $(CORNERS); do cp $(LAYOUT_DIR)/final.$$corner.spef $(VIEWS_DIR)/$(TOP).$$corner.spef; done
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
+
+backend: views
+
+SIGNOFF_PREREQUISITES += $(FINAL_GDS)
+
+# Checks of the routed layout
+.PHONY: check-clock-tree check-topmetal2 check-utilization checks-route checks-route-bad
+
+check-clock-tree: $(FINAL_DB)
+	@mkdir -p $(LOGS)
+	@for sdc in $(LAYOUT_SDC) $(SHIFT_SDC); do for corner in $(CORNERS); do \
+	  mode=$$(basename $$sdc .sdc); log=$(LOGS)/clock_tree_$${mode}_$$corner.log; \
+	  CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(LAYOUT_DIR)/final.$$corner.spef CHECK_SDC=$$sdc \
+	    CHECK_CORNER=$$corner $(PNR) checks/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	  grep "^\($$mode \|PASS\|FAIL\)" $$log; test $$status -eq 0 || exit 1; done; done
+
+check-topmetal2: $(FINAL_GDS)
+	$(PYTHON_EXE) checks/topmetal2.py $(FINAL_GDS)
+
+check-utilization: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) $(PNR) checks/utilization.tcl
+
+checks-route: check-clock-tree check-topmetal2 check-utilization
+
+# Each check must fail on its small bad input, by its own FAIL line and not by a crash
+define expect_fail
+	@output=$$($(1) 2>&1); status=$$?; echo "$$output" | grep '^FAIL:' | tail -3; \
+	  test $$status -ne 0 && echo "$$output" | grep -q '^FAIL:'
+endef
+
+checks-route-bad:
+	$(call expect_fail,CHECK_VERILOG=tests/cases/route_checks/clock_slew_bad.v \
+	  CHECK_SDC=tests/cases/route_checks/clock_slew_bad.sdc CHECK_CORNER=slow $(PNR) checks/clock_tree.tcl)
+	$(call expect_fail,$(PYTHON_EXE) checks/topmetal2.py tests/cases/route_checks/topmetal2_bad.txt)
+	$(call expect_fail,CHECK_DEF=tests/cases/route_checks/utilization_bad.def $(PNR) checks/utilization.tcl)
+	@echo "every route check failed on its bad input"
