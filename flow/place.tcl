@@ -14,6 +14,15 @@ detailed_placement
 check_placement
 global_connect
 
+# Channel blockage
+# The partial blockage under the centre gap only guides global placement. DEF has no way to
+# write a blockage that is both soft and partial, so it is taken out before any DEF is written.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -120,7 +120,7 @@ backend: views
 SIGNOFF_PREREQUISITES += $(FINAL_GDS)
 
 # Checks of the routed layout
-.PHONY: check-clock-tree check-topmetal2 check-utilization checks-route checks-route-bad
+.PHONY: check-clock-tree check-topmetal2 check-utilization check-routed-slices checks-route checks-route-bad
 
 check-clock-tree: $(FINAL_DB)
 	@mkdir -p $(LOGS)
@@ -136,7 +136,12 @@ check-topmetal2: $(FINAL_GDS)
 check-utilization: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(PNR) checks/utilization.tcl
 
-checks-route: check-clock-tree check-topmetal2 check-utilization
+# Slices and read-data registers must hold through timing repair and routing
+check-routed-slices: $(FINAL_DB)
+	CHECK_DEF=$(LAYOUT_DIR)/final.def $(LAYOUT_CHECK) checks/slice_check.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/final.def $(LAYOUT_CHECK) checks/rdata_distance.tcl
+
+checks-route: check-clock-tree check-topmetal2 check-utilization check-routed-slices
 
 # Each check must fail on its small bad input, by its own FAIL line and not by a crash
 define expect_fail
