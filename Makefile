@@ -21,7 +21,7 @@ EQUIV_DIR := $(BUILD)/equiv
 # Layout and checks that make signoff needs beyond synthesis and equivalence
 SIGNOFF_PREREQUISITES ?= backend layout-checks checks-route
 
-.PHONY: all synth equiv bench early ci signoff FORCE
+.PHONY: all synth equiv bench early ci model-check signoff FORCE
 all: synth
 
 # Content stamps
@@ -59,9 +59,23 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-ci: bench early equiv layout-checks
+# Landing checks, each run even when an earlier one fails, with a closing count
+CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest
 
-signoff: synth equiv $(SIGNOFF_PREREQUISITES)
+model-check:
+	python3 -m unittest discover -s model
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 FORCE:
