@@ -17,6 +17,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 # See above: scan_mode bypasses the reset synchronizer in test mode.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets inactive while it shifts, so no reset pin changes in this mode.
+set_case_analysis 1 [get_ports rst_n]
+# See above: hresetn is held inactive too.
+set_case_analysis 1 [get_ports hresetn]
 
 source [file join $constraints_dir boundary.sdc]
 

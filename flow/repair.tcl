@@ -12,8 +12,16 @@ read_constraints
 # scan enable with all its loads: the case is lifted for this step so that it gets a tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
+unset_case_analysis [get_ports $scan_mode_port]
+
+# Port buffers
+# Every port gets a buffer of its own, so that no port net also feeds logic (an output
+# register's hold mux, the AHB address decode) and the chip sees one known driver or load.
+buffer_ports -inputs -outputs
+
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
+set_case_analysis 0 [get_ports $scan_mode_port]
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement

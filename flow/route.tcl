@@ -57,7 +57,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set diode [odb::dbInst_create $block $diode_master port_diode_[$bterm getName]]
+  # Bus brackets would be escaped differently in the DEF and the SPEF, so they become underscores
+  set diode_name port_diode_[string map {[ _ ] {}} [$bterm getName]]
+  set diode [odb::dbInst_create $block $diode_master $diode_name]
   lassign [$bterm getFirstPinLocation] found x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED

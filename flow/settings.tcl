@@ -75,6 +75,7 @@ set scan_twins {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_enable scan_en
+set scan_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 8
