@@ -21,27 +21,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tdi_corrector_tb",
-    "files": ["tb/models/sg13g2_slgcp_1.v", "tb/tdi_corrector_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/models/sg13g2_slgcp_1.v",
+      "tb/tdi_corrector_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=kernel_edges +seed=2",
+      "+test=framing_errors +seed=3",
+      "+test=encoder_enable +seed=4",
+      "+test=ahb_regs +seed=5",
+      "+test=bist +seed=6",
+      "+test=table_race +seed=7",
+      "+test=reset_table +seed=8",
+      "+test=reset_control +seed=9",
+      "+test=reset_table +seed=10",
+      "+test=replay_basic",
+      "+test=replay_framing"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tdi_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "line_cycles_at_four_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Functional Decompositions for Hardware Verification (K. McMillan)"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "line_cycles_at_four_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Functional Decompositions for Hardware Verification (K. McMillan)"
+    ]
+  }
 }
