@@ -2256,6 +2256,24 @@ module tdi_corrector_tb;
     wait_status(ST_BIST, 0, 100, "BIST cleared");
     reg_check(A_CTRL, 32'h1, "CTRL after a BIST session");
     check_counters("after BIST");
+
+    // clk slower than hclk
+    // The handshakes must not depend on the ratio of the two asynchronous clocks, so the control,
+    // table and snapshot transfers and a few frames are repeated with clk at 45 ns.
+    clk_period = 45.0;
+    repeat (4) @(posedge clk);
+    load_table(1);
+    verify_table("table read-back with clk slower than hclk");
+    start_running();
+    push_good(0, 16);
+    push_good(1, 16);
+    push_good(0, 40);
+    wait_lines(6000, "lines with clk slower than hclk");
+    check_counters("counters with clk slower than hclk");
+    stop_running(32'h1);
+    clk_period = 8.333;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    repeat (4) @(posedge clk);
   endtask
 
   // BIST entry and exit with traffic, every macro with several backgrounds
