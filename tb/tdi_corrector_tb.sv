@@ -1852,13 +1852,20 @@ module tdi_corrector_tb;
     push_frame(o, last);
     push_good(0, 0);
 
-    // short frame followed early by a good one while the previous sweep runs
-    o = fo_default();
-    o.rows = 2;
-    o.idle_after = 0;
-    o.samp = 1'b0;
-    push_frame(o, last);
-    push_good(0, 60);
+    // short frame followed early by a good one while the previous sweep runs, once with each
+    // buffer holding the short frame
+    for (int turn = 0; turn < 2; turn++) begin
+      if (turn == 1) begin
+        push_good(0, 40);
+        push_good(0, 0);
+      end
+      o = fo_default();
+      o.rows = 2;
+      o.idle_after = 0;
+      o.samp = 1'b0;
+      push_frame(o, last);
+      push_good(0, 60);
+    end
 
     // a long row in each row position
     for (int r = 0; r < 8; r++) begin
