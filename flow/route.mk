@@ -155,3 +155,21 @@ checks-route-bad:
 	$(call expect_fail,$(PYTHON_EXE) checks/topmetal2.py tests/cases/route_checks/topmetal2_bad.txt)
 	$(call expect_fail,CHECK_DEF=tests/cases/route_checks/utilization_bad.def $(PNR) checks/utilization.tcl)
 	@echo "every route check failed on its bad input"
+
+# IR-drop feed points of the sign-off configuration, from the routed stripes
+signoff/$(TOP).power.toml: $(FINAL_DB) flow/feed_points.py
+	python3 flow/feed_points.py $(LAYOUT_DIR)/final.def $@
+
+SIGNOFF_PREREQUISITES += signoff/$(TOP).power.toml
+
+# Hold at every SRAM input, slow and fast, on the routed layout
+check-sram-hold: $(FINAL_DB)
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF_SLOW=$(LAYOUT_DIR)/final.slow.spef \
+	  CHECK_SPEF_FAST=$(LAYOUT_DIR)/final.fast.spef $(LAYOUT_CHECK) checks/sram_hold.tcl
+
+checks-route: check-sram-hold
+
+# The hold check must fail on the placed layout, whose SRAM inputs are not yet padded
+check-sram-hold-bad: $(LAYOUT_DIR)/placed.def
+	$(call expect_fail,CHECK_DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_CHECK) checks/sram_hold.tcl)
+checks-route-bad: check-sram-hold-bad

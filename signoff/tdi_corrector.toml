@@ -1,5 +1,5 @@
 # tdi_corrector: sign-off configuration that follows the implementation
-include = "signoff/tdi_corrector.limits.toml"
+include = ["signoff/tdi_corrector.limits.toml", "signoff/tdi_corrector.power.toml"]
 design = "design.json"
 
 [files]
