@@ -269,6 +269,7 @@ module tdi_corrector_tb;
   int          m_ambiguous = 0;
   int          m_lines_seen = 0;
   int          m_shadow_miss = 0;
+  int          m_buffer1_cuts = 0;
   int          race_old = 0;
   int          race_new = 0;
 
@@ -407,6 +408,7 @@ module tdi_corrector_tb;
   function automatic void m_frame_start(int c);
     bit definite = 1'b0;
     bit maybe = 1'b0;
+    bit cut_buffer1 = (fr_state == 1) && (fr_buf == 1);
     int b = -1;
     if (fr_state == 1) m_malformed(c);
     if (m_unc) m_unc_activity++;
@@ -427,6 +429,7 @@ module tdi_corrector_tb;
       m_resolve(c, 1'b0, 1'b1);
       return;
     end
+    if (cut_buffer1 && b == 0) m_buffer1_cuts++;
     buf_busy[b] = 1;
     fr_buf = b;
     fr_ring = ring_next;
@@ -1913,9 +1916,23 @@ module tdi_corrector_tb;
     end
     push_good(0, 40);
 
+    // a frame in buffer 1 cut by a start of frame once buffer 0 is free again
+    // The new frame takes buffer 0, so buffer 1 must be free for the frame after it, which
+    // starts while buffer 0 is being swept.
+    push_idle(3000);
+    push_good(0, 16);
+    o = fo_default();
+    o.rows = 7;
+    o.idle_after = 200;
+    push_frame(o, last);
+    push_good(0, 16);
+    push_good(0, 16);
+    push_good(0, 16);
+
     // later lines after the errors
     for (int i = 0; i < 8; i++) push_good(0, 30);
     wait_lines(12000, "framing errors");
+    if (m_buffer1_cuts == 0) fail("framing errors: no frame in buffer 1 was cut by a start of frame that took buffer 0");
     reg_wr(A_IRQ_ENABLE, 32'h0000_0002);
     m_irqen = 32'h2;
     check_counters("framing errors");
