@@ -1,0 +1,59 @@
+r05: routed sign-off
+====================
+
+After the fixes of r04 the routed layout was signed off group by group and then with
+``make signoff`` (commit b003ddd and later, 8 threads). Every check passed except ``record``,
+which needs this run's figures in ``runs/signoff.csv`` first:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   ERROR record       runs/signoff.csv has no row for tdi_corrector
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed layout
+   * - Setup slack, func, slow
+     - +0.213 ns
+   * - Hold slack, func, fast
+     - +0.133 ns
+   * - Setup slack, shift, slow
+     - +6.085 ns
+   * - Clock skew / insertion, clk, slow
+     - 0.181 ns / 2.43 ns
+   * - Port skew
+     - 0.096 ns
+   * - Cells placed (with fill and diodes) / cell area
+     - 33,648 / 520,987 um2
+   * - Utilization
+     - 56.8%
+   * - Wire length
+     - 3.13 m (nothing above Metal5)
+   * - Router and DRC markers
+     - 0 / 0
+   * - Power at the workload
+     - 70.8 mW (24.6 mW of it in the SRAMs)
+   * - Static IR drop, from the strap feed points
+     - 0.07% (0.85 mV)
+
+The worst setup path after routing is the synchronized reset's recovery to
+``u_datapath.u_line_accum`` (+0.13 ns in the layout tool's own report): repair strung about 25
+buffers along the 709-load reset net. It meets, but it is the path to watch.
+
+Hold at every SRAM input after the tree (R10), from ``checks/sram_hold.tcl`` on the routed
+layout: worst +0.381 ns at the slow corner (``u_kernel_mem`` ``A_DIN``) and +0.136 ns at the fast
+corner (``u_kernel_mem`` ``A_WEN``).
+
+On the routed DEF all 1,589 slice registers lie in their columns and in order, every read-data
+register lies within 18.8 um of its macro, and the clock-tree, TopMetal2 and utilization checks
+pass. The mutation check reached 26 of 30 over all modules (four survivors, in the test plan) and
+the control draw passed.
