@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it against the
 requirements and the kit's data: areas and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below
-was shown with a failing case and fixed in the plan, and the specification states the result. A
-run that does not exist yet is marked "not yet run".
+was shown with a failing case and fixed in the plan, and the specification states the result.
+Bench runs are named by their ``+test`` argument, and their results are those of the routed
+sign-off (r05).
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -23,8 +24,8 @@ run that does not exist yet is marked "not yet run".
      - serious
      - Window registers, then a select stage into per-lane operand registers as a cycle of its
        own, then the multipliers.
-     - Window select crossing at +2.511 ns after placement (r03). Bench run over all 16 values of
-       ``xi`` with edge replication at both row ends (``+test=kernel_edges``), not yet run.
+     - Window select crossing at +2.511 ns after placement (r03). ``+test=kernel_edges`` (all 16
+       values of ``xi``, edge replication at both row ends) passes.
    * - R2
      - The accumulator's write register cannot sit both next to the macro and in its slice (lane 0
        bit 0 near x = 26 um, its data pin on bank 1 near x = 1,718 um), so about 120 registers
@@ -32,7 +33,7 @@ run that does not exist yet is marked "not yet run".
      - serious
      - ``acc_wdata_q`` is a slice register and its wire to the pin is a cycle of its own. One table
        gives every datapath register's column.
-     - Slice check after placement (r03). Slice check after routing, not yet run.
+     - Slice check passes after placement (r03) and on the routed DEF (r05).
    * - R3
      - Frame f is dropped, so line f-7 never leaves and later lines shift. Slot f mod 8 still holds
        stages 0 to 6 of line f-8, sweep f+1 adds to it, and a uniform pixel of 4,000 leaves as
@@ -41,14 +42,13 @@ run that does not exist yet is marked "not yet run".
      - Every frame that resolves while running advances the schedule unless four passes already
        wait, an unswept frame gets an accumulator-only pass, and a slot with count 0 is written
        without being read.
-     - Bench run with dropped and malformed frames checking line count, partial flags and later
-       values, not yet run.
+     - ``+test=framing_errors`` passes.
    * - R4
      - With ``hresetn`` released through a synchronizer, the slave is still in reset at the
        master's first address phase, and the transfer is lost with OKAY.
      - serious
      - ``hresetn`` is used directly and timed as an AHB input.
-     - Bench run with a write and a read in the first cycle after each reset, not yet run.
+     - ``+test=ahb_regs`` passes (after ``hresetn``, after ``rst_n`` and after both).
    * - R5
      - With toggle handshakes, after an odd number of table writes req = ack = 1. ``hresetn``
        alone drops req and the ``clk`` side writes cleared data. ``rst_n`` alone replays the last
@@ -57,8 +57,7 @@ run that does not exist yet is marked "not yet run".
      - Four-phase level handshakes that act only while the receiver's acknowledge is low, held
        data without reset, each side aware of the other's reset, ERROR toward a domain in reset,
        reload of the control copy after ``rst_n``, a minimum reset length of 100 ns.
-     - Bench runs with each reset alone and both together at 100 ns, in each cycle of a table
-       write, a control write and a snapshot, from a random start state, not yet run.
+     - ``+test=reset_table`` (two seeds) and ``+test=reset_control`` pass.
    * - R6
      - Switching ``A_BIST_EN`` while the writer or the accumulator tail is active breaks the
        macro's idle rule. A table write during BIST completes with OKAY and does nothing.
@@ -67,15 +66,14 @@ run that does not exist yet is marked "not yet run".
        drops frames, table accesses get ERROR, the session clears ``TABLE_VALID``.
        ``A_BIST_CLK`` shares ``A_CLK``'s net. ``rst_n`` must not be asserted during a session,
        because it drops ``A_BIST_EN`` at once.
-     - Wrapper assertion on the idle rule, active in every run (``+test=workload``). Bench run
-       entering and leaving BIST with frames and table accesses in flight, not yet run.
+     - Wrapper assertion on the idle rule, active in every run. ``+test=bist`` passes.
    * - R7
      - Entry p holds [0, 1024, 0, 0] and software writes [-64, 576, 576, -64] as two 32-bit
        halves. A sweep between the two SRAM writes uses [-64, 576, 64, 0] for a whole frame.
      - serious
      - The low half is held in the register file and the whole entry is committed in one
        handshake on the high write. A sweep uses the entry as read at its start.
-     - Bench run whose table writes race sweep starts, not yet run.
+     - ``+test=table_race`` passes.
    * - R8
      - A loop hop at -0.40 ns passes the -0.42 ns gate after placement, then loses about 0.25 ns
        to the tree's skew and OCV and more to routing. The loop can take neither a sixth cycle
@@ -98,7 +96,7 @@ run that does not exist yet is marked "not yet run".
        at the fast. A register 20 um away misses it by about 0.4 ns.
      - minor
      - The budget counts one delay cell for each SRAM input driven from close by, about 500.
-     - Routing run record (hold at slow and fast), not yet run.
+     - Hold at every SRAM input after the tree is +0.381 ns slow and +0.136 ns fast (r05).
    * - R11
      - The read-path budget used a flop setup of 0.15 ns. The reset scan flop needs about 0.33 ns,
        so the margin is 0.8 ns, not 1.0.
@@ -117,25 +115,25 @@ run that does not exist yet is marked "not yet run".
      - minor
      - Taps are signed 2.10 in 12 bits with unity at 1024. Products are unsigned 13-bit by signed
        12-bit.
-     - Bench run with unity, negative and largest taps on full-scale pixels, not yet run.
+     - ``+test=kernel_edges`` passes.
    * - R14
      - A short frame followed early by the next was dropped although a buffer was free, because
        the rule looked at the active sweep.
      - minor
      - Buffers are free, filling or full, and a frame is dropped only when none is free.
-     - Bench run with a short frame followed early by a good one, not yet run.
+     - ``+test=framing_errors`` passes (the short frame in each buffer).
    * - R15
      - Row 7 with 130 words wraps to word 0 and writes into the buffer being swept.
      - minor
      - Extra words are dropped and counted, and the frame is kept.
-     - Bench run with a long row in each row position, not yet run.
+     - ``+test=framing_errors`` passes.
    * - R16
      - A sample 20 cycles after the frame's last word arrives after the sweep has started, and no
        rule binds it to a frame.
      - minor
      - A frame's sample is the last one between its start of frame and the start of its sweep.
        With none, the previous sample is reused and counted.
-     - Bench run with late and missing samples, not yet run.
+     - ``+test=encoder_enable`` passes.
 
 A later review of the plan's enable, reset and BIST rules found four more cases.
 
@@ -153,7 +151,7 @@ A later review of the plan's enable, reset and BIST rules found four more cases.
        so the new frames' rows are added to old line sums.
      - serious
      - Slot counts are cleared and both buffers freed whenever the block starts running.
-     - Bench run that disables and re-enables in mid-traffic, not yet run.
+     - ``+test=encoder_enable`` passes.
    * - R18
      - ``rst_n`` asserts during a kernel SRAM write and damages the entry, while ``TABLE_VALID``
        on ``hclk`` survives, so the block runs on the damaged table once its control copy is
@@ -161,18 +159,18 @@ A later review of the plan's enable, reset and BIST rules found four more cases.
      - serious
      - ``rst_n`` clears ``TABLE_VALID`` through the ``hclk`` side's view of the ``clk`` domain's
        reset.
-     - Bench run with ``rst_n`` at the minimum length in each cycle of a table write, not yet run.
+     - ``+test=encoder_enable`` and ``+test=ahb_regs`` pass.
    * - R19
      - BIST overwrites the row and accumulator memories while lines are in flight and their slot
        counts stay valid, so the first lines after the session carry test patterns.
      - serious
      - BIST entry stops the block (the pass is abandoned, buffers freed, counts cleared), and the
        session clears ``TABLE_VALID``.
-     - Bench run entering BIST with frames in flight, not yet run.
+     - ``+test=bist`` passes.
    * - R20
      - A ninth row after a full frame makes the frame malformed after its sweep has begun, and
        frees the buffer being swept.
      - serious
      - The frame is judged at the last word of its eighth row, and later rows are dropped and
        counted as overrun.
-     - Bench run with extra rows after a full frame, not yet run.
+     - ``+test=framing_errors`` and ``+test=replay_framing`` pass.

@@ -480,8 +480,8 @@ Timing budget
 
 All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked. Figures from the
 kit's Liberty are the kit's. The rest are estimates, checked where a run has measured them. The
-placed figures below come from r03 (ideal clocks, placement parasitics). The clock tree and
-routing have not been run yet.
+placed figures below come from r03 (ideal clocks, placement parasitics), and the routed ones are
+in section Measured figures (r05).
 
 SRAM read
 ~~~~~~~~~
@@ -574,7 +574,7 @@ such pins, so we allow about 500 delay cells. The enables meet hold with the ear
 pins are driven through long buffer trees from the east end and should need few. At placement with
 ideal clocks the worst hold slack is -0.634 ns (r03), and r02 found -0.62 ns at the kernel SRAM's
 ``A_DIN``, as this budget expects. The real count comes from hold repair after the clock tree,
-which has not been run yet.
+and every SRAM input meets hold on the routed layout (section Measured figures).
 
 Long crossings
 ~~~~~~~~~~~~~~
@@ -677,24 +677,147 @@ its slot. Counters and events are checked through snapshots against the model's 
 interface leaves an order free (a kernel commit that races a sweep start), the testbench accepts
 each allowed outcome and nothing else.
 
-Runs are chosen with ``+test=NAME``. The workload run (``+test=workload``) sends frames at the
-minimum period of 1,040 cycles, prints ``FIGURE line_cycles`` and ``FIGURE lanes``, and gives the
-activity for power. The other runs, which the testbench defines, cover framing errors, kernel races, encoder timing, each reset
-alone and both together at the minimum length, and BIST entry and exit with traffic in flight.
-The design review lists which run covers each finding. Every run must end with ``BENCH PASS``, and
-all runs together stay under 40 s because gate simulation and mutants repeat them.
+Runs are chosen with ``+test=NAME`` and a fixed ``+seed``. Every run must end with ``BENCH PASS``,
+and all runs together stay under 40 s because gate simulation and mutants repeat them. The twelve
+runs below take 2.5 s of simulation. The design review lists which run covers each finding.
 
-Sign-off runs the same runs on the synthesized and the final netlists, draws mutants (the runs
-must catch 26 of 30 over all modules and 14 of 20 in control logic), and needs 90% line and branch
-coverage over all runs. The project's own checks add a scan shift simulation through every chain
-and a short four-state simulation in which no control output is unknown after reset (``scan_out``
-is left out, see section DFT). The SRAM wrapper asserts the BIST idle rule in every run.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run (seed)
+     - Covers
+   * - ``workload`` (1)
+     - 24 frames at the minimum period of 1,040 cycles with random pixels and samples, every line
+       and the counters checked, ``FIGURE line_cycles`` and ``FIGURE lanes`` printed, activity for
+       power
+   * - ``kernel_edges`` (2)
+     - all 16 values of ``xi`` with edge replication at both row ends, the extremes of ``yi`` and
+       ``fy``, unity, largest and negative taps on full-scale pixels
+   * - ``framing_errors`` (3)
+     - dropped and malformed frames, a short frame followed early by a good one (with each buffer
+       holding the short frame, and a frame in buffer 1 cut by a start of frame that takes buffer
+       0), a long row in each row position, a ninth row after a full frame, a burst of tiny frames
+       that fills the pass queue, stray ``sof`` and ``sor``
+   * - ``encoder_enable`` (4)
+     - samples at the start of frame, at the last word, up to 2 cycles after it, 20 and 25 cycles
+       late and missing, re-enable after disable, ``rst_n`` alone clearing ``TABLE_VALID``
+   * - ``ahb_regs`` (5)
+     - register and table access, every ERROR case, ``hsel`` = 0, IDLE and BUSY, back-to-back
+       transfers, a write and a read in the first ``hclk`` cycle after each reset and after both,
+       the interrupt, and the handshakes with ``clk`` slower than ``hclk``
+   * - ``bist`` (6)
+     - entry and exit with frames and table writes in flight, all seven macros with four
+       backgrounds and a masked write, accesses in the first 32 cycles ignored, frames during BIST
+       counted as dropped, no stale slot data after a session, the table after BIST and resets
+   * - ``table_race`` (7)
+     - 32 frames with kernel commits racing sweep starts, reads during sweep starts
+   * - ``reset_table`` (8 and 10)
+     - ``rst_n``, ``hresetn`` and both at 100 ns, started in every ``hclk`` cycle of a table write
+       and of a snapshot and in the 8 cycles after, twice each, from a random start state
+   * - ``reset_control`` (9)
+     - the same for the control write, then each reset alone in mid-traffic with a clean restart
+   * - ``replay_basic``, ``replay_framing``
+     - the model's basic and framing cases, bit for bit, counters included
+
+The handshakes must work at any ratio of the two asynchronous clocks, and ``hclk`` is normally
+the slower one. So ``ahb_regs`` repeats the control, table and snapshot transfers and three frames
+with ``clk`` at 45 ns, slower than ``hclk``.
+
+Sign-off runs the same runs on the synthesized and the final netlists, draws mutants and measures
+coverage over all runs. The routed sign-off (r05) gave these results. The mutants were counted
+again after the last testbench additions, which brought all modules from 26 to 27 of 30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Required
+     - Result (r05)
+   * - Bench
+     - every run passes
+     - 16 of 16 items
+   * - Gate simulation
+     - every run on both netlists, from three random start states and from all ones
+     - 24 of 24 items
+   * - Coverage
+     - 90% of lines and branches
+     - pass
+   * - Mutants, all modules
+     - 26 of 30 caught
+     - 27 of 30
+   * - Mutants, control logic
+     - 14 of 20 caught
+     - 20 of 20
+
+Three mutants survive, and none of them can be seen at the ports or registers:
+
+- ``u_datapath.ctl_word_q`` never reset. Every reader of a token word stage is qualified by that
+  stage's valid bit, which is reset, and a valid word carries its own word index. Stale words
+  reach only results that are never loaded, and they are gone 13 cycles after release.
+- ``u_reset_sync.stage_q[0]`` stuck at 1. The ``clk`` domain leaves reset one ``clk`` edge
+  earlier. The interface specification does not fix the release latency to the cycle, and
+  ``STATUS.CLK_RESET`` is seen through an ``hclk`` synchronizer anyway.
+- ``u_sequencer.ctrl_ack_q`` never reset. The acknowledge falls at the first ``clk`` edge of the
+  reset instead of at its assertion. The ``clk`` side cannot act because ``armed`` and
+  ``hclk_alive`` are reset, and the ``hclk`` side sees the late acknowledge only together with
+  ``clk_up`` low, so it behaves as it would with the reset. At most ``STATUS.BUSY`` reads 1 for one
+  ``hclk`` cycle around the reset, which the interface specification does not fix.
+
+The project's own checks were each seen to fail on a broken input:
+
+- slice check, read-data distance and floorplan targets (inputs in ``tests/cases/layout_checks``)
+- reset X, a short four-state simulation in which no control output may be unknown after reset
+  (``scan_out`` is left out, see section DFT), and scan flush, a shift through every chain
+  (``tests/cases/sim_checks``)
+- clock tree, TopMetal2 and utilization (``tests/cases/route_checks``)
+- hold at every SRAM input, which fails on the placed layout before hold padding
+- the model's self-checks (``model/test_model.py``)
+
+The SRAM wrapper also asserts the BIST idle rule in every run.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 15a20bc, whose change selects the counters and the BIST read data by
+case and qualifies the bank assertion by reset. After the freeze an RTL change needs a reason from
+a report, a review or a failing test.
 
 Measured figures
 ----------------
 
-The runs table records every measured figure with the run that made it, and the figures measured
-so far are given above with their runs: r01 for synthesis, r02 for the outline and r03 for
-placement, which placed 30,580 cells at 55.6% utilization. Clock insertion, routed timing, hold
-cells, IR drop and power have not been run yet, and until they are, the figures given above for
-them are estimates.
+The runs table records every measured figure with the run that made it. Synthesis is r01, the
+outline r02 and placement r03, which placed 30,580 cells at 55.6% utilization. The routed layout
+was signed off in r05, with these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (r05)
+     - Routed layout
+   * - Setup slack, ``func``, slow
+     - +0.213 ns
+   * - Hold slack, ``func``, fast
+     - +0.133 ns
+   * - Setup slack, ``shift``, slow
+     - +6.085 ns
+   * - Clock skew and insertion delay, ``clk``, slow
+     - 0.181 ns and 2.43 ns
+   * - SRAM clocks ahead of the registers
+     - 0.11 to 0.24 ns
+   * - Hold at every SRAM input, slow and fast
+     - +0.381 ns and +0.136 ns
+   * - Power at the workload
+     - 70.8 mW
+   * - Static IR drop, from 220 feed points per rail
+     - 0.07%
+   * - Utilization
+     - 56.8%
+   * - DRC and router markers
+     - 0
+   * - LVS
+     - clean
+   * - Slice check and read-data distance on the routed DEF
+     - pass

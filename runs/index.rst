@@ -49,3 +49,23 @@ one. Area is standard-cell area without macros.
      -
      - 30,580
      - 480,887
+   * - `r04 <r04_first_route.rst>`_
+     - 450f4e4
+     - routing, first sign-off
+     - -0.276 (recovery, shift)
+     - -2.206
+     - +0.133
+     - 5, then 0
+     - 0
+     - 33,648
+     - 520,987
+   * - `r05 <r05_signoff.rst>`_
+     - e30f1c1
+     - sign-off passed
+     - +0.213
+     - 0.000
+     - +0.133
+     - 0
+     - 0
+     - 33,648
+     - 520,987
