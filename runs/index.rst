@@ -54,11 +54,11 @@ one. Area is standard-cell area without macros.
      - routing, first sign-off
      - -0.276 (recovery, shift)
      - -2.206
-     - +0.133
+     - (not kept)
      - 5, then 0
      - 0
-     - 33,648
-     - 520,987
+     - (not kept)
+     - (not kept)
    * - `r05 <r05_signoff.rst>`_
      - e30f1c1
      - sign-off passed
