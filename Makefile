@@ -21,7 +21,7 @@ EQUIV_DIR := $(BUILD)/equiv
 # Layout and checks that make signoff needs beyond synthesis and equivalence
 SIGNOFF_PREREQUISITES ?= backend layout-checks checks-route
 
-.PHONY: all synth equiv bench early ci model-check signoff FORCE
+.PHONY: all synth equiv bench early ci model-check checks-sim-final signoff FORCE
 all: synth
 
 # Content stamps
@@ -75,7 +75,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim
+# The reset X and scan flush simulations on the final, routed netlist as well
+checks-sim-final: $(FINAL_DB)
+	$(MAKE) --no-print-directory checks-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
+		RESET_X_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(LAYOUT_DIR)/final.v"
+
+signoff: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 FORCE:

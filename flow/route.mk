@@ -173,3 +173,16 @@ checks-route: check-sram-hold
 check-sram-hold-bad: $(LAYOUT_DIR)/placed.def
 	$(call expect_fail,CHECK_DEF=$(LAYOUT_DIR)/placed.def $(LAYOUT_CHECK) checks/sram_hold.tcl)
 checks-route-bad: check-sram-hold-bad
+
+# Slack of the budget's named paths on the routed layout
+check-routed-paths: $(FINAL_DB)
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF=$(LAYOUT_DIR)/final.slow.spef \
+	  $(LAYOUT_CHECK) checks/routed_paths.tcl
+
+checks-route: check-routed-paths
+
+check-routed-paths-bad: $(FINAL_DB)
+	$(call expect_fail,FLOW_SDC=tests/cases/route_checks/routed_paths_tight.sdc CHECK_DEF=$(LAYOUT_DIR)/final.def \
+	  CHECK_SPEF=$(LAYOUT_DIR)/final.slow.spef $(LAYOUT_CHECK) checks/routed_paths.tcl)
+
+checks-route-bad: check-routed-paths-bad

@@ -53,6 +53,21 @@ Hold at every SRAM input after the tree (R10), from ``checks/sram_hold.tcl`` on 
 layout: worst +0.381 ns at the slow corner (``u_kernel_mem`` ``A_DIN``) and +0.136 ns at the fast
 corner (``u_kernel_mem`` ``A_WEN``).
 
+The budget's named paths on the routed layout (``checks/routed_paths.tcl``, slow corner, with
+the extracted parasitics):
+
+.. code-block:: text
+
+   sram reads (A_DOUT to rdata_q)                  0.946 ns
+   loop rdata_q -> acc_read_q                      4.033 ns
+   loop acc_read_q -> acc_sum_q                    2.112 ns
+   loop acc_sum_q -> acc_wdata_q                   6.084 ns
+   loop acc_wdata_q -> SRAM A_DIN                  5.534 ns
+   crossing window_q -> operand_q (R1)             1.740 ns
+   crossing acc_sum_q -> line port registers (R12) 5.941 ns
+   crossing row rdata_q -> fetch registers         1.925 ns
+   crossing -> lane tap registers                  1.138 ns
+
 On the routed DEF all 1,589 slice registers lie in their columns and in order, every read-data
 register lies within 18.8 um of its macro, and the clock-tree, TopMetal2 and utilization checks
 pass. The mutation check first reached 26 of 30 over all modules with four survivors. One of them
