@@ -129,7 +129,10 @@ one VSS stripe in every 60 um along the whole block. There is one supply, and th
 
 We assume the chip brings TopMetal2 strap pairs (VDD and VSS) that run east to west, along the
 block's long axis, one pair every 200 um of its height, so four pairs cross an 843 um block. Every
-TopMetal1 stripe is fed where it crosses a strap. The block's static IR drop is held within 3% per
+TopMetal1 stripe is fed where it crosses a strap. The pairs are centred at y = 100, 300, 500
+and 700 um from the block's lower edge, with the VDD strap 10 um below the centre and the VSS
+strap 10 um above it, which gives 220 feed points on each rail (``flow/feed_points.py`` writes
+them into the sign-off configuration from the routed DEF). The block's static IR drop is held within 3% per
 rail from those feed points, judged at the typical corner (36 mV at 1.2 V). The drops of the block
 and the chip add, so the chip must budget its own drop, from its pads to the straps, on top of
 ours. The block draws nothing on TopMetal2, and the chip's straps must keep the kit's TopMetal2
