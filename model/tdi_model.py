@@ -3,13 +3,14 @@
 The model covers the running state only (stop, BIST and resets are not modelled). It starts with
 the frame count at 0, every slot count at zero, both row buffers free and the pass queue empty,
 and takes one input record per clk cycle, numbered from 0 as the cycles appear at the ports.
-Pass times use the same numbering. These rules are fixed here where the design contract leaves
-them open:
+Pass times use the same numbering. The rules below are the interface specification's, stated here
+as the model applies them:
 
 1. Pass timing. A pass is ready 3 cycles after the cycle in which its frame is resolved (the last
    word of a full frame, the word that makes a frame malformed, or the start of a dropped frame).
    It issues its first word in the later of that cycle and the cycle after the previous pass's
-   last issue. A sweep issues 1,024 words and an accumulator-only pass 128.
+   last issue. A sweep issues 1,024 words and an accumulator-only pass 128. The model's first
+   issue is the cycle in which the hardware decides the sweep, one cycle before its first token.
 2. A buffer is free for a start of frame from the cycle after its sweep's last issue.
 3. A sample presented in cycle t is stored for every buffer whose frame started in cycle t or
    earlier and whose sweep starts after cycle t. This holds when a backlog delays the sweep
