@@ -19,7 +19,6 @@ set stage 10_eco
 set out $results/$stage
 set hold_margin 0.1
 set diode_cell sg13g2_antennanp
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 file mkdir $reports
 
 # Extracted parasitics of the routed database
@@ -101,32 +100,7 @@ if {$antenna_count > 0} {
 puts "antenna violations after the ECO: $antenna_count"
 check_placement
 
-write_db $out.odb
-write_def $out.def
-write_verilog -remove_cells [get_lib_cells $fill_cells] $out.v
-
-# Parasitics
-# The kit's extraction rules hold one model. The slow and fast corners take its
-# capacitance 12% up and down through the SPEF's unit, as the sign-off does.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out.typ.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set from [open $out.typ.spef]
-  set to [open $out.$corner.spef w]
-  while {[gets $from line] >= 0} {
-    if {[string match {[*]C_UNIT *} $line]} {
-      puts $to "*C_UNIT $scale PF"
-      break
-    }
-    puts $to $line
-  }
-  fcopy $from $to
-  close $from
-  close $to
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $out.$corner.spef
-}
+write_routed $out
 puts "after the ECO:"
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 5 > $reports/${stage}_setup_$corner.rpt

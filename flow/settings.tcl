@@ -120,3 +120,37 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
 }
+
+# Routing
+# Plain fill cells only: decap cells break the kit's rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Routed outputs: database, DEF, netlist and SPEF at three corners, then the SPEF read back.
+# They are written before extraction, which drops the router's patches. The kit's extraction
+# rules hold one model, so the slow and fast corners take its capacitance 12% up and down
+# through the SPEF's unit, as the sign-off does.
+proc write_routed {out} {
+  write_db $out.odb
+  write_def $out.def
+  write_verilog -remove_cells [get_lib_cells $::fill_cells] $out.v
+
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $out.typ.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set from [open $out.typ.spef]
+    set to [open $out.$corner.spef w]
+    while {[gets $from line] >= 0} {
+      if {[string match {[*]C_UNIT *} $line]} {
+        puts $to "*C_UNIT $scale PF"
+        break
+      }
+      puts $to $line
+    }
+    fcopy $from $to
+    close $from
+    close $to
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out.$corner.spef
+  }
+}
