@@ -749,8 +749,9 @@ t1, the first cycle in which it is presented low.
      - The session ends, and function may run again.
 
 If ``bist_en`` falls before t0+32, the entry still completes and the exit starts at t0+33.
-``STATUS.BIST`` reads 1 a few ``hclk`` cycles after the session starts. ``bist_en`` already high
-when ``rst_n`` is released counts as a rising edge in the first cycle after release.
+``STATUS.BIST`` reads 1 a few ``hclk`` cycles after the session starts. If ``bist_en`` is already
+high when ``rst_n`` is released, t0 is cycle c+2 (section Resets), the first cycle that the ``clk``
+domain samples out of reset.
 
 An access presented in cycle t (``bist_men`` = 1 with ``bist_ren`` or ``bist_wen``) acts on the
 selected macro. A read's word appears on ``bist_rdata`` in cycle t+4 exactly and holds until the
@@ -775,6 +776,11 @@ Each reset must stay asserted for at least 100 ns in function mode, which is 12 
 5 ``hclk`` cycles. That covers a two-stage synchronizer on the slower clock seeing it (at most
 3 ``hclk`` cycles, 60 ns) with room. The resets may overlap and may be released in either order.
 No port accepts a transfer while the logic behind it is in reset.
+
+The release of ``rst_n`` passes through a two-stage synchronizer, so the ``clk`` domain leaves reset
+at the second rising edge of ``clk`` after ``rst_n`` rises. With c the cycle that ends at the first
+of these edges, the ``clk`` registers with a reset first load at the edge that ends cycle c+2, and
+inputs presented in cycles c and c+1 are not seen by them.
 
 .. list-table::
    :header-rows: 1

@@ -726,7 +726,9 @@ with ``clk`` at 45 ns, slower than ``hclk``.
 
 Sign-off runs the same runs on the synthesized and the final netlists, draws mutants and measures
 coverage over all runs. The routed sign-off (r05) gave these results. The mutants were counted
-again after the last testbench additions, which brought all modules from 26 to 27 of 30.
+again after the last testbench additions (a frame in buffer 1 cut by a start of frame, and
+``bist_en`` held high across the release of ``rst_n``), which brought all modules from 26 to 28
+of 30.
 
 .. list-table::
    :header-rows: 1
@@ -746,19 +748,16 @@ again after the last testbench additions, which brought all modules from 26 to 2
      - pass
    * - Mutants, all modules
      - 26 of 30 caught
-     - 27 of 30
+     - 28 of 30
    * - Mutants, control logic
      - 14 of 20 caught
      - 20 of 20
 
-Three mutants survive, and none of them can be seen at the ports or registers:
+Two mutants survive, and neither can be seen at the ports or registers:
 
 - ``u_datapath.ctl_word_q`` never reset. Every reader of a token word stage is qualified by that
   stage's valid bit, which is reset, and a valid word carries its own word index. Stale words
   reach only results that are never loaded, and they are gone 13 cycles after release.
-- ``u_reset_sync.stage_q[0]`` stuck at 1. The ``clk`` domain leaves reset one ``clk`` edge
-  earlier. The interface specification does not fix the release latency to the cycle, and
-  ``STATUS.CLK_RESET`` is seen through an ``hclk`` synchronizer anyway.
 - ``u_sequencer.ctrl_ack_q`` never reset. The acknowledge falls at the first ``clk`` edge of the
   reset instead of at its assertion. The ``clk`` side cannot act because ``armed`` and
   ``hclk_alive`` are reset, and the ``hclk`` side sees the late acknowledge only together with

@@ -72,6 +72,8 @@ On the routed DEF all 1,589 slice registers lie in their columns and in order, e
 register lies within 18.8 um of its macro, and the clock-tree, TopMetal2 and utilization checks
 pass. The mutation check first reached 26 of 30 over all modules with four survivors. One of them
 (buffer 1 left marked as filling after a frame in it was cut by a start of frame that took
-buffer 0) was answered by a new case in ``+test=framing_errors``; the bench then caught 27 of 30
-over all modules and 20 of 20 in control logic. The three that survive are argued unobservable at
+buffer 0) was answered by a new case in ``+test=framing_errors``, and another (a reset
+synchronizer one stage short) by fixing the release latency in the interface specification and
+holding ``bist_en`` high across the release in ``+test=bist``. The bench then caught 28 of 30
+over all modules and 20 of 20 in control logic. The two that survive are argued unobservable at
 the ports and registers in the specification's verification section.

@@ -2476,6 +2476,43 @@ module tdi_corrector_tb;
     m_cnt_valid = 1'b1;
     check_counters("after resets following BIST");
 
+    // bist_en held high across the release of rst_n
+    // rst_n rises in cycle c, the cycle that ends at the first clk edge after the release, and t0 is
+    // c+2. A write at t0+31 must be ignored and one at t0+32 executed, so both need known old words.
+    begin
+      int         sel = rand_int(0, 5);
+      int         a_early = rand_int(0, 255);
+      int         a_first = rand_int(256, 511);
+      logic [7:0] w_early = ~bmem[sel][a_early][7:0];
+      logic [7:0] w_first = ~bmem[sel][a_first][7:0];
+      if (!bmem_known[sel][a_early] || !bmem_known[sel][a_first])
+        fail("BIST across rst_n: the test addresses hold no known word");
+      tick(1);
+      assert_rst_n();
+      // bist_rdata is not specified after rst_n
+      bist_exp_known = 1'b0;
+      tick(4);
+      bist_en = 1'b1;
+      bist_men = 1'b0;
+      tick(10);
+      #(clk_period * real'($urandom_range(10, 90)) / 200.0);
+      rst_n = 1'b1;
+      bist_t0 = cyc + 2;
+      m_bist = 1'b1;
+      while (cyc < bist_t0 + 31) tick(1);
+      bist_access(1'b1, 1'b0, sel, a_early, w_early, 8'hFF);
+      bist_access(1'b1, 1'b0, sel, a_first, w_first, 8'hFF);
+      bist_idle(1);
+      bist_chk_on = 1'b1;
+      bist_access(1'b0, 1'b1, sel, a_early, 8'h0, 8'h0);
+      bist_access(1'b0, 1'b1, sel, a_first, 8'h0, 8'h0);
+      bist_idle(8);
+      bist_chk_on = 1'b0;
+      m_bist = 1'b0;
+      bist_leave();
+      wait_status(ST_CLK_RESET | ST_BIST | ST_BUSY, 0, 100, "BIST after rst_n cleared");
+    end
+
     // lines after a session hold only new rows
     load_table(0);
     start_running();
