@@ -67,6 +67,12 @@ foreach clock $clocks {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "%s %s %s: %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
     $mode $corner $clock [llength $arrivals] $early $late $mean [expr {$late - $early}]]
+  if {$late - $early > $clock_skew_limit} {
+    lappend failures [format "%s: skew %.3f ns over %.3f ns" $clock [expr {$late - $early}] $clock_skew_limit]
+  }
+  if {$late > $clock_insertion_limit} {
+    lappend failures [format "%s: insertion %.3f ns over %.3f ns" $clock $late $clock_insertion_limit]
+  }
   # SRAMs are clocked early for their read path, by at most 0.3 ns
   foreach {pin arrival} $macros {
     set lead [expr {$mean - $arrival}]

@@ -408,6 +408,12 @@ bits cross through two-flop synchronizers. What each reset does alone, the minim
 of 100 ns and the first access after each reset are given in the interface specification
 (section Resets).
 
+The clock trees are built to these targets at every corner, measured at the register clock pins
+by ``checks/clock_tree.tcl``: skew at most 0.25 ns, which is what the read budget leaves for it,
+and insertion delay at most 3.0 ns, so that the 5% derate on the tree stays near 0.15 ns. The
+seven SRAMs are clocked 0 to 0.3 ns ahead of the register mean. The tree builder's own bound on
+skew is 0.15 ns.
+
 Floorplan
 ---------
 

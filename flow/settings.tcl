@@ -121,6 +121,12 @@ proc read_constraints {} {
   set_dont_use $::dont_use
 }
 
+# Clock tree targets at the register clock pins, at every corner: the read budget leaves
+# about 0.25 ns for skew, and the insertion delay is bounded so that OCV on the tree stays
+# within that
+set clock_skew_limit 0.25
+set clock_insertion_limit 3.0
+
 # Routing
 # Plain fill cells only: decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
