@@ -811,7 +811,7 @@ was signed off in r05, with these figures:
    * - Clock skew and insertion delay, ``clk``, slow
      - 0.181 ns and 2.43 ns
    * - SRAM clocks ahead of the registers
-     - 0.11 to 0.24 ns
+     - 0.08 to 0.25 ns (checks/clock_tree.tcl, slow)
    * - Hold at every SRAM input, slow and fast
      - +0.381 ns and +0.136 ns
    * - Power at the workload
