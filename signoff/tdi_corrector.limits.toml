@@ -69,6 +69,13 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan ports in function mode, on the east edge beside the BIST bus
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # every port in scan shift
 [[timing.port]]
 name = ["*"]
@@ -91,3 +98,9 @@ top_supply_layer = "TopMetal1"
 figure = "line_cycles_at_four_lanes"
 value = "bench_line_cycles * bench_lanes / 4"
 max = 1040
+
+# outline fixed at RTL freeze: 3,373.44 x 843.36 um, 4:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2845000
+max = 2845050

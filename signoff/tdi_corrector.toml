@@ -2,10 +2,14 @@
 include = ["signoff/tdi_corrector.limits.toml", "signoff/tdi_corrector.power.toml"]
 design = "design.json"
 
+# The layout folder may be pointed elsewhere with -D layout=FOLDER, for trial layouts
+[vars]
+layout = "build/tdi_corrector"
+
 [files]
 synth = "build/synth/tdi_corrector.v"
-def = "build/tdi_corrector/final.def"
-gds = "build/tdi_corrector/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
@@ -35,16 +39,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["hprot", "hburst", "hmastlock", "htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the slave has no protection, burst or lock behaviour, tells an active transfer by htrans[1] alone (NONSEQ and SEQ are served alike), and has no register wider than 24 bits"
-
-# Scan ports in function mode
-# The specification budgets scan ports only in shift mode. In function mode scan_en holds the
-# chains still, but the timer still sees the stitched paths, so they get the east edge's BIST
-# budget rather than none.
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 
 # Crossings
 # rst_n asserts asynchronously and is released through the two-stage synchronizer. In shift
