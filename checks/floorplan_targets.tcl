@@ -30,6 +30,8 @@ proc plain {name} {
 # Targets fixed by the specification
 set target_utilization 0.54
 set target_aspect 4.0
+set target_die {0.0 0.0 3373.44 843.36}
+set target_core {30.24 30.24 3343.20 812.70}
 set target_halo 10.0
 set target_chains 8
 set target_chain_clocks {clk clk clk clk clk clk clk hclk}
@@ -50,10 +52,24 @@ if {[[$tech findLayer $top] getRoutingLevel] > [[$tech findLayer $target_signal_
   fail "settings: signal layers $signal_layers"
 }
 if {$top_stripe_layer ne $target_supply_layer} { fail "settings: top supply layer $top_stripe_layer" }
+if {[list 0.0 0.0 $die_width $die_height] != $target_die} {
+  fail "settings: die $die_width x $die_height um"
+}
 
 # Outline and utilization
 set die [$block getDieArea]
 set core [$block getCoreArea]
+foreach {name box target} [list die $die $target_die core $core $target_core] {
+  set have [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  puts [format "%s (%.2f, %.2f) to (%.2f, %.2f) um" $name {*}$have]
+  foreach value $have want $target {
+    if {abs($value - $want) > 0.0005} {
+      fail [format "outline: %s (%.2f, %.2f) to (%.2f, %.2f) um, not the fixed (%.2f, %.2f) to (%.2f, %.2f)" \
+        $name {*}$have {*}$target]
+      break
+    }
+  }
+}
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
 puts [format "die %.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $die_aspect]
 if {abs($die_aspect - $target_aspect) > 0.005 * $target_aspect} {

@@ -421,7 +421,14 @@ The outline is a 4:1 rectangle at 53.8% starting utilization, counted as the sca
 area plus the macros over the core. The cell area is that of the first synthesis (r01) with every
 register counted as a scan flop, and the outline is the one that the first placement (r02) made
 from it. The sizes follow from the macro sizes in the kit's LEF, a core margin of 30.24 um (eight
-rows) for the core ring, a die height on a 0.84 um step, and a halo of 10 um around every macro.
+rows) for the core ring, a die height on a 0.84 um step (so that the 4:1 width lands on both track
+pitches), and a halo of 10 um around every macro.
+
+The outline has been fixed since the RTL freeze, because the chip plans its four instances around
+it. The floorplan settings hold the die (3,373.44 x 843.36 um) and the core margin as fixed
+figures rather than deriving them from each netlist, and the floorplan-target check fails on any
+other die or core. A later change of the netlist moves the starting utilization, which the same
+check holds within half a point of 54%, and not the outline.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +445,7 @@ rows) for the core ring, a die height on a 0.84 um step, and a halo of 10 um aro
    * - Die (r02)
      - 3,373.44 x 843.36 um (4.000:1)
    * - Core (r02)
-     - 3,312.96 x 782.46 um at (30.24, 30.24), 2.592 mm2
+     - 3,312.96 x 782.46 um at (30.24, 30.24), 2.592 mm2 (the rows end at y = 812.70 um)
    * - North band (row memories)
      - 4 x 784.48 um + 2 x 20 um = 3,177.92 um, leaving a centre gap of 134.72 um
    * - Middle band

@@ -1,4 +1,4 @@
-# Floorplan: outline from the scan netlist's area, macros, pins and tracks
+# Floorplan: fixed outline, macros, pins and tracks
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
@@ -34,23 +34,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Outline: core area = (cells + macros) / utilization, and (aspect * H - 2m)(H - 2m) = core area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Fixed outline, with the core inset by the margin on every side
 set m $core_margin
-set b [expr {2.0 * $m * ($aspect + 1.0)}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * (4.0 * $m * $m - $core_area))) / (2.0 * $aspect)}]
-set die_height [expr {ceil($die_height / $die_height_step) * $die_height_step}]
-
-# The rows and sites that fit decide the core, so the die grows a step until they hold the area
-proc row_area {die_height} {
-  set rows [expr {floor(($die_height - 2.0 * $::m) / $::row_height + 1e-6)}]
-  set sites [expr {floor(($::aspect * $die_height - 2.0 * $::m) / $::site_width + 1e-6)}]
-  return [expr {$rows * $::row_height * $sites * $::site_width}]
-}
-while {[row_area $die_height] < $core_area} {
-  set die_height [expr {$die_height + $die_height_step}]
-}
-set die_width [expr {$aspect * $die_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]

@@ -63,18 +63,18 @@ layout-checks: $(LAYOUT_CHECK_DEF)
 LAYOUT_CASES := tests/cases/layout_checks
 LAYOUT_LOGS := $(or $(BUILD),build)/layout_selftest
 LAYOUT_CASE_MISSES := slice_check:'^FAIL column' rdata_distance:'^FAIL .* um from' \
-	floorplan_targets:'^FAIL aspect'
+	floorplan_targets:'^FAIL aspect' floorplan_targets-outline:'^FAIL outline'
 
 check-selftest:
 	@mkdir -p $(LAYOUT_LOGS)
 	@for case in $(LAYOUT_CASE_MISSES); do \
-		check=$${case%%:*}; miss=$${case#*:}; log=$(LAYOUT_LOGS)/$$check.log; \
-		if CHECK_DEF=$(LAYOUT_CASES)/$$check.def $(LAYOUT_CHECK) checks/$$check.tcl > $$log 2>&1; then \
-			echo "$$check passes its broken case"; exit 1; \
+		name=$${case%%:*}; check=$${name%%-*}; miss=$${case#*:}; log=$(LAYOUT_LOGS)/$$name.log; \
+		if CHECK_DEF=$(LAYOUT_CASES)/$$name.def $(LAYOUT_CHECK) checks/$$check.tcl > $$log 2>&1; then \
+			echo "$$name passes its broken case"; exit 1; \
 		elif ! grep -q "$$miss" $$log; then \
-			echo "$$check fails its broken case without the expected miss ($$miss)"; exit 1; \
+			echo "$$name fails its broken case without the expected miss ($$miss)"; exit 1; \
 		else \
-			echo "$$check fails its broken case: $$(grep -m1 "$$miss" $$log)"; \
+			echo "$$name fails its broken case: $$(grep -m1 "$$miss" $$log)"; \
 		fi; \
 	done
 

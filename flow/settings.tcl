@@ -37,11 +37,13 @@ set site_width 0.48
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan
+# The outline is fixed, because the chip plans around it. Its derivation (4:1 at 54% starting
+# utilization of the scan netlist) is in the specification's Floorplan section.
+set die_width 3373.44
+set die_height 843.36
+set core_margin 30.24
 set utilization 0.54
 set aspect 4.0
-set core_margin 30.24
-# Die height rounds up to a 0.84 um step, so that the 4:1 width lands on both track pitches
-set die_height_step 0.84
 set macro_halo 10.0
 # Partial blockage under the inner corners of the row memories, by the centre gap
 set gap_channel_depth 50.0
