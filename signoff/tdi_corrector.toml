@@ -1,10 +1,13 @@
 # tdi_corrector: sign-off configuration that follows the implementation
-include = ["signoff/tdi_corrector.limits.toml", "signoff/tdi_corrector.power.toml"]
+include = ["signoff/tdi_corrector.limits.toml", "signoff/tdi_corrector.power$straps.toml"]
 design = "design.json"
 
 # The layout folder may be pointed elsewhere with -D layout=FOLDER, for trial layouts
 [vars]
 layout = "build/tdi_corrector"
+
+# IR feed points of a sparser chip strap plan, such as -D straps=-mid (see flow/feed_points.py)
+straps = ""
 
 [files]
 synth = "build/synth/tdi_corrector.v"
