@@ -99,15 +99,25 @@ $(FINAL_GDS): $(FINAL_GDS).inputs
 
 gds: $(FINAL_GDS)
 
-# Hand-off views: LEF, Liberty at slow and fast, netlist, SDC, SPEF and GDS
-$(VIEWS_DIR)/$(TOP).lef.inputs: $(FINAL_DB) flow/views.tcl $(ROUTE_SETTINGS) FORCE
-	$(call update_stamp,$(PNR) $(LAYOUT_SDC))
+# Hand-off views: LEF, Liberty at slow and fast, netlist, SDC of both modes, SPEF and GDS
+# The LEF is written last, so that it stands for a complete set.
+VIEWS_WORK = $(LAYOUT_DIR)/views_work
+VIEW_SCRIPTS = flow/views.tcl flow/view_sdc.tcl flow/abstract_lef.py
+
+$(VIEWS_DIR)/$(TOP).lef.inputs: $(FINAL_DB) $(VIEW_SCRIPTS) $(ROUTE_SETTINGS) $(GDS_LEFS) FORCE
+	$(call update_stamp,$(PNR) $(LAYOUT_SDC) $(SHIFT_SDC))
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP).lef.inputs
+	@rm -f $@
 	$(call run_stage,$(PNR) flow/views.tcl,views_abstract,VIEW_KIND=abstract)
 	$(call run_stage,$(PNR) flow/views.tcl,views_slow,VIEW_KIND=timing VIEW_CORNER=slow)
 	$(call run_stage,$(PNR) flow/views.tcl,views_fast,VIEW_KIND=timing VIEW_CORNER=fast)
+	$(call run_stage,$(PNR) flow/view_sdc.tcl,views_sdc_func,VIEW_SDC=$(LAYOUT_SDC))
+	$(call run_stage,$(PNR) flow/view_sdc.tcl,views_sdc_shift,VIEW_SDC=$(SHIFT_SDC))
 	for corner in $(CORNERS); do cp $(LAYOUT_DIR)/final.$$corner.spef $(VIEWS_DIR)/$(TOP).$$corner.spef; done
+	$(call run_stage,$(PYTHON_EXE) flow/abstract_lef.py --lef $(VIEWS_WORK)/$(TOP).abstract.lef \
+	  --def $(LAYOUT_DIR)/final.def --tech-lef $(firstword $(GDS_LEFS)) --cell-lef $(wordlist 2,99,$(GDS_LEFS)) \
+	  --out $@,views_lef)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
@@ -116,6 +126,57 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
 
 backend: views
+
+# Checks of the views
+# The Liberty check compares each port's worst setup and hold slack in a wrapper around the
+# model with the routed block's own, at each corner of the model in function mode.
+VIEW_CHECKS = $(LAYOUT_DIR)/views_checks
+VIEW_TOLERANCE ?= 0.020
+VIEW_CASES = tests/cases/view_checks
+
+.PHONY: check-view-sdc check-view-liberty check-view-lef checks-views checks-views-bad
+
+check-view-sdc: $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(VIEW_CHECKS)
+	@for sdc in $(LAYOUT_SDC) $(SHIFT_SDC); do mode=$$(basename $$sdc .sdc); log=$(VIEW_CHECKS)/sdc_$$mode.log; \
+	  CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_SDC=$(VIEWS_DIR)/$(TOP).$$mode.sdc \
+	    $(PINNED) $(PNR) checks/sdc_readback.tcl > $$log 2>&1; status=$$?; \
+	  grep "^\(PASS\|FAIL\)" $$log; test $$status -eq 0 || exit 1; done
+
+$(VIEW_CHECKS)/ports_func_%.tsv: $(VIEWS_DIR)/$(TOP).lef checks/port_slack.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(LAYOUT_DIR)/final.$*.spef CHECK_SDC=$(LAYOUT_SDC) CHECK_CORNER=$* \
+	  CHECK_OUT=$(VIEW_CHECKS) $(PINNED) $(PNR) checks/port_slack.tcl > $(VIEW_CHECKS)/ports_func_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECKS)/ports_func_$*.log; exit 1; }
+	@grep "^\(func\|PASS\)" $(VIEW_CHECKS)/ports_func_$*.log
+
+check-view-liberty: $(VIEW_CHECKS)/ports_func_slow.tsv $(VIEW_CHECKS)/ports_func_fast.tsv
+	@failed=0; for corner in slow fast; do log=$(VIEW_CHECKS)/liberty_func_$$corner.log; \
+	  CHECK_LIBERTY=$(VIEWS_DIR)/$(TOP)_$$corner.lib CHECK_SDC=$(LAYOUT_SDC) CHECK_CORNER=$$corner \
+	    CHECK_OUT=$(VIEW_CHECKS) CHECK_TOLERANCE=$(VIEW_TOLERANCE) $(PINNED) $(PNR) checks/liberty_check.tcl \
+	    > $$log 2>&1 || failed=1; \
+	  grep "^\(func\|PASS\|FAIL\)" $$log; done; test $$failed -eq 0
+
+check-view-lef: $(VIEWS_DIR)/$(TOP).lef
+	$(PYTHON_EXE) checks/lef_pins.py $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+
+checks-views: check-view-sdc check-view-liberty check-view-lef
+
+SIGNOFF_PREREQUISITES += checks-views
+
+# Each view check must fail on its bad input. The broken model is the slow Liberty with the
+# arcs of one input and one output made 50 ps late, and both must be named.
+checks-views-bad: $(VIEW_CHECKS)/ports_func_slow.tsv
+	$(call expect_fail,CHECK_NETLIST=$(VIEW_CASES)/sdc_block.v CHECK_SDC=$(VIEW_CASES)/sdc_unmatched.sdc \
+	  CHECK_TOP=sdc_block $(PINNED) $(PNR) checks/sdc_readback.tcl)
+	$(call expect_fail,$(PYTHON_EXE) checks/lef_pins.py $(VIEW_CASES)/pins_moved.lef $(VIEW_CASES)/pins_block.def)
+	python3 $(VIEW_CASES)/break_liberty.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_CHECKS)/broken_slow.lib 0.05 \
+	  'pix_data[3]' line_valid
+	@output=$$(CHECK_LIBERTY=$(VIEW_CHECKS)/broken_slow.lib CHECK_SDC=$(LAYOUT_SDC) CHECK_CORNER=slow \
+	  CHECK_OUT=$(VIEW_CHECKS) CHECK_TOLERANCE=$(VIEW_TOLERANCE) $(PINNED) $(PNR) checks/liberty_check.tcl 2>&1); \
+	  status=$$?; echo "$$output" | grep '^FAIL: \(pix_data\[3\]\|line_valid\) '; \
+	  test $$status -ne 0 && echo "$$output" | grep -q '^FAIL: pix_data\[3\] ' && echo "$$output" | grep -q '^FAIL: line_valid '
+	@echo "every view check failed on its bad input"
 
 SIGNOFF_PREREQUISITES += $(FINAL_GDS)
 

@@ -1,13 +1,13 @@
-# Hand-off views of the routed block, one session per kind: VIEW_KIND=abstract
-# gives the LEF, netlist and SDC, VIEW_KIND=timing the Liberty of VIEW_CORNER.
+# Hand-off views of the routed block: the abstract and netlist, or one corner's Liberty
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 set views $results/views
+set work $results/views_work
 set kind [setting VIEW_KIND abstract]
 set corner [setting VIEW_CORNER slow]
-file mkdir $views
+file mkdir $views $work
 
 # One corner alone, so that no other corner's delays leak into the model
 set corner_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
@@ -17,12 +17,10 @@ foreach master $sram_masters { read_liberty $kit_srams/lib/${master}_$sram_suffi
 read_db $results/final.odb
 set ::clock_tree_built 1
 
+# The abstract's obstructions and antenna figures are finished by abstract_lef.py
 if {$kind eq "abstract"} {
-  read_constraints
-  set_propagated_clock [all_clocks]
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views/$design.v
-  write_sdc -map_hpins $views/$design.sdc
+  write_abstract_lef -bloat_occupied_layers $work/$design.abstract.lef
+  write_verilog -remove_cells [get_lib_cells $fill_cells] $views/$design.v
   exit 0
 }
 
@@ -30,7 +28,7 @@ if {$kind eq "abstract"} {
 # A driving cell on the clock port would be counted into every arc of the
 # model, and the chip adds its own driver again, so each constraint file is
 # copied without its set_driving_cell lines and the copies are read.
-set sdc_dir $views/sdc_$corner
+set sdc_dir $work/sdc_$corner
 file mkdir $sdc_dir
 foreach path [glob [file dirname $sdc_file]/*.sdc] {
   set source [open $path]
@@ -40,10 +38,10 @@ foreach path [glob [file dirname $sdc_file]/*.sdc] {
   puts $copy [join $lines \n]
   close $copy
 }
-read_sdc $sdc_dir/[file tail $sdc_file]
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 read_spef $results/final.$corner.spef
+read_sdc $sdc_dir/[file tail $sdc_file]
+set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
