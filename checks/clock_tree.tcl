@@ -46,8 +46,13 @@ file delete $written
 # Insertion delay and skew at the register clock pins
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 if {![llength $clocks]} { lappend failures "no clock in $::env(CHECK_SDC)" }
+set expected [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : {}}]
+foreach clock $expected {
+  if {$clock ni $clocks} { lappend failures "clock $clock is not defined by $::env(CHECK_SDC)" }
+}
 foreach clock $clocks {
   set arrivals {}
+  set midway {}
   set macros {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
@@ -56,6 +61,7 @@ foreach clock $clocks {
       lappend macros [get_full_name $pin] $arrival
     } else {
       lappend arrivals $arrival
+      lappend midway [expr {($arrival + [get_property $pin arrival_min_rise]) / 2.0}]
     }
   }
   if {![llength $arrivals]} {
@@ -67,12 +73,25 @@ foreach clock $clocks {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "%s %s %s: %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
     $mode $corner $clock [llength $arrivals] $early $late $mean [expr {$late - $early}]]
+
+  # Latency midway between the early and late arrival, as the sign-off command measures the
+  # tree. Its mean and spread leave the 5% derate out, so they read lower than the late figures
+  # that the limits below are held to.
+  set midway_mean [expr {[tcl::mathop::+ {*}$midway] / [llength $midway]}]
+  set midway_spread [expr {[tcl::mathfunc::max {*}$midway] - [tcl::mathfunc::min {*}$midway]}]
+  puts [format "%s %s %s: midway latency mean %.3f ns, spread %.3f ns" \
+    $mode $corner $clock $midway_mean $midway_spread]
+  puts [format "figures %s %s %s %d %.3f %.3f %.3f %.3f %.3f" $mode $corner $clock [llength $arrivals] \
+    $late $mean [expr {$late - $early}] $midway_mean $midway_spread]
+
+  # Limits on the late figures
   if {$late - $early > $clock_skew_limit} {
     lappend failures [format "%s: skew %.3f ns over %.3f ns" $clock [expr {$late - $early}] $clock_skew_limit]
   }
   if {$late > $clock_insertion_limit} {
     lappend failures [format "%s: insertion %.3f ns over %.3f ns" $clock $late $clock_insertion_limit]
   }
+
   # SRAMs are clocked early for their read path, by at most 0.3 ns
   foreach {pin arrival} $macros {
     set lead [expr {$mean - $arrival}]

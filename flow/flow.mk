@@ -82,3 +82,12 @@ layout-image: $(LAYOUT_DIR)/placed.png
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/image.tcl
 	CHECK_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
+
+# Placed cells coloured by unit, SRAMs outlined
+.PHONY: unit-image
+UNIT_IMAGE_LEFS = $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_PLATFORM)/lef/$(sram).lef)
+
+unit-image: $(LAYOUT_DIR)/placed_units.png
+
+$(LAYOUT_DIR)/placed_units.png: $(LAYOUT_DIR)/placed.def flow/unit_image.py
+	$(PYTHON_EXE) flow/unit_image.py --def $< --lef $(UNIT_IMAGE_LEFS) --output $@

@@ -183,13 +183,21 @@ SIGNOFF_PREREQUISITES += $(FINAL_GDS)
 # Checks of the routed layout
 .PHONY: check-clock-tree check-topmetal2 check-utilization check-routed-slices checks-route checks-route-bad
 
+# Both clocks, each mode and corner, then one table of their figures (ns)
+CLOCK_TREE_TABLE = $(LOGS)/clock_tree.txt
+
 check-clock-tree: $(FINAL_DB)
 	@mkdir -p $(LOGS)
+	@printf '%-6s %-6s %-5s %9s %10s %7s %7s %12s %13s\n' mode corner clock registers insertion mean \
+	  skew "midway mean" "midway spread" > $(CLOCK_TREE_TABLE)
 	@for sdc in $(LAYOUT_SDC) $(SHIFT_SDC); do for corner in $(CORNERS); do \
 	  mode=$$(basename $$sdc .sdc); log=$(LOGS)/clock_tree_$${mode}_$$corner.log; \
 	  CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(LAYOUT_DIR)/final.$$corner.spef CHECK_SDC=$$sdc \
-	    CHECK_CORNER=$$corner $(PNR) checks/clock_tree.tcl > $$log 2>&1; status=$$?; \
-	  grep "^\($$mode \|PASS\|FAIL\)" $$log; test $$status -eq 0 || exit 1; done; done
+	    CHECK_CORNER=$$corner CHECK_CLOCKS='$(CLOCKS)' $(PNR) checks/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	  grep "^\($$mode \|PASS\|FAIL\)" $$log; test $$status -eq 0 || exit 1; \
+	  awk '$$1 == "figures" { printf "%-6s %-6s %-5s %9s %10s %7s %7s %12s %13s\n", \
+	    $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$10 }' $$log >> $(CLOCK_TREE_TABLE); done; done
+	@cat $(CLOCK_TREE_TABLE)
 
 check-topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) checks/topmetal2.py $(FINAL_GDS)
@@ -213,6 +221,8 @@ endef
 checks-route-bad:
 	$(call expect_fail,CHECK_VERILOG=tests/cases/route_checks/clock_slew_bad.v \
 	  CHECK_SDC=tests/cases/route_checks/clock_slew_bad.sdc CHECK_CORNER=slow $(PNR) checks/clock_tree.tcl)
+	$(call expect_fail,CHECK_VERILOG=tests/cases/route_checks/clock_slew_bad.v CHECK_CLOCKS='$(CLOCKS)' \
+	  CHECK_SDC=tests/cases/route_checks/clock_missing.sdc CHECK_CORNER=slow $(PNR) checks/clock_tree.tcl)
 	$(call expect_fail,$(PYTHON_EXE) checks/topmetal2.py tests/cases/route_checks/topmetal2_bad.txt)
 	$(call expect_fail,CHECK_DEF=tests/cases/route_checks/utilization_bad.def $(PNR) checks/utilization.tcl)
 	@echo "every route check failed on its bad input"
