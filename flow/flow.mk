@@ -43,7 +43,7 @@ $(eval $(call layout_stage,03_pdn,pdn,$(LAYOUT_DIR)/02_scan_swap.odb))
 $(eval $(call layout_stage,04_slices,slices,$(LAYOUT_DIR)/03_pdn.odb flow/slice_table.tcl))
 $(eval $(call layout_stage,05_place,place,$(LAYOUT_DIR)/04_slices.odb $(LAYOUT_SDC_FILES)))
 $(eval $(call layout_stage,06_stitch,stitch,$(LAYOUT_DIR)/05_place.odb))
-$(eval $(call layout_stage,07_repair,repair,$(LAYOUT_DIR)/06_stitch.odb flow/slice_table.tcl \
+$(eval $(call layout_stage,07_repair,repair,$(LAYOUT_DIR)/06_stitch.odb flow/slice_table.tcl flow/reset_tree.tcl \
 	$(LAYOUT_SDC_FILES),$(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v))
 
 .PHONY: floorplan place layout-checks check-selftest layout-image

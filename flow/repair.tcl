@@ -19,6 +19,10 @@ unset_case_analysis [get_ports $scan_mode_port]
 # register's hold mux, the AHB address decode) and the chip sees one known driver or load.
 buffer_ports -inputs -outputs
 
+# Reset tree
+source [file join [file dirname [info script]] reset_tree.tcl]
+estimate_parasitics -placement
+
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 set_case_analysis 0 [get_ports $scan_mode_port]

@@ -257,3 +257,21 @@ check-routed-paths-bad: $(FINAL_DB)
 	  CHECK_SPEF=$(LAYOUT_DIR)/final.slow.spef $(LAYOUT_CHECK) checks/routed_paths.tcl)
 
 checks-route-bad: check-routed-paths-bad
+
+# Reset tree of the synchronized rst_n at slow and fast, on the routed layout
+.PHONY: check-reset-tree check-reset-tree-bad
+
+check-reset-tree: $(FINAL_DB)
+	@mkdir -p $(LOGS)
+	@for corner in slow fast; do log=$(LOGS)/reset_tree_$$corner.log; \
+	  CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(LAYOUT_DIR)/final.$$corner.spef CHECK_SDC=$(LAYOUT_SDC) \
+	    CHECK_CORNER=$$corner $(PNR) checks/reset_tree.tcl > $$log 2>&1; status=$$?; \
+	  grep "^\(reset tree\|PASS\|FAIL\)" $$log; test $$status -eq 0 || exit 1; done
+
+checks-route: check-reset-tree
+
+check-reset-tree-bad:
+	$(call expect_fail,CHECK_VERILOG=tests/cases/route_checks/reset_tree_bad.v \
+	  CHECK_SDC=tests/cases/route_checks/reset_tree_bad.sdc CHECK_CORNER=slow $(PNR) checks/reset_tree.tcl)
+
+checks-route-bad: check-reset-tree-bad

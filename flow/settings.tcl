@@ -110,6 +110,42 @@ set report_paths 20
 set target_worst_slack -0.42
 set target_protected_slack 0.4
 
+# Reset tree
+# The synchronized rst_n leaves the scan bypass mux behind the last synchronizer stage. Its
+# tree is built by bisection ahead of repair and marked dont_touch, so that no later repair
+# strings buffers along it.
+set reset_sync_cells {u_reset_sync.*}
+set reset_sync_last {u_reset_sync.stage_q\[1\]*}
+set reset_tree_fanout 8
+# Cells from the leaves up; the root and any level above the list take the last one
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Delay cells between the last stage and the mux, to centre the release in the cycle
+set reset_release_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+# Bound in ns on the insertion spread from the mux output to the reset pins, at any corner
+set reset_tree_spread_limit 0.3
+
+proc reset_tree_root {} {
+  set stage [get_cells $::reset_sync_last]
+  if {[llength $stage] != 1} {
+    error "reset tree: $::reset_sync_last matches [llength $stage] cells"
+  }
+  set nets [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set inst [$pin instance]
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      if {[get_property $inst is_buffer]} {
+        lappend nets [get_nets -of_objects $output]
+      } elseif {![get_property $inst is_sequential]} {
+        return [get_nets -of_objects $output]
+      }
+    }
+  }
+  error "reset tree: no bypass mux behind [get_full_name $stage]"
+}
+
 # Shared set-up of the stages that read a database
 proc read_views {} {
   foreach lib $::slow_libs {
