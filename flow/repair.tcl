@@ -17,7 +17,27 @@ unset_case_analysis [get_ports $scan_mode_port]
 # Port buffers
 # Every port gets a buffer of its own, so that no port net also feeds logic (an output
 # register's hold mux, the AHB address decode) and the chip sees one known driver or load.
+# Timing-driven placement may already have buffered a port's net from far inside, and such a
+# buffer is taken out first, so that the port's own buffer lands at the pin.
+set far_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![get_property [get_cells [$inst getName]] is_buffer]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > 1000 * $port_buffer_reach} {
+      lappend far_buffers [$inst getName]
+    }
+  }
+}
+puts "port buffers taken out: [llength $far_buffers]"
+if {[llength $far_buffers]} {
+  remove_buffers {*}$far_buffers
+}
 buffer_ports -inputs -outputs
+hold_port_nets 1
 
 # Reset tree
 source [file join [file dirname [info script]] reset_tree.tcl]

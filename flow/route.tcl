@@ -62,7 +62,11 @@ foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  # Port nets are held against repair since placement, so the hold is lifted for the diode
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diode_count
 }
 puts "port diodes: $diode_count"

@@ -146,6 +146,20 @@ proc reset_tree_root {} {
   error "reset tree: no bypass mux behind [get_full_name $stage]"
 }
 
+# Port nets
+# The nets between the ports and their buffers are held, because timing-driven placement and
+# repair would otherwise drive a port's net from a cell far inside (one input once carried
+# 1.56 mm of wire that way), which the block's timing model can only show as a lumped load.
+# The clock ports are left to the tree builder.
+set port_buffer_reach 50.0
+proc hold_port_nets {held} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
+      [$bterm getNet] setDoNotTouch $held
+    }
+  }
+}
+
 # Shared set-up of the stages that read a database
 proc read_views {} {
   foreach lib $::slow_libs {
