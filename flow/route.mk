@@ -231,6 +231,14 @@ checks-route-bad:
 signoff/$(TOP).power.toml: $(FINAL_DB) flow/feed_points.py
 	python3 flow/feed_points.py $(LAYOUT_DIR)/final.def $@
 
+# The chip's sparser strap plans, each a variant of the configuration (-D straps=-PLAN)
+STRAP_PLANS := two edges mid south north
+
+signoff/$(TOP).power-%.toml: $(FINAL_DB) flow/feed_points.py
+	python3 flow/feed_points.py --straps $* $(LAYOUT_DIR)/final.def $@
+
+SIGNOFF_PREREQUISITES += $(foreach plan,$(STRAP_PLANS),signoff/$(TOP).power-$(plan).toml)
+
 SIGNOFF_PREREQUISITES += signoff/$(TOP).power.toml
 
 # Hold at every SRAM input, slow and fast, on the routed layout
