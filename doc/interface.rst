@@ -533,7 +533,7 @@ The slave decodes ``haddr[11:0]``. Registers are 32 bits wide, and bits not list
      - a BIST session is active, through a synchronizer
    * - ``BUSY``
      - a control, table or snapshot handshake with the ``clk`` domain is in flight, or a control
-       transfer is still waiting to be sent
+       transfer is still waiting to be sent, and 0 otherwise (around a reset see section Resets)
 
 The counters live in the ``clk`` domain. They are 16 bits, wrap at 65,536, and are cleared by
 ``rst_n`` only. Software reads them from the snapshot registers, which hold the values of the
@@ -604,6 +604,14 @@ is acknowledged. The number of wait states depends on the two clocks' phases and
 While the ``clk`` domain runs at 120 MHz it is at most 16 ``hclk`` cycles. ``STATUS.BUSY`` is 1 for
 the whole of each handshake, including the control transfer that follows every ``CTRL`` write,
 which does not stall the bus, and while that transfer still waits to be sent.
+
+We count cycle n after an event as the ``hclk`` cycle whose address phase is taken at the n-th
+rising edge of ``hclk`` after it, and a ``STATUS`` read taken in that cycle returns the state of
+that cycle. ``BUSY`` reads 1 from cycle 1 after the address phase of a ``CTRL`` write, and with
+``clk`` at 120 MHz it reads 0 again by cycle 23, which covers a wait for a transfer already in
+flight. After a table or snapshot access completes it reads 0 by cycle 5, once the acknowledge
+has fallen. These counts, and those in section Resets, allow one cycle more at each synchronizer
+than the RTL takes, because a synchronizer can resolve a changing input one cycle late.
 
 Where requests meet
 -------------------
@@ -845,6 +853,61 @@ are released the block is in its power-on state (``CTRL`` = 0, counters 0, snaps
 the kernel SRAM not specified). If one is released before the other, the column of the reset
 still asserted applies until it is released. After any reset the block runs only after software
 loads the kernel table and writes ``CTRL`` with ``ENABLE`` and ``TABLE_VALID``.
+
+STATUS around a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` can be read in every ``hclk`` cycle that no handshake access holds, and ``CLK_RESET``
+and ``BUSY`` then read as below, with cycles counted as in section AHB responses and wait states
+and ``clk`` at 120 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Cycles
+     - ``CLK_RESET``
+     - ``BUSY``
+   * - 1 and 2 after ``hresetn`` is released
+     - 0
+     - 1, because the acknowledge synchronizers reset to 1
+   * - From 3 after ``hresetn`` is released
+     - the ``clk`` domain's state
+     - 0 until an access starts a handshake or ``CLK_RESET`` falls
+   * - 1 and 2 after ``rst_n`` is asserted
+     - 0
+     - not yet affected by the reset
+   * - From 3 or 4 after ``rst_n`` is asserted until ``CLK_RESET`` falls
+     - 1
+     - 1 while a control transfer waits to be sent, otherwise 0
+   * - The first cycle with ``CLK_RESET`` = 0
+     - 0
+     - as in the cycle before, or 1 if a ``CTRL`` write was taken in the cycle before
+   * - From the second cycle with ``CLK_RESET`` = 0
+     - 0
+     - 1 until the control transfer sent on the release has completed, then 0 until an access
+       starts a handshake
+
+While ``CLK_RESET`` reads 1 the table and snapshot handshakes are idle, so ``BUSY`` shows only the
+control transfer. It reads 1 if the reset cut a transfer before its acknowledge was seen, because
+that transfer waits to be sent again, and from the cycle after any ``CTRL`` write made during the
+reset. A transfer whose acknowledge had been seen is complete. ``BUSY`` holds its value until
+``CLK_RESET`` falls, except that a ``CTRL`` write sets it. The acknowledges and ``CLK_RESET`` cross
+through separate synchronizers, so in the first cycle in which ``CLK_RESET`` reads 1, ``BUSY`` may
+still read 1 from an acknowledge that the reset has already cleared and then read 0 from the next
+cycle. This allowance is one cycle at any ratio of the two clocks.
+
+When the ``clk`` domain leaves reset, the ``hclk`` side sends the control transfer described
+above. Counting the first cycle with ``CLK_RESET`` = 0 as cycle 1, ``BUSY`` reads 1 from cycle 2
+and reads 0 again by cycle 14. If a transfer was waiting, the value is sent twice, one transfer
+after the other, and ``BUSY`` reads 0 by cycle 24. The first read that shows ``CLK_RESET`` = 0 can
+show ``BUSY`` = 0 before the transfer starts, so software that waits for the end of a reset polls
+until ``CLK_RESET`` reads 0 and then until ``BUSY`` reads 0 in a later read.
+
+If ``hresetn`` is released while the ``clk`` domain is in reset, ``CLK_RESET`` reads 1 from cycle 3
+and the rows for ``rst_n`` apply from there. If ``rst_n`` was released shortly before, the
+``clk`` domain may already be out of reset when the ``hclk`` side first samples it. ``CLK_RESET``
+then never reads 1 and no control transfer follows.
 
 Slice columns
 -------------

@@ -690,9 +690,17 @@ its slot. Counters and events are checked through snapshots against the model's 
 interface leaves an order free (a kernel commit that races a sweep start), the testbench accepts
 each allowed outcome and nothing else.
 
+A monitor on the AHB and reset ports checks every ``STATUS`` read of every run, cycle by cycle,
+against the rules for ``CLK_RESET`` and ``BUSY`` in the interface specification (sections AHB
+responses and wait states, and STATUS around a reset). Those counts are given for ``clk`` at
+120 MHz. With a slower ``clk`` the monitor stretches them, allowing four ``clk`` cycles for each
+answer from the ``clk`` side. The reset runs read ``STATUS`` in every cycle that the bus leaves
+free, so each rule is seen in the cycle where it applies.
+
 Runs are chosen with ``+test=NAME`` and a fixed ``+seed``. Every run must end with ``BENCH PASS``,
 and all runs together stay under 40 s because gate simulation and mutants repeat them. The twelve
-runs below take 2.5 s of simulation. The design review lists which run covers each finding.
+runs below take 5.0 s of simulation (sign-off run in ``build/h3_mut``). The design review lists
+which run covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +726,8 @@ runs below take 2.5 s of simulation. The design review lists which run covers ea
    * - ``ahb_regs`` (5)
      - register and table access, every ERROR case, ``hsel`` = 0, IDLE and BUSY, back-to-back
        transfers, a write and a read in the first ``hclk`` cycle after each reset and after both,
-       the interrupt, and the handshakes with ``clk`` slower than ``hclk``
+       with ``STATUS`` after them, the interrupt, and the handshakes with ``clk`` slower than
+       ``hclk``
    * - ``bist`` (6)
      - entry and exit with frames and table writes in flight, all seven macros with four
        backgrounds and a masked write, accesses in the first 32 cycles ignored, frames during BIST
@@ -727,21 +736,31 @@ runs below take 2.5 s of simulation. The design review lists which run covers ea
      - 32 frames with kernel commits racing sweep starts, reads during sweep starts
    * - ``reset_table`` (8 and 10)
      - ``rst_n``, ``hresetn`` and both at 100 ns, started in every ``hclk`` cycle of a table write
-       and of a snapshot and in the 8 cycles after, twice each, from a random start state
+       and of a snapshot and in the 8 cycles after, twice each, from a random start state, with
+       ``STATUS`` read in every free cycle through the recovery and from the first cycle after
+       ``hresetn``
    * - ``reset_control`` (9)
-     - the same for the control write, then each reset alone in mid-traffic with a clean restart
+     - the same for the control write, then each reset alone in mid-traffic with a clean restart,
+       then ``rst_n`` 1 ns after a ``clk`` edge in every ``hclk`` cycle of a control write with
+       ``clk`` at 45 ns
    * - ``replay_basic``, ``replay_framing``
      - the model's basic and framing cases, bit for bit, counters included
 
 The handshakes must work at any ratio of the two asynchronous clocks, and ``hclk`` is normally
 the slower one. So ``ahb_regs`` repeats the control, table and snapshot transfers and three frames
-with ``clk`` at 45 ns, slower than ``hclk``.
+with ``clk`` at 45 ns, slower than ``hclk``, and ``reset_control`` cuts the control transfer with
+``rst_n`` at that clock. A ``clk`` register that missed its reset there holds its old value for
+most of a 45 ns cycle, which is longer than the one ``hclk`` cycle by which the interface lets
+the acknowledges and ``CLK_RESET`` differ.
 
 Sign-off runs the same runs on the synthesized and the final netlists, draws mutants and measures
 coverage over all runs. The routed sign-off (r05) gave these results. The mutants were counted
-again after the last testbench additions (a frame in buffer 1 cut by a start of frame, and
+again after later testbench additions (a frame in buffer 1 cut by a start of frame, and
 ``bist_en`` held high across the release of ``rst_n``), which brought all modules from 26 to 28
-of 30.
+of 30, and after the ``STATUS`` monitor and the reset of a control write at 45 ns, which brought
+them to 29 of 30. That last count comes from a sign-off run of lock, design, bench, coverage and
+mutants into ``build/h3_mut``, in which the bench passed 16 of 16 items and coverage stayed at
+99.2% of lines and 98.4% of branches. Gate simulation has not been repeated on the new bench.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +768,7 @@ of 30.
 
    * - Check
      - Required
-     - Result (r05)
+     - Result (r05, mutants from ``build/h3_mut``)
    * - Bench
      - every run passes
      - 16 of 16 items
@@ -761,21 +780,23 @@ of 30.
      - pass
    * - Mutants, all modules
      - 26 of 30 caught
-     - 28 of 30
+     - 29 of 30
    * - Mutants, control logic
      - 14 of 20 caught
      - 20 of 20
 
-Two mutants survive, and neither can be seen at the ports or registers:
+One mutant survives, and it cannot be seen at the ports or registers. ``u_datapath.ctl_word_q``
+is never reset. Every reader of a token word stage is qualified by that stage's valid bit, which is
+reset, and a valid word carries its own word index. Stale words reach only results that are never
+loaded, and they are gone 13 cycles after release.
 
-- ``u_datapath.ctl_word_q`` never reset. Every reader of a token word stage is qualified by that
-  stage's valid bit, which is reset, and a valid word carries its own word index. Stale words
-  reach only results that are never loaded, and they are gone 13 cycles after release.
-- ``u_sequencer.ctrl_ack_q`` never reset. The acknowledge falls at the first ``clk`` edge of the
-  reset instead of at its assertion. The ``clk`` side cannot act because ``armed`` and
-  ``hclk_alive`` are reset, and the ``hclk`` side sees the late acknowledge only together with
-  ``clk_up`` low, so it behaves as it would with the reset. At most ``STATUS.BUSY`` reads 1 for one
-  ``hclk`` cycle around the reset, which the interface specification does not fix.
+``u_sequencer.ctrl_ack_q`` without its reset used to survive and is now caught by
+``reset_control``. Its acknowledge falls at the first ``clk`` edge of the reset instead of at its
+assertion, and only ``STATUS.BUSY`` shows it. At 120 MHz the delay is at most one ``clk`` cycle,
+so the late acknowledge shows at most as ``BUSY`` at 1 in the first cycle with ``CLK_RESET`` at 1,
+which the interface allows because the two bits cross through separate synchronizers. With ``clk``
+at 45 ns and ``rst_n`` asserted 1 ns after a ``clk`` edge while the acknowledge is high, ``BUSY``
+still reads 1 in the second cycle with ``CLK_RESET`` at 1, and the monitor fails the run.
 
 The project's own checks were each seen to fail on a broken input:
 

@@ -947,6 +947,10 @@ module tdi_corrector_tb;
     end
   end
 
+  // Set just before a batch that is started at a falling hclk edge and must drive its first
+  // address phase in that same cycle
+  bit ahb_now = 1'b0;
+
   // Runs transfers back to back (pipelined); a transfer cut by hresetn is marked aborted
   task automatic ahb_run(ref ahb_t xs[$]);
     int nxt = 0;
@@ -957,14 +961,18 @@ module tdi_corrector_tb;
     bit rsp;
     bit err1 = 1'b0;
     int guard = 0;
-    @(negedge hclk);
-    while (hresetn === 1'b1 && hreadyout !== 1'b1) begin
-      guard++;
-      if (guard > 3000) begin
-        fail("hreadyout stuck low before a transfer");
-        break;
-      end
+    if (ahb_now) begin
+      ahb_now = 1'b0;
+    end else begin
       @(negedge hclk);
+      while (hresetn === 1'b1 && hreadyout !== 1'b1) begin
+        guard++;
+        if (guard > 3000) begin
+          fail("hreadyout stuck low before a transfer");
+          break;
+        end
+        @(negedge hclk);
+      end
     end
     guard = 0;
     forever begin
@@ -1078,6 +1086,240 @@ module tdi_corrector_tb;
     end
     fail($sformatf("STATUS never showed %s (last %08h)", what, d));
   endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS monitor
+  // Every STATUS read on the bus is checked against the rules for CLK_RESET and BUSY around resets
+  // and handshakes. Bus inputs are taken at the rising hclk edge and the slave's outputs at the
+  // falling edge, where neither the bench nor the slave moves them. Edges are counted from the
+  // start, and a read belongs to the edge that takes its address phase.
+
+  int          status_edge = 0;
+  realtime     status_edge_time = -1.0;
+  realtime     status_prev_edge_time = -1.0;
+  bit          status_hres_hit = 1'b1;
+  bit          status_in_reset = 1'b1;
+  realtime     status_hres_rise = -1.0;
+  int          status_release = -1000;
+  bit          status_release_clean = 1'b0;
+  int          status_rst_fall = -1000;
+  int          status_rst_rise = -2000;
+  int          status_rst_rises = 0;
+  bit          bus_take = 1'b0;
+  logic [11:0] bus_addr = '0;
+  bit          bus_write = 1'b0;
+  bit          bus_word = 1'b0;
+  bit          bus_ready = 1'b1;
+  bit          data_on = 1'b0;
+  logic [11:0] data_addr = '0;
+  bit          data_write = 1'b0;
+  bit          data_word = 1'b0;
+  int          data_edge = 0;
+  int          data_cycles = 0;
+
+  int          status_prev_edge = -1000;
+  bit          status_prev_busy = 1'b0;
+  bit          status_prev_reset = 1'b0;
+  bit          status_prev_first = 1'b0;
+  int          status_prev_rises = 0;
+  int          status_ctrl_edge = -1000;
+  int          status_last_start = -1000;
+  int          status_deadline = -1000;
+  string       status_start_what = "";
+  int          status_start_edge = -1000;
+  bit          status_idle = 1'b0;
+  int          status_fall_edge = -1000;
+
+  int          status_reads = 0;
+  int          status_reads_near = 0;
+  int          status_release_reads = 0;
+  int          status_reset_reads = 0;
+  int          status_falls = 0;
+  int          status_cut_acks = 0;
+
+  // hclk edges from a change on the hclk side until its answer from the clk side is synchronized,
+  // one synchronizer slip on each side included
+  function automatic int answer_edges();
+    return int'($ceil(4.0 * clk_period / hclk_period)) + 2;
+  endfunction
+
+  // From the edge that raises a control request until a read shows BUSY at 0
+  function automatic int transfer_edges();
+    return 2 * answer_edges() + 2;
+  endfunction
+
+  // From the release of rst_n until CLK_RESET reads 0
+  function automatic int release_edges();
+    return (answer_edges() + 2 > 10) ? answer_edges() + 2 : 10;
+  endfunction
+
+  // BUSY may read 1 after edge e, and must read 0 again by edge e + bound
+  function automatic void status_start(int e, int bound, string what);
+    if (e > status_last_start) status_last_start = e;
+    status_idle = 1'b0;
+    if (e + bound > status_deadline) begin
+      status_deadline = e + bound;
+      status_start_what = what;
+      status_start_edge = e;
+    end
+  endfunction
+
+  function automatic void status_check(int e, logic [31:0] d);
+    bit    reset_seen = d[1];
+    bit    busy = d[3];
+    bit    follows = (status_prev_edge == e - 1);
+    bit    first = 1'b0;
+    string at = $sformatf("STATUS = %h in cycle %0d", d[3:0], e);
+    status_reads++;
+    if ($isunknown(d[3:0])) begin
+      fail($sformatf("%s has unknown bits", at));
+      return;
+    end
+    if (e - status_release < 40 || (e >= status_rst_fall && e - status_rst_fall < 40) ||
+        (e >= status_rst_rise && e - status_rst_rise < 40))
+      status_reads_near++;
+
+    // the first two cycles after hresetn
+    if (e - status_release < 2) begin
+      if (status_release_clean) begin
+        status_release_reads++;
+        if (reset_seen || !busy)
+          fail($sformatf("%s, cycle %0d after hresetn: expected BUSY 1 and CLK_RESET 0", at, e - status_release + 1));
+      end
+      status_prev_edge = e;
+      status_prev_busy = busy;
+      status_prev_reset = reset_seen;
+      status_prev_first = 1'b0;
+      status_prev_rises = status_rst_rises;
+      return;
+    end
+
+    // CLK_RESET against rst_n
+    if (e >= status_release + 2 && status_rst_fall > status_rst_rise && e >= status_rst_fall + 3 && !reset_seen)
+      fail($sformatf("%s, cycle %0d after rst_n asserted: CLK_RESET still 0", at, e - status_rst_fall + 1));
+    if (e >= status_release + 2 && status_rst_fall < status_rst_rise && e >= status_rst_fall + 3 &&
+        e <= status_rst_rise + 1 && !reset_seen)
+      fail($sformatf("%s: CLK_RESET 0 before the clk domain can have left reset", at));
+    if (e >= status_release + 2 && status_rst_fall > status_rst_rise + release_edges() + 2 &&
+        status_rst_fall > status_release + 2 && e <= status_rst_fall + 1 && reset_seen)
+      fail($sformatf("%s, cycle %0d after rst_n asserted: CLK_RESET already 1", at, e - status_rst_fall + 1));
+    if (status_rst_rise > status_rst_fall && e >= status_rst_rise + release_edges() && e >= status_release + 2 && reset_seen)
+      fail($sformatf("%s, cycle %0d after rst_n released: CLK_RESET still 1", at, e - status_rst_rise + 1));
+
+    // BUSY while CLK_RESET reads 1
+    if (reset_seen) begin
+      status_reset_reads++;
+      first = !(status_prev_reset && (follows || status_prev_rises == status_rst_rises));
+      if (!first && status_prev_busy && !busy) begin
+        if (status_prev_first) status_cut_acks++;
+        else fail($sformatf("%s: BUSY fell while CLK_RESET reads 1", at));
+      end
+    end else if (status_prev_reset) begin
+      // CLK_RESET fell, so the control transfer of the release follows, behind one that waited
+      status_falls++;
+      status_fall_edge = e;
+      status_start(e, (status_prev_busy ? 2 : 1) * transfer_edges() + 2, "CLK_RESET fell");
+      if (follows && busy !== status_prev_busy && !(busy && status_ctrl_edge == e - 1) && !(!busy && status_prev_first))
+        fail($sformatf("%s: BUSY changed in the cycle in which CLK_RESET fell", at));
+    end
+    if (!reset_seen && follows && status_fall_edge == e - 1 && !busy)
+      fail($sformatf("%s: BUSY 0 in the second cycle with CLK_RESET 0 after a clk domain reset", at));
+
+    // BUSY only for a handshake, and never for longer than one takes
+    if (busy) begin
+      if (status_idle)
+        fail($sformatf("%s: BUSY rose again with no handshake started (last start in cycle %0d)", at, status_last_start));
+      else if (!reset_seen && e > status_deadline)
+        fail($sformatf("%s: BUSY still 1 %0d cycles after %s", at, e - status_start_edge, status_start_what));
+    end else if (e > status_last_start) begin
+      status_idle = 1'b1;
+    end
+
+    status_prev_edge = e;
+    status_prev_busy = busy;
+    status_prev_reset = reset_seen;
+    status_prev_first = first;
+    status_prev_rises = status_rst_rises;
+  endfunction
+
+  always @(negedge hresetn) status_hres_hit = 1'b1;
+  always @(posedge hresetn) status_hres_rise = $realtime;
+
+  // A reset edge at the same time as a rising hclk edge belongs to that edge
+  always @(negedge rst_n) status_rst_fall = (status_edge_time == $realtime) ? status_edge : status_edge + 1;
+
+  always @(posedge rst_n) begin
+    status_rst_rise = (status_edge_time == $realtime) ? status_edge : status_edge + 1;
+    status_rst_rises++;
+    // CLK_RESET may fall between reads, so the release transfer may start unseen
+    status_start(status_rst_rise + release_edges() + 1, 2 * transfer_edges() + 2, "the release of rst_n");
+  end
+
+  always @(posedge hclk) begin
+    status_edge++;
+    status_prev_edge_time = status_edge_time;
+    status_edge_time = $realtime;
+    bus_take = 1'b0;
+    if (hresetn !== 1'b1 || status_hres_hit) begin
+      status_in_reset = 1'b1;
+      status_hres_hit = 1'b0;
+    end else begin
+      if (status_in_reset) begin
+        status_in_reset = 1'b0;
+        status_release = status_edge;
+        status_release_clean = (status_hres_rise != $realtime) && (status_hres_rise != status_prev_edge_time);
+        status_prev_edge = -1000;
+        status_prev_reset = 1'b0;
+        status_prev_first = 1'b0;
+        status_ctrl_edge = -1000;
+        status_fall_edge = -1000;
+        status_idle = 1'b0;
+        status_last_start = status_edge + (status_release_clean ? 1 : 2);
+        status_deadline = status_last_start;
+        status_start_what = "the release of hresetn";
+        status_start_edge = status_edge;
+        // rst_n released just before may still bring its control transfer
+        if (status_rst_rise > status_rst_fall && status_rst_rise + release_edges() > status_edge)
+          status_start(status_rst_rise + release_edges() + 1, 2 * transfer_edges() + 2, "the release of rst_n");
+      end
+      bus_take = (hsel === 1'b1) && (htrans[1] === 1'b1) && bus_ready;
+      bus_addr = haddr;
+      bus_write = hwrite;
+      bus_word = (hsize === 3'd2);
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (status_in_reset || hresetn !== 1'b1) begin
+      data_on = 1'b0;
+    end else begin
+      if (bus_take) begin
+        data_on = 1'b1;
+        data_addr = bus_addr;
+        data_write = bus_write;
+        data_word = bus_word;
+        data_edge = status_edge;
+        data_cycles = 0;
+        if (bus_word && bus_write && bus_addr == A_CTRL) begin
+          status_ctrl_edge = status_edge;
+          status_start(status_edge, 2 * transfer_edges() + 2, "a CTRL write");
+        end
+      end
+      if (data_on) begin
+        data_cycles++;
+        if (hreadyout === 1'b1) begin
+          data_on = 1'b0;
+          if (data_word && !data_write && data_addr == A_STATUS) begin
+            if (hresp !== 1'b0 || data_cycles != 1) fail($sformatf("STATUS read in cycle %0d not a zero-wait OKAY", data_edge));
+            else status_check(data_edge, hrdata);
+          end
+          if (is_handshake(data_addr, data_write) && !(data_write && data_addr == A_CTRL))
+            status_start(status_edge + 1, answer_edges(), "a table or snapshot access");
+        end
+      end
+    end
+    bus_ready = (hreadyout === 1'b1);
+  end
 
   // ---------------------------------------------------------------------------
   // Kernel table access
@@ -2069,8 +2311,10 @@ module tdi_corrector_tb;
     q.push_back(ahb_item(1'b1, A_IRQ_ENABLE, v));
     q.push_back(ahb_item(1'b0, A_IRQ_ENABLE, 32'h0));
     q.push_back(ahb_item(1'b0, A_CTRL, 32'h0));
+    for (int i = 0; i < 4; i++) q.push_back(ahb_item(1'b0, A_STATUS, 32'h0));
+    ahb_now = 1'b1;
     ahb_batch(q);
-    if (q[0].t_addr - t_release > hclk_period + 0.5) fail($sformatf("%s: first address phase not in the first cycle", what));
+    if (q[0].t_addr - t_release > 0.5) fail($sformatf("%s: first address phase not in the first cycle", what));
     foreach (q[i]) if (q[i].resp || q[i].aborted || q[i].bad || q[i].waits != 0) fail($sformatf("%s: transfer %0d not a zero-wait OKAY", what, i));
     if (q[1].rdata !== v) fail($sformatf("%s: IRQ_ENABLE written in the first cycle reads %08h, expected %08h", what, q[1].rdata, v));
     if (q[2].rdata !== ctrl_expected) fail($sformatf("%s: CTRL reads %08h, expected %08h", what, q[2].rdata, ctrl_expected));
@@ -2596,8 +2840,10 @@ module tdi_corrector_tb;
     join
   endtask
 
-  task automatic reset_op(input int op, input int p, input logic [47:0] v, input logic [31:0] c_new, output ahb_t r);
+  // The operation is followed by n STATUS reads, one in every cycle that the bus allows
+  task automatic reset_op(input int op, input int p, input logic [47:0] v, input logic [31:0] c_new, input int n, output ahb_t r);
     ahb_t q[$];
+    int   last;
     case (op)
       0: begin
         q.push_back(ahb_item(1'b1, A_KERNEL + 12'(8 * p), {8'h0, v[23:0]}));
@@ -2606,9 +2852,11 @@ module tdi_corrector_tb;
       1: q.push_back(ahb_item(1'b1, A_CTRL, c_new));
       default: q.push_back(ahb_item(1'b1, A_SNAPSHOT, $urandom));
     endcase
+    last = q.size() - 1;
+    for (int i = 0; i < n; i++) q.push_back(ahb_item(1'b0, A_STATUS, 32'h0));
     op_go = 1'b1;
     ahb_batch(q);
-    r = q[q.size() - 1];
+    r = q[last];
     foreach (q[i]) if (q[i].bad) fail("AHB protocol: bad response sequence in a handshake cut by a reset");
     if (op == 0 && (q[0].aborted || q[0].resp)) r.aborted = r.aborted | q[0].aborted;
   endtask
@@ -2653,7 +2901,7 @@ module tdi_corrector_tb;
     m_stop_begin();
 
     fork
-      reset_op(op, p, v, c_new, r);
+      reset_op(op, p, v, c_new, k + 45, r);
       begin
         wait (op_go);
         op_go = 1'b0;
@@ -2661,6 +2909,13 @@ module tdi_corrector_tb;
         t_first = $realtime;
         #(real'(k) * hclk_period + real'($urandom_range(0, 19)));
         reset_pulse(kind);
+      end
+      // STATUS from the first cycle after hresetn
+      if (hres_in) begin
+        wait (hresetn === 1'b0);
+        wait (hresetn === 1'b1);
+        if (hclk === 1'b1) @(negedge hclk);
+        status_stream(40);
       end
     join
 
@@ -2716,7 +2971,7 @@ module tdi_corrector_tb;
     logic [47:0] v = kernel_realistic(p);
     realtime t0;
     fork
-      reset_op(op, p, v, 32'h0, r);
+      reset_op(op, p, v, 32'h0, 0, r);
       begin
         wait (op_go);
         op_go = 1'b0;
@@ -2728,6 +2983,69 @@ module tdi_corrector_tb;
     cycles = int'((r.t_done - t0) / hclk_period + 0.5);
     $display("%s takes %0d hclk cycles from its first address phase", op_name(op), cycles);
     if (op == 1) m_ctrl = 32'h0;
+  endtask
+
+  // n STATUS reads from the current falling hclk edge on
+  task automatic status_stream(input int n);
+    ahb_t q[$];
+    for (int i = 0; i < n; i++) q.push_back(ahb_item(1'b0, A_STATUS, 32'h0));
+    ahb_now = 1'b1;
+    ahb_batch(q);
+    foreach (q[i]) if (q[i].bad) fail("AHB protocol: bad response sequence on a STATUS read");
+  endtask
+
+  // Control write cut by rst_n with clk slower than hclk
+  // rst_n falls 1 ns after a clk edge in each hclk cycle of the transfer and a few after it. The
+  // acknowledge and CLK_RESET then fall together, while a clk register that missed its reset would
+  // hold for most of a 45 ns clk cycle, more than the one hclk cycle that the synchronizers allow.
+  task automatic slow_control_reset();
+    ahb_t        q[$];
+    int          len = 0;
+    int          cuts = status_cut_acks;
+    logic [31:0] c_new;
+    clk_period = 45.0;
+    repeat (4) @(posedge clk);
+    q.push_back(ahb_item(1'b1, A_CTRL, 32'h1));
+    for (int i = 0; i < 60; i++) q.push_back(ahb_item(1'b0, A_STATUS, 32'h0));
+    ahb_batch(q);
+    for (int i = 1; i < q.size(); i++) if (q[i].rdata[3]) len = i;
+    m_ctrl = 32'h1;
+    $display("control transfer with clk at 45 ns: BUSY for %0d hclk cycles", len);
+    for (int k = 0; k <= len + 2; k++) begin
+      c_new = 32'($urandom_range(0, 1));
+      q.delete();
+      q.push_back(ahb_item(1'b1, A_CTRL, c_new));
+      for (int i = 0; i < k + 90; i++) q.push_back(ahb_item(1'b0, A_STATUS, 32'h0));
+      m_stop_begin();
+      fork
+        begin
+          op_go = 1'b1;
+          ahb_batch(q);
+        end
+        begin
+          wait (op_go);
+          op_go = 1'b0;
+          @(negedge hclk);
+          #(real'(k) * hclk_period);
+          @(posedge clk);
+          #(1.0);
+          assert_rst_n();
+          repeat (12) @(posedge clk);
+          #(real'($urandom_range(0, 40)));
+          rst_n = 1'b1;
+        end
+      join
+      foreach (q[i]) if (q[i].bad || q[i].resp) fail($sformatf("slow clk, rst_n in cycle %0d of a control write: transfer %0d failed", k, i));
+      wait_status(ST_CLK_RESET | ST_BUSY, 0, 100, "recovery with clk at 45 ns");
+      m_stop_end();
+      m_ctrl = c_new;
+      reg_check(A_CTRL, c_new, $sformatf("slow clk, rst_n in cycle %0d of a control write", k));
+    end
+    $display("control write cut by rst_n with clk at 45 ns: %0d cases, %0d with BUSY from a cut acknowledge", len + 3,
+             status_cut_acks - cuts);
+    clk_period = 8.333;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    repeat (4) @(posedge clk);
   endtask
 
   // Each reset alone in mid-traffic, then the block must run cleanly again
@@ -2772,6 +3090,7 @@ module tdi_corrector_tb;
     end
     if (which == 1) begin
       for (int kind = 0; kind < 3; kind++) mid_traffic_reset(kind);
+      slow_control_reset();
     end
     verify_table("after the reset cases");
     reg_wr(A_CTRL, 32'h3);
@@ -2907,6 +3226,8 @@ module tdi_corrector_tb;
     endcase
     tick(20);
     if (m_ambiguous != 0 && !m_shadow) fail($sformatf("%0d undetermined stimulus event(s)", m_ambiguous));
+    $display("STATUS reads checked: %0d, %0d within 40 hclk cycles of a reset edge, %0d in the first two cycles after hresetn, %0d with CLK_RESET 1, %0d falls of CLK_RESET, %0d cut acknowledges",
+             status_reads, status_reads_near, status_release_reads, status_reset_reads, status_falls, status_cut_acks);
     $display("lines checked: %0d, BIST words checked: %0d, failures: %0d", m_lines_seen, bist_checked, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failure(s)", errors);
