@@ -159,16 +159,68 @@ module tdi_corrector_tb;
 
   bit clocks_on = 1'b0;
   real hclk_offset = 0.0;
+  int  clk_rises_made = 0;
+  int  hclk_rises_made = 0;
 
   initial begin
     wait (clocks_on);
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+      if (clk) clk_rises_made++;
+    end
   end
 
   initial begin
     wait (clocks_on);
     #(hclk_offset);
-    forever #(hclk_period / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period / 2.0) hclk = ~hclk;
+      if (hclk) hclk_rises_made++;
+    end
+  end
+
+  // Edge audit
+  // Every clock edge and reset fall that the bench makes must reach the processes sensitive to it.
+  // An edge is lost in Verilator when a process starts to wait on a change of the same signal later
+  // in the time step that made it. A clock-gated register with an asynchronous reset then keeps its
+  // value through hresetn. Reset falls are checked one hclk cycle late, so that a fall made in the
+  // step of a rising edge is not taken as lost.
+  int clk_rises_seen = 0;
+  int hclk_rises_seen = 0;
+  int hres_falls_made = 0;
+  int hres_falls_seen = 0;
+  int hres_falls_due = 0;
+  int rst_falls_made = 0;
+  int rst_falls_seen = 0;
+  int rst_falls_due = 0;
+
+  always @(posedge clk) begin
+    clk_rises_seen++;
+    if (clk_rises_seen != clk_rises_made) begin
+      fail($sformatf("simulator lost %0d rising edge(s) of clk", clk_rises_made - clk_rises_seen));
+      clk_rises_seen = clk_rises_made;
+    end
+  end
+
+  always @(negedge hresetn) hres_falls_seen++;
+  always @(negedge rst_n) rst_falls_seen++;
+
+  always @(posedge hclk) begin
+    hclk_rises_seen++;
+    if (hclk_rises_seen != hclk_rises_made) begin
+      fail($sformatf("simulator lost %0d rising edge(s) of hclk", hclk_rises_made - hclk_rises_seen));
+      hclk_rises_seen = hclk_rises_made;
+    end
+    if (hres_falls_seen < hres_falls_due) begin
+      fail("simulator lost a falling edge of hresetn");
+      hres_falls_seen = hres_falls_due;
+    end
+    if (rst_falls_seen < rst_falls_due) begin
+      fail("simulator lost a falling edge of rst_n");
+      rst_falls_seen = rst_falls_due;
+    end
+    hres_falls_due = hres_falls_made;
+    rst_falls_due = rst_falls_made;
   end
 
   // Every clk-side activity of the bench happens at the falling edge of clk, in
@@ -1745,12 +1797,14 @@ module tdi_corrector_tb;
   // Resets
 
   task automatic assert_rst_n();
+    if (rst_n === 1'b1) rst_falls_made++;
     rst_n = 1'b0;
     m_clk_reset();
     m_ctrl = m_ctrl & 32'h1;
   endtask
 
   task automatic assert_hresetn();
+    if (hresetn === 1'b1) hres_falls_made++;
     hresetn = 1'b0;
     m_ctrl = '0;
     m_irqen = '0;
@@ -2813,6 +2867,7 @@ module tdi_corrector_tb;
   bit      op_go = 1'b0;
   realtime t_rst_assert = 0;
   realtime t_hres_assert = 0;
+  event    hres_released;
 
   // kind 0: rst_n alone, 1: hresetn alone, 2: both
   task automatic reset_pulse(input int kind);
@@ -2836,6 +2891,7 @@ module tdi_corrector_tb;
         #(100.0);
         if ($realtime - t_hres_assert < 100.0 || hclk !== 1'b1) @(negedge hclk);
         hresetn = 1'b1;
+        -> hres_released;
       end
     join
   endtask
@@ -2911,9 +2967,10 @@ module tdi_corrector_tb;
         reset_pulse(kind);
       end
       // STATUS from the first cycle after hresetn
+      // The stream follows the release event rather than a wait on hresetn, because such a wait
+      // that starts in the step in which hresetn falls takes the edge from the asynchronous resets.
       if (hres_in) begin
-        wait (hresetn === 1'b0);
-        wait (hresetn === 1'b1);
+        @(hres_released);
         if (hclk === 1'b1) @(negedge hclk);
         status_stream(40);
       end
