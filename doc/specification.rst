@@ -494,7 +494,7 @@ Timing budget
 All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked. Figures from the
 kit's Liberty are the kit's. The rest are estimates, checked where a run has measured them. The
 placed figures below come from r03 (ideal clocks, placement parasitics), and the routed ones are
-in section Measured figures (r05).
+in section Measured figures (r06).
 
 SRAM read
 ~~~~~~~~~
@@ -699,7 +699,7 @@ free, so each rule is seen in the cycle where it applies.
 
 Runs are chosen with ``+test=NAME`` and a fixed ``+seed``. Every run must end with ``BENCH PASS``,
 and all runs together stay under 40 s because gate simulation and mutants repeat them. The twelve
-runs below take 5.0 s of simulation (sign-off run in ``build/h3_mut``). The design review lists
+runs below take 3.1 s of simulation (r06). The design review lists
 which run covers each finding.
 
 .. list-table::
@@ -754,13 +754,16 @@ most of a 45 ns cycle, which is longer than the one ``hclk`` cycle by which the 
 the acknowledges and ``CLK_RESET`` differ.
 
 Sign-off runs the same runs on the synthesized and the final netlists, draws mutants and measures
-coverage over all runs. The routed sign-off (r05) gave these results. The mutants were counted
-again after later testbench additions (a frame in buffer 1 cut by a start of frame, and
-``bist_en`` held high across the release of ``rst_n``), which brought all modules from 26 to 28
-of 30, and after the ``STATUS`` monitor and the reset of a control write at 45 ns, which brought
-them to 29 of 30. That last count comes from a sign-off run of lock, design, bench, coverage and
-mutants into ``build/h3_mut``, in which the bench passed 16 of 16 items and coverage stayed at
-99.2% of lines and 98.4% of branches. Gate simulation has not been repeated on the new bench.
+coverage over all runs. The closure sign-off (r06) gave these results. Testbench additions after
+r05 (a frame in buffer 1 cut by a start of frame, and ``bist_en`` held high across the release of
+``rst_n``) brought all modules from 26 to 28 of 30, and the ``STATUS`` monitor with the reset of a
+control write at 45 ns brought them to 29 of 30.
+
+The bench also counts the clock edges and reset falls that it drives against those that its
+processes see, and fails a run that lost one. Verilator was seen to drop a falling edge of
+``hresetn`` when a wait on ``hresetn`` began in the same evaluation pass, which left a register
+behind a stopped clock gate out of reset in gate simulation. The post-reset ``STATUS`` stream now
+starts on an event of the reset task instead.
 
 .. list-table::
    :header-rows: 1
@@ -768,7 +771,7 @@ mutants into ``build/h3_mut``, in which the bench passed 16 of 16 items and cove
 
    * - Check
      - Required
-     - Result (r05, mutants from ``build/h3_mut``)
+     - Result (r06)
    * - Bench
      - every run passes
      - 16 of 16 items
@@ -822,33 +825,39 @@ Measured figures
 
 The runs table records every measured figure with the run that made it. Synthesis is r01, the
 outline r02 and placement r03, which placed 30,580 cells at 55.6% utilization. The routed layout
-was signed off in r05, with these figures:
+was first signed off in r05. The closure run r06, whose layout is release 1.0, gave these figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (r05)
+   * - Figure (r06)
      - Routed layout
    * - Setup slack, ``func``, slow
-     - +0.213 ns
+     - +0.499 ns
    * - Hold slack, ``func``, fast
-     - +0.133 ns
+     - +0.121 ns
    * - Setup slack, ``shift``, slow
-     - +6.085 ns
-   * - Clock skew and insertion delay, ``clk``, slow
-     - 0.181 ns and 2.43 ns
+     - +6.008 ns
+   * - Clock skew and insertion delay, ``clk``, slow (checks/clock_tree.tcl)
+     - 0.247 ns and 2.74 ns
+   * - Clock skew and insertion delay, ``hclk``, slow
+     - 0.048 ns and 1.22 ns
    * - SRAM clocks ahead of the registers
-     - 0.08 to 0.25 ns (checks/clock_tree.tcl, slow)
+     - 0.13 to 0.27 ns (checks/clock_tree.tcl, slow)
+   * - Synchronized reset, levels and insertion, slow
+     - 4 levels, 0.76 to 0.90 ns
+   * - Recovery and removal of the synchronized reset
+     - +4.86 ns (slow), +0.89 ns (fast)
    * - Hold at every SRAM input, slow and fast
-     - +0.381 ns and +0.136 ns
+     - +0.394 ns and +0.145 ns
    * - Power at the workload
-     - 70.8 mW
+     - 70.2 mW
    * - Static IR drop, from 220 feed points per rail
      - 0.07%
    * - Utilization
      - 56.8%
-   * - DRC and router markers
+   * - DRC and router markers, extra rules included
      - 0
    * - LVS
      - clean

@@ -69,3 +69,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 33,648
      - 520,987
+   * - `r06 <r06_closure.rst>`_
+     - 25727f7
+     - closure, sign-off passed
+     - +0.499
+     - 0.000
+     - +0.386
+     - 0
+     - 0
+     - 33,677
+     - 520,163
