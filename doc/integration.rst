@@ -2,155 +2,207 @@ Integration notes
 =================
 
 The image processor carries four instances of ``tdi_corrector``, one for each 512-column tap of the
-sensor. Each instance is a hard block of 3,373.44 x 843.36 um as placed in r02 (the LEF gives the
-final size) with its seven SRAMs inside. It sits between its tap receiver on the north edge and the
-defect detector on the south edge. The four instances share ``clk`` and ``hclk`` and nothing else,
-so each gets its own pixel stream, encoder samples, AHB select, interrupt, BIST bus and scan chains.
-The ports, registers and protocols are given in the interface specification, and the sizes and
-budgets are derived in the specification.
+sensor. Each instance is a hard block of 3,373.44 x 843.36 um with its seven SRAMs inside. It sits
+between its tap receiver on the north edge and the defect detector on the south edge. The four
+instances share ``clk`` and ``hclk`` and nothing else, so each gets its own pixel stream, encoder
+samples, AHB select, interrupt, BIST bus and scan chains. The ports, registers and protocols are
+given in the interface specification, and the sizes and budgets are derived in the
+specification.
+
+Figures in these notes come from release 1.0, whose layout and views are those of the closure run
+r06 (see the runs table). The views are listed at the end.
+
+Outline
+-------
+
+The outline is fixed at 3,373.44 x 843.36 um (2,845,024 um2, 4:1), with the origin at the lower
+left corner. It has not changed since the RTL freeze and will not change with a later netlist,
+because the floorplan settings hold it as fixed figures and the floorplan-target check fails on
+any other die or core. The core is inset by 30.24 um on every side. The block uses Metal1 to Metal5
+for signals and TopMetal1 for its grid, and draws nothing on TopMetal2, which the chip may use over
+the block.
 
 Pins
 ----
 
+All 350 signal pins lie on the routing grid at the die edge. The table gives each edge's span in
+the block's coordinates, and the LEF gives every pin's rectangle.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 8 10 32
+   :widths: 10 38 8 10 34
 
    * - Edge
      - Ports
      - Pins
      - Layer
-     - Place and neighbour
+     - Span and neighbour
    * - North
      - ``clk``, ``rst_n``, ``pix_valid``, ``pix_sof``, ``pix_sor``, ``pix_data[47:0]``
      - 53
      - Metal2
-     - centre gap between the row-memory pairs (x = 1,619.2 to 1,753.9 um), from the tap receiver
+     - x = 1,662.2 to 1,743.8 um, in the gap between the row-memory pairs, from the tap receiver
    * - South
      - ``line_valid``, ``line_sol``, ``line_eol``, ``line_partial``, ``line_data[63:0]``
      - 68
      - Metal2
-     - x = 40 to 882 um, west of the accumulators, to the defect detector
+     - x = 817.4 to 881.8 um, west of the accumulators, to the defect detector
    * - West
      - ``enc_valid``, ``enc_x[9:0]``, ``enc_y[6:0]``
      - 18
      - Metal3
-     - middle band, from the motion block
+     - y = 330.5 to 386.0 um, from the motion block
    * - East
      - ``hclk``, AHB-Lite (``hresetn`` to ``hresp``), ``irq``, ``bist_*``, ``scan_*``
      - 211
      - Metal3
-     - middle band, to the fabric and the test controller
+     - y = 232.3 to 609.4 um, to the fabric and the test controller
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid. The chip may route over the
-block on TopMetal2 only.
+Every signal port has a buffer of its own next to its pin (an input's only load, an output's
+only driver), and every input also has an ``sg13g2_antennanp`` diode at its pin.
 
 Clocks and resets
 -----------------
 
+``clk`` runs at 120 MHz from the north centre pin, the same clock as the tap receiver and the
+defect detector. ``hclk`` runs at 50 MHz from the fabric and is asynchronous to ``clk``. In scan
+shift both run at 25 MHz or slower. The chip balances its tree to the block's insertion delay,
+which the Liberty models give as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+each clock pin. With a fast clock edge at the pin they read as follows (ns).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 16 21 21 21 21
 
-   * - Port
-     - What the chip provides
+   * - Clock
+     - Slow, earliest
+     - Slow, latest
+     - Fast, earliest
+     - Fast, latest
    * - ``clk``
-     - 120 MHz at the north centre pin, the same clock as the tap receiver and the defect detector.
-       The block's Liberty gives its clock insertion, which the chip's tree balances against the
-       neighbours' registers.
+     - 2.161
+     - 2.526
+     - 0.896
+     - 1.034
    * - ``hclk``
-     - 50 MHz from the fabric, asynchronous to ``clk``.
+     - 1.044
+     - 1.090
+     - 0.454
+     - 0.472
+
+The earliest ``clk`` sinks are the SRAMs, which are clocked 0.05 to 0.27 ns ahead of the
+registers on purpose. The port budgets below count from the mean arrival at the block's
+registers, 2.499 ns for ``clk`` and 1.141 ns for ``hclk`` at the slow corner (0.974 and 0.464 ns
+at the fast corner are the reference register's early arrivals). The hand-off SDC names the
+reference register of each clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Length
+     - Release
    * - ``rst_n``
-     - Active low, asserted at any time except during a BIST session, released at any time (the
-       block synchronizes the release to ``clk``). Each path from the pin is bounded to 8.333 ns.
+     - Asserted for at least 100 ns (12 ``clk`` cycles) in function mode, at any time except during
+       a BIST session. Assertion is asynchronous.
+     - At any time. The block synchronizes it: the ``clk`` domain leaves reset at the second rising
+       edge of ``clk`` after ``rst_n`` rises, and its registers first load at the edge after that.
+       Each path from the pin is bounded to 8.333 ns, and the chip's wire to the pin must fit
+       within what the block leaves of that bound, 7.58 ns at the slow corner and 8.04 ns at the
+       fast corner. The Liberty model cannot express this bound.
    * - ``hresetn``
-     - The fabric's AHB reset, asserted and released on an ``hclk`` edge and timed as an AHB input.
+     - Asserted for at least 100 ns (5 ``hclk`` cycles), on an ``hclk`` edge, timed as an AHB input.
+     - On an ``hclk`` edge. An address phase in the first ``hclk`` cycle after the release is taken.
 
-Each reset must stay asserted for at least 100 ns (12 ``clk`` cycles, 5 ``hclk`` cycles) in
-function mode. The two may overlap and be released in either order. In scan shift both are held
-inactive, and ``clk`` and ``hclk`` run at 25 MHz (40 ns).
+The two resets may overlap and be released in either order. In scan shift both are held inactive,
+and ``scan_mode`` takes ``rst_n`` straight to the registers past the synchronizer. Inside the block
+the synchronized ``rst_n`` reaches its 709 registers through a four-level buffer tree, 0.76 to
+0.90 ns after the synchronizer at the slow corner.
 
-Neighbours and port budgets
----------------------------
+Port budgets
+------------
 
-Every input is expected from a ``sg13g2_buf_4`` or a stronger driver, and every output drives up to
-20 fF, for example a buffer next to the pin on the chip's side. Budgets count from the mean clock
-arrival at the block's registers. An input budget is the latest arrival after the clock edge, an
+Every input is expected from an ``sg13g2_buf_4`` or a stronger driver, and every output drives up to
+20 fF. An input budget is the latest arrival after the clock edge at the reference register, an
 output budget is the time the receiver needs before the next edge, and minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 18 36
+   :widths: 30 12 29 29
 
-   * - Interface
+   * - Ports
      - Clock
-     - Budget (ns)
-     - Neighbour
-   * - Pixel input
+     - Function mode (ns)
+     - Scan shift (ns)
+   * - ``pix_*``
      - ``clk``
      - in 3.3
-     - tap receiver, adjacent
-   * - Encoder error
+     - in 10
+   * - ``enc_*``
      - ``clk``
      - in 4.2
-     - motion block, distant
-   * - Line output
+     - in 10
+   * - ``line_*``
      - ``clk``
      - out 3.3
-     - defect detector
-   * - AHB-Lite and ``irq``
-     - ``hclk``
-     - in 9.0, out 9.0
-     - fabric
-   * - SRAM BIST
+     - out 10
+   * - ``bist_*``
      - ``clk``
      - in 4.0, out 4.0
-     - test controller
-   * - Scan
-     - ``clk`` (chains 0 to 6), ``hclk`` (7)
-     - in 10, out 10 in shift
-     - test controller
+     - in 10, out 10
+   * - AHB-Lite inputs (with ``hresetn``), outputs and ``irq``
+     - ``hclk``
+     - in 9.0, out 9.0
+     - in 10, out 10
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - in 4.0, out 4.0
+     - in 10, out 10
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - in 9.0, out 9.0
+     - in 10, out 10
+   * - ``rst_n``
+     - none
+     - 8.333 from the pin to every register
+     - held inactive
 
-Each instance answers in a 4 KB window (``haddr[11:0]``) to single 32-bit transfers, and ``irq`` is
-an active-high level from a register. After any reset software loads the 64 kernel entries (low
-half, then high half of each), writes ``CTRL`` with ``ENABLE`` and ``TABLE_VALID``, and waits for
-``STATUS.RUNNING``.
-
-The block's LEF has no antenna figures, so nets that cross its edge can break the antenna rule in
-the chip's GDS while the router's check passes. The chip places an ``sg13g2_antennanp`` beside each
-block input and beside each gate that a block output drives.
-
-Power
------
-
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 4 um wide, with one VDD and
-one VSS stripe in every 60 um along the whole block. There is one supply, and the SRAMs'
-``VDDARRAY`` joins ``VDD`` inside the block.
-
-We assume the chip brings TopMetal2 strap pairs (VDD and VSS) that run east to west, along the
-block's long axis, one pair every 200 um of its height, so four pairs cross an 843 um block. Every
-TopMetal1 stripe is fed where it crosses a strap. The pairs are centred at y = 100, 300, 500
-and 700 um from the block's lower edge, with the VDD strap 10 um below the centre and the VSS
-strap 10 um above it, which gives 220 feed points on each rail (``flow/feed_points.py`` writes
-them into the sign-off configuration from the routed DEF). The block's static IR drop is held within 3% per
-rail from those feed points, judged at the typical corner (36 mV at 1.2 V). The drops of the block
-and the chip add, so the chip must budget its own drop, from its pads to the straps, on top of
-ours. The block draws nothing on TopMetal2, and the chip's straps must keep the kit's TopMetal2
-spacing rule (5 um between lines where one is wider than 5 um and they run side by side for more
-than 50 um).
+``scan_en`` and ``scan_mode`` are held at 0 in function mode and at 1 in scan shift, and are not
+timed. Each instance answers in a 4 KB window (``haddr[11:0]``) to single 32-bit transfers, and
+``irq`` is an active-high level from a register. After any reset software loads the 64 kernel
+entries (low half, then high half of each), writes ``CTRL`` with ``ENABLE`` and ``TABLE_VALID``,
+and waits for ``STATUS.RUNNING``.
 
 Scan
 ----
 
-Each instance has eight chains: ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. Chains 0
-to 6 hold the ``clk`` domain and chain 7 the ``hclk`` domain. Shift needs ``scan_en`` = 1 and
-``scan_mode`` = 1, both resets inactive, and both clocks at 25 MHz or slower. ``scan_mode`` also
-bypasses the ``rst_n`` synchronizer, so the tester controls the ``clk`` domain's reset directly. In
-function mode both are held at 0, and ``scan_out`` is then a test output only. It shows the last
-flop of each chain, which may be a data register without reset, so it can be unknown after reset.
-Four instances give 32 chains, and if the chip joins them it must keep ``clk`` chains and ``hclk``
-chains apart. As placed in r03 the ``clk`` chains hold 478 or 479 flops each and the ``hclk``
-chain 278. The final lengths come from the scan netlist.
+Each instance has eight chains: ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``clk``
+     - 478 each
+   * - 6
+     - ``clk``
+     - 479
+   * - 7
+     - ``hclk``
+     - 278
+
+Shift needs ``scan_en`` = 1 and ``scan_mode`` = 1, both resets inactive, and both clocks at 25 MHz
+or slower. Every flop of the block is clocked on the rising edge, and no chain has a lockup
+latch. The chip may join chains of one clock end to end, within an instance or across instances,
+and then times the joins itself (hold across instances depends on its own tree). It must keep
+``clk`` chains and ``hclk`` chains apart, or put a lockup latch where they meet. Four instances
+give 32 chains. In function mode ``scan_out`` shows the last flop of each chain, which
+may be a data register without reset, so it can be unknown after reset.
 
 BIST
 ----
@@ -164,37 +216,177 @@ for switching into and out of BIST and leaves the SRAM contents undefined. A ses
 that arrive during a session are dropped and counted. The macro select and the data patterns are
 given in the interface specification (section BIST).
 
-Hand-off views
---------------
+Power
+-----
 
-``make views`` runs every stage that it needs and writes the views from the final routed database.
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 4 um wide, with one VDD and
+one VSS stripe in every 60 um along the whole block. They run from y = 30 to 813 um, 55 of each.
+There is one supply at 1.2 V, and the SRAMs' ``VDDARRAY`` joins ``VDD`` inside the block. At the
+sign-off workload the block draws 70.2 mW (58.5 mA), of which 24.6 mW is in the SRAMs (r06,
+typical corner).
+
+The chip feeds the stripes from TopMetal2 strap pairs that run east to west, along the block's long
+axis. In each pair the VDD strap lies 10 um below the pair's centre and the VSS strap 10 um above
+it, and every stripe is fed where it crosses a strap of its own net. Our sign-off assumes four
+pairs, centred at y = 100, 300, 500 and 700 um from the block's lower edge, which gives 220 feed
+points on each rail. ``flow/feed_points.py`` writes the points into the sign-off configuration from
+the routed DEF. The static IR drop must stay within 3% per rail (36 mV at 1.2 V), judged at the
+typical corner with the power of the sign-off workload. The drops of the block and the chip add, so
+the chip must budget its own drop, from its pads to the straps, on top of ours.
+
+The chip's strap plan is not fixed yet, so we also ran the IR check with sparser plans. Each plan
+has its own feed-point file, written by ``flow/feed_points.py --straps PLAN``, and is chosen when
+sign-off runs, for example::
+
+    signoff run signoff/tdi_corrector.toml --only ir --out build/ir_mid -D straps=-mid
+
+The table gives the worst drop on each rail and where it lies, from the IR check on the r06
+layout, one run a plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 12 20 14 27 27
 
-   * - View
-     - Where
-     - Made by
-   * - GDS
-     - ``build/tdi_corrector/views/tdi_corrector.gds``
-     - ``make views``
-   * - LEF
-     - ``build/tdi_corrector/views/tdi_corrector.lef``
-     - ``make views``
-   * - Liberty, slow and fast corners
-     - ``build/tdi_corrector/views/``, one file per corner
-     - ``make views``
-   * - Scan netlist, chains stitched
-     - ``build/tdi_corrector/final.v``
-     - ``make final``
-   * - SPEF, slow, typical and fast
-     - ``build/tdi_corrector/final.slow.spef`` and its siblings
-     - ``make final``
-   * - SDC, function and shift modes
-     - ``constraints/func.sdc``, ``constraints/shift.sdc`` with their shared files
-     - kept in the repository
+   * - Plan
+     - Pairs centred at y (um)
+     - Feed points (VDD, VSS)
+     - VDD drop at (x, y) in um
+     - VSS drop at (x, y) in um
+   * - four
+     - 100, 300, 500, 700
+     - 220, 220
+     - 0.76 mV (0.06%) at (1743, 624)
+     - 0.86 mV (0.07%) at (1443, 491)
+   * - two
+     - 200, 600
+     - 110, 110
+     - 0.86 mV (0.07%) at (1443, 488)
+     - 1.04 mV (0.09%) at (1443, 491)
+   * - edges
+     - 50, 793.36
+     - 110, 111
+     - 1.32 mV (0.11%) at (1443, 488)
+     - 1.45 mV (0.12%) at (1443, 491)
+   * - mid
+     - 421.68
+     - 55, 55
+     - 1.56 mV (0.13%) at (1724, 654)
+     - 1.27 mV (0.11%) at (1688, 658)
+   * - south
+     - 50
+     - 55, 56
+     - 3.50 mV (0.29%) at (1724, 654)
+     - 3.16 mV (0.26%) at (1688, 658)
+   * - north
+     - 793.36
+     - 55, 55
+     - 2.69 mV (0.22%) at (1380, 246)
+     - 2.79 mV (0.23%) at (1153, 249)
 
-The placement scripts that go with the views are in ``flow/``. Figures that depend on the layout
-are recorded in the runs table: the outline in r02 and the chain lengths in r03. The clock
-insertion delay comes from the clock tree, which has not been run yet.
+A single pair anywhere across the block's height is enough, so that is the sparsest plan that keeps
+the block's drop within 3% per rail. The worst single pair runs along the south edge and leaves
+3.50 mV, about a tenth of the limit, and a pair at mid-height leaves 1.56 mV. Going from four pairs
+to one adds less than 3 mV. A stripe measures about 4 ohm from end to end (196 squares at
+0.021 ohm) and carries about 1 mA, so a stripe fed at one end loses about 2 mV at its far end. The
+worst cells lie in the centre channel between the row memories and in the rows just below them.
+The VSS count of the south and edges plans includes a short VSS stripe at the south-east corner
+(x = 3,307.6 um), which only a strap near the south edge crosses. The figures take the feed points
+as ideal sources, so the straps' own resistance and the TopVia2 stacks come with the chip's drop.
+
+Where the chip's straps are wider than 5 um, they should keep the kit's recommended spacing rule
+TM2.bR (SG13G2 Layout Rules, section TopMetal2): at least 5.00 um between TopMetal2 lines where
+one line is wider than 5.0 um and they run side by side for more than 50.0 um. The rule is not
+checked within IND regions. The two straps of a pair run side by side along the whole block with
+their centres 20 um apart, so each strap may be up to 15 um wide. The kit's DRC deck checks TM2.bR
+only when its recommended rules are switched on.
+
+Antenna
+-------
+
+Every signal pin of the LEF carries the antenna figures of what it connects to inside the block,
+summed from the cells' own LEF figures on the pin's net in the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Figure
+     - Range (um2)
+     - Source
+   * - ``ANTENNAGATEAREA``
+     - 0.1092 to 1.4508
+     - Gates that an input drives inside the block, on 158 inputs
+   * - ``ANTENNADIFFAREA``, inputs
+     - 2.0154
+     - The ``sg13g2_antennanp`` diode beside each input pin, on 173 inputs
+   * - ``ANTENNADIFFAREA``, outputs
+     - 0.7086
+     - The output driver, on all 175 outputs
+
+``clk`` and ``hclk`` have no diode inside the block (gate area 1.4508 um2 each, the root buffers
+of the clock trees), so the chip's antenna repair must protect their nets. The 17 unused AHB
+inputs (``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]`` and ``hwdata[31:24]``) drive no gate
+and carry only the diode. The layout tool's metal and cut areas of each pin's net inside the block
+(``ANTENNAPARTIAL*``) and its ratios are kept as it writes them. With these figures the chip's own
+antenna check and repair see the block's side of each net.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final routed database into
+``build/tdi_corrector/views/``, and ``make checks-views`` checks them against the layout before
+sign-off. The chip needs nothing else from the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tdi_corrector.gds``
+     - The block's layout, cells and SRAMs merged
+   * - ``tdi_corrector.lef``
+     - Abstract with the signal pins, the supply stripes, obstructions and antenna figures
+   * - ``tdi_corrector_slow.lib``, ``tdi_corrector_fast.lib``
+     - Timing model of the block in function mode, one file per corner
+   * - ``tdi_corrector.v``
+     - Routed netlist with the scan chains stitched, without fill cells
+   * - ``tdi_corrector.slow.spef``, ``.typ.spef``, ``.fast.spef``
+     - Parasitics of the routed netlist at the three corners
+   * - ``tdi_corrector.func.sdc``, ``tdi_corrector.shift.sdc``
+     - Constraints of function and scan shift mode, written against the routed netlist
+
+The LEF pins are the DEF pins, with the same layer, rectangle, edge, direction and use. The
+supply pins ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) are the TopMetal1 stripes. Metal1
+to Metal5 and TopMetal1 are obstructed over the whole block, except for an opening of one minimum
+spacing around each pin (0.21 um on Metal2 and Metal3, 1.64 um on TopMetal1), so that the chip's
+wire can land on a pin from outside the block.
+
+The SDC files can be read by any timer without our constraint scripts. The port budgets count
+from the mean clock arrival at the block's registers, and the SDC expresses that as
+``-reference_pin`` on the register whose arrival is nearest the mean at every corner. The header
+of each file lists the budgets by interface, the reference registers with their early and late
+arrival at each corner, and every exception with the reason given in our constraints. For
+example, the ``clk`` reference register sees the clock 2.374 ns (early) to 2.624 ns (late) after
+the ``clk`` pin at the slow corner, so a pixel input with its 3.3 ns budget must arrive within
+3.3 + 2.624 = 5.924 ns of the clock edge at the pin.
+
+Each Liberty file is written from a session that loads only its own corner, with the constraints
+read without their ``set_driving_cell`` lines, so that the chip's own driver on ``clk`` is not
+counted twice. The arcs carry no derates: the chip applies its on-chip variation derates (0.95
+early and 1.05 late on cells and nets) to the block as to any other cell, and then sees the same
+port slack as the block. There is no model of shift mode, whose budgets are ten times looser.
+``rst_n`` is bounded from its pin without a clock, which a Liberty arc cannot express, and the
+chip keeps its reset wiring within the bound given above.
+
+We check each model by timing it in a wrapper netlist with the block's own port constraints, and
+compare every port's worst setup and hold slack with that of the routed block at the same corner,
+in function mode. The block is timed without common-path pessimism removal there, which a model
+cannot carry. The tolerance is 20 ps, and the chip should allow the same on the slack that it
+reads from the model at the block's ports. In r06 the two agree within 9 ps on all 656 port
+checks at each corner (the largest is setup at ``bist_rdata[5]``, 8.9 ps at the slow corner).
+
+The layout is made by the scripts in ``flow/`` (settings in ``flow/settings.tcl``, one script a
+stage from ``flow/floorplan.tcl`` to ``flow/eco.tcl``, GDS by ``flow/finish.py``, views by
+``flow/views.tcl``, ``flow/view_sdc.tcl`` and ``flow/abstract_lef.py``), which ``make`` runs in
+order.
