@@ -85,7 +85,10 @@ def main():
     result.dbu = layout.dbu
     result_top = result.create_cell(design)
     result_top.copy_tree(layout.cell(design))
-    result.write(args.gds)
+    # No time stamps, so that the same layout always streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.gds, options)
     print(f"wrote {args.gds}")
 
     # Picture
