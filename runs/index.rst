@@ -79,3 +79,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 33,677
      - 520,163
+   * - `r07 <r07_release.rst>`_
+     - cd76f6e
+     - release 1.0, two clean builds
+     - +0.499
+     - 0.000
+     - +0.386
+     - 0
+     - 0
+     - 33,677
+     - 520,163
