@@ -90,8 +90,8 @@ each clock pin. With a fast clock edge at the pin they read as follows (ns).
      - 0.454
      - 0.472
 
-The earliest ``clk`` sinks are the SRAMs, which are clocked 0.05 to 0.27 ns ahead of the
-registers on purpose. The port budgets below count from the mean arrival at the block's
+The earliest ``clk`` sinks are the SRAMs, which are clocked 0.13 to 0.27 ns ahead of the mean of
+the registers on purpose (slow corner). The port budgets below count from the mean arrival at the block's
 registers, 2.499 ns for ``clk`` and 1.141 ns for ``hclk`` at the slow corner (0.974 and 0.464 ns
 at the fast corner are the reference register's early arrivals). The hand-off SDC names the
 reference register of each clock.

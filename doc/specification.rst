@@ -803,11 +803,15 @@ still reads 1 in the second cycle with ``CLK_RESET`` at 1, and the monitor fails
 
 The project's own checks were each seen to fail on a broken input:
 
-- slice check, read-data distance and floorplan targets (inputs in ``tests/cases/layout_checks``)
+- slice check, read-data distance and floorplan targets, the last also on a die off the fixed
+  outline (inputs in ``tests/cases/layout_checks``)
 - reset X, a short four-state simulation in which no control output may be unknown after reset
   (``scan_out`` is left out, see section DFT), and scan flush, a shift through every chain
   (``tests/cases/sim_checks``)
-- clock tree, TopMetal2 and utilization (``tests/cases/route_checks``)
+- clock tree (also with a clock missing), reset tree, TopMetal2 and utilization
+  (``tests/cases/route_checks``)
+- the view checks: SDC read-back, LEF pins against the DEF, and the Liberty model against the
+  block's port slack, on a model with two ports' arcs made 50 ps late (``tests/cases/view_checks``)
 - hold at every SRAM input, which fails on the placed layout before hold padding
 - the model's self-checks (``model/test_model.py``)
 
