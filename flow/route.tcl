@@ -40,7 +40,9 @@ proc report_stage_timing {name} {
 # BIST read data, the writer's data beside the centre gap), so it is held back
 # no more than Metal4 and Metal5, and half of Metal2, which keeps the pin escapes
 # spread out.
-set_routing_layers -signal Metal1-Metal5
+# Clock nets keep to Metal3 and above, whose resistance is a quarter to a half of Metal2's, so
+# the routed tree stays close to the one the builder balanced (r08: 0.247 to 0.225 ns of skew).
+set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal1 0.3
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.15
