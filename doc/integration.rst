@@ -9,8 +9,8 @@ samples, AHB select, interrupt, BIST bus and scan chains. The ports, registers a
 given in the interface specification, and the sizes and budgets are derived in the
 specification.
 
-Figures in these notes come from release 1.0, whose layout and views are those of the closure run
-r06 (see the runs table). The views are listed at the end.
+Figures in these notes come from release 1.0, whose layout and views are those of run r08 (see
+the runs table). The views are listed at the end.
 
 Outline
 -------
@@ -80,20 +80,20 @@ each clock pin. With a fast clock edge at the pin they read as follows (ns).
      - Fast, earliest
      - Fast, latest
    * - ``clk``
-     - 2.161
-     - 2.526
-     - 0.896
-     - 1.034
+     - 2.173
+     - 2.517
+     - 0.900
+     - 1.031
    * - ``hclk``
      - 1.044
-     - 1.090
+     - 1.089
      - 0.454
-     - 0.472
+     - 0.473
 
-The earliest ``clk`` sinks are the SRAMs, which are clocked 0.13 to 0.27 ns ahead of the mean of
+The earliest ``clk`` sinks are the SRAMs, which are clocked 0.13 to 0.26 ns ahead of the mean of
 the registers on purpose (slow corner). The port budgets below count from the mean arrival at the block's
-registers, 2.499 ns for ``clk`` and 1.141 ns for ``hclk`` at the slow corner (0.974 and 0.464 ns
-at the fast corner are the reference register's early arrivals). The hand-off SDC names the
+registers, 2.506 ns for ``clk`` and 1.141 ns for ``hclk`` at the slow corner (0.977 and 0.464 ns
+at the fast corner are the reference registers' early arrivals). The hand-off SDC names the
 reference register of each clock.
 
 .. list-table::
@@ -109,7 +109,7 @@ reference register of each clock.
      - At any time. The block synchronizes it: the ``clk`` domain leaves reset at the second rising
        edge of ``clk`` after ``rst_n`` rises, and its registers first load at the edge after that.
        Each path from the pin is bounded to 8.333 ns, and the chip's wire to the pin must fit
-       within what the block leaves of that bound, 7.58 ns at the slow corner and 8.04 ns at the
+       within what the block leaves of that bound, 7.56 ns at the slow corner and 8.03 ns at the
        fast corner. The Liberty model cannot express this bound.
    * - ``hresetn``
      - Asserted for at least 100 ns (5 ``hclk`` cycles), on an ``hclk`` edge, timed as an AHB input.
@@ -222,7 +222,7 @@ Power
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 4 um wide, with one VDD and
 one VSS stripe in every 60 um along the whole block. They run from y = 30 to 813 um, 55 of each.
 There is one supply at 1.2 V, and the SRAMs' ``VDDARRAY`` joins ``VDD`` inside the block. At the
-sign-off workload the block draws 70.2 mW (58.5 mA), of which 24.6 mW is in the SRAMs (r06,
+sign-off workload the block draws 70.1 mW (58.4 mA), of which 24.6 mW is in the SRAMs (r08,
 typical corner).
 
 The chip feeds the stripes from TopMetal2 strap pairs that run east to west, along the block's long
@@ -240,7 +240,7 @@ sign-off runs, for example::
 
     signoff run signoff/tdi_corrector.toml --only ir --out build/ir_mid -D straps=-mid
 
-The table gives the worst drop on each rail and where it lies, from the IR check on the r06
+The table gives the worst drop on each rail and where it lies, from the IR check on the r08
 layout, one run a plan.
 
 .. list-table::
@@ -260,32 +260,32 @@ layout, one run a plan.
    * - two
      - 200, 600
      - 110, 110
-     - 0.86 mV (0.07%) at (1443, 488)
-     - 1.04 mV (0.09%) at (1443, 491)
+     - 0.86 mV (0.07%) at (1724, 654)
+     - 1.05 mV (0.09%) at (1443, 491)
    * - edges
      - 50, 793.36
      - 110, 111
-     - 1.32 mV (0.11%) at (1443, 488)
-     - 1.45 mV (0.12%) at (1443, 491)
+     - 1.31 mV (0.11%) at (1441, 488)
+     - 1.46 mV (0.12%) at (1443, 491)
    * - mid
      - 421.68
      - 55, 55
-     - 1.56 mV (0.13%) at (1724, 654)
-     - 1.27 mV (0.11%) at (1688, 658)
+     - 1.58 mV (0.13%) at (1724, 654)
+     - 1.28 mV (0.11%) at (1688, 658)
    * - south
      - 50
      - 55, 56
-     - 3.50 mV (0.29%) at (1724, 654)
-     - 3.16 mV (0.26%) at (1688, 658)
+     - 3.51 mV (0.29%) at (1724, 654)
+     - 3.17 mV (0.26%) at (1688, 658)
    * - north
      - 793.36
      - 55, 55
-     - 2.69 mV (0.22%) at (1380, 246)
-     - 2.79 mV (0.23%) at (1153, 249)
+     - 2.69 mV (0.22%) at (1361, 269)
+     - 2.77 mV (0.23%) at (1389, 272)
 
 A single pair anywhere across the block's height is enough, so that is the sparsest plan that keeps
 the block's drop within 3% per rail. The worst single pair runs along the south edge and leaves
-3.50 mV, about a tenth of the limit, and a pair at mid-height leaves 1.56 mV. Going from four pairs
+3.51 mV, about a tenth of the limit, and a pair at mid-height leaves 1.58 mV. Going from four pairs
 to one adds less than 3 mV. A stripe measures about 4 ohm from end to end (196 squares at
 0.021 ohm) and carries about 1 mA, so a stripe fed at one end loses about 2 mV at its far end. The
 worst cells lie in the centre channel between the row memories and in the rows just below them.
@@ -367,9 +367,9 @@ from the mean clock arrival at the block's registers, and the SDC expresses that
 ``-reference_pin`` on the register whose arrival is nearest the mean at every corner. The header
 of each file lists the budgets by interface, the reference registers with their early and late
 arrival at each corner, and every exception with the reason given in our constraints. For
-example, the ``clk`` reference register sees the clock 2.374 ns (early) to 2.624 ns (late) after
+example, the ``clk`` reference register sees the clock 2.379 ns (early) to 2.630 ns (late) after
 the ``clk`` pin at the slow corner, so a pixel input with its 3.3 ns budget must arrive within
-3.3 + 2.624 = 5.924 ns of the clock edge at the pin.
+3.3 + 2.630 = 5.930 ns of the clock edge at the pin.
 
 Each Liberty file is written from a session that loads only its own corner, with the constraints
 read without their ``set_driving_cell`` lines, so that the chip's own driver on ``clk`` is not
@@ -383,8 +383,8 @@ We check each model by timing it in a wrapper netlist with the block's own port 
 compare every port's worst setup and hold slack with that of the routed block at the same corner,
 in function mode. The block is timed without common-path pessimism removal there, which a model
 cannot carry. The tolerance is 20 ps, and the chip should allow the same on the slack that it
-reads from the model at the block's ports. In r06 the two agree within 9 ps on all 656 port
-checks at each corner (the largest is setup at ``bist_rdata[5]``, 8.9 ps at the slow corner).
+reads from the model at the block's ports. In r08 the two agree within 10 ps on all 656 port
+checks at each corner (the largest is setup at ``bist_rdata[5]``, 9.0 ps at the slow corner).
 
 The layout is made by the scripts in ``flow/`` (settings in ``flow/settings.tcl``, one script a
 stage from ``flow/floorplan.tcl`` to ``flow/eco.tcl``, GDS by ``flow/finish.py``, views by

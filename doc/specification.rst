@@ -494,7 +494,7 @@ Timing budget
 All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless marked. Figures from the
 kit's Liberty are the kit's. The rest are estimates, checked where a run has measured them. The
 placed figures below come from r03 (ideal clocks, placement parasitics), and the routed ones are
-in section Measured figures (r06).
+in section Measured figures (r08).
 
 SRAM read
 ~~~~~~~~~
@@ -699,7 +699,7 @@ free, so each rule is seen in the cycle where it applies.
 
 Runs are chosen with ``+test=NAME`` and a fixed ``+seed``. Every run must end with ``BENCH PASS``,
 and all runs together stay under 40 s because gate simulation and mutants repeat them. The twelve
-runs below take 3.1 s of simulation (r06). The design review lists
+runs below take 3.3 s of simulation (r08). The design review lists
 which run covers each finding.
 
 .. list-table::
@@ -754,7 +754,7 @@ most of a 45 ns cycle, which is longer than the one ``hclk`` cycle by which the 
 the acknowledges and ``CLK_RESET`` differ.
 
 Sign-off runs the same runs on the synthesized and the final netlists, draws mutants and measures
-coverage over all runs. The closure sign-off (r06) gave these results. Testbench additions after
+coverage over all runs. The sign-off of r08 gave these results. Testbench additions after
 r05 (a frame in buffer 1 cut by a start of frame, and ``bist_en`` held high across the release of
 ``rst_n``) brought all modules from 26 to 28 of 30, and the ``STATUS`` monitor with the reset of a
 control write at 45 ns brought them to 29 of 30.
@@ -771,7 +771,7 @@ starts on an event of the reset task instead.
 
    * - Check
      - Required
-     - Result (r06)
+     - Result (r08)
    * - Bench
      - every run passes
      - 16 of 16 items
@@ -829,34 +829,35 @@ Measured figures
 
 The runs table records every measured figure with the run that made it. Synthesis is r01, the
 outline r02 and placement r03, which placed 30,580 cells at 55.6% utilization. The routed layout
-was first signed off in r05. The closure run r06, whose layout is release 1.0, gave these figures:
+was first signed off in r05 and closed in r06. Run r08, which routes the clock nets on the upper
+layers and whose layout is release 1.0, gave these figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (r06)
+   * - Figure (r08)
      - Routed layout
    * - Setup slack, ``func``, slow
-     - +0.499 ns
+     - +0.454 ns
    * - Hold slack, ``func``, fast
-     - +0.121 ns
+     - +0.119 ns
    * - Setup slack, ``shift``, slow
-     - +6.008 ns
+     - +6.003 ns
    * - Clock skew and insertion delay, ``clk``, slow (checks/clock_tree.tcl)
-     - 0.247 ns and 2.74 ns
+     - 0.225 ns and 2.73 ns
    * - Clock skew and insertion delay, ``hclk``, slow
-     - 0.048 ns and 1.22 ns
+     - 0.047 ns and 1.22 ns
    * - SRAM clocks ahead of the registers
-     - 0.13 to 0.27 ns (checks/clock_tree.tcl, slow)
+     - 0.13 to 0.26 ns (checks/clock_tree.tcl, slow)
    * - Synchronized reset, levels and insertion, slow
      - 4 levels, 0.76 to 0.90 ns
    * - Recovery and removal of the synchronized reset
-     - +4.86 ns (slow), +0.89 ns (fast)
+     - +4.87 ns (slow), +0.90 ns (fast)
    * - Hold at every SRAM input, slow and fast
-     - +0.394 ns and +0.145 ns
+     - +0.372 ns and +0.143 ns
    * - Power at the workload
-     - 70.2 mW
+     - 70.1 mW
    * - Static IR drop, from 220 feed points per rail
      - 0.07%
    * - Utilization

@@ -81,7 +81,7 @@ one. Area is standard-cell area without macros.
      - 520,163
    * - `r07 <r07_release.rst>`_
      - cd76f6e
-     - release 1.0, two clean builds
+     - two clean builds, later superseded
      - +0.499
      - 0.000
      - +0.386
@@ -89,3 +89,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 33,677
      - 520,163
+   * - `r08 <r08_clock_layers.rst>`_
+     - 502381d
+     - clock nets on Metal3 to Metal5, sign-off passed
+     - +0.454
+     - 0.000
+     - +0.363
+     - 0
+     - 0
+     - 33,684
+     - 520,114

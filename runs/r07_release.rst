@@ -1,7 +1,11 @@
-r07: release 1.0
-================
+r07: release builds of cd76f6e
+==============================
 
-Release 1.0 is commit cd76f6e. It was built twice from clean clones of that commit, each beside
+This was to be release 1.0. Release 1.0 moved to the layout of r08 afterwards, when the clock
+nets went to the upper layers to widen the skew margin (record r09), so these builds stand as the
+first proof that a clean checkout repeats the layout byte for byte.
+
+Commit cd76f6e was built twice from clean clones of that commit, each beside
 the specification's locked limits with an empty build folder, by ``make signoff`` at 8 threads
 (one on cores 0 to 7, the other on cores 7 to 14). Both ended in ``SIGNOFF PASS`` with 30 checks
 passed (frozen, rebuilt, levels and faults not applicable) and every project check passing, in
@@ -36,7 +40,7 @@ The two builds gave the same files, byte for byte, and the DEF and netlists equa
 The view's GDS and netlist are copies of ``final.gds`` and ``final.v``. A first pair of builds, of
 commit a5263f6, gave the same DEF and netlists but GDS files that differed in 548 bytes, all of
 them the time stamps of the library and cell headers. The stream now leaves the stamps out
-(commit f4d6329), and the GDS of this release equals, record by record, the GDS on which the kit's
+(commit f4d6329), and the GDS of these builds equals, record by record, the GDS on which the kit's
 DRC extra rules ran clean in r06.
 
 ``signoff run --release`` on the first build passed:

@@ -1,17 +1,17 @@
 name,figure,value
 tdi_corrector,bench_lanes,4
 tdi_corrector,bench_line_cycles,1040
-tdi_corrector,cell_area_um2,520163
+tdi_corrector,cell_area_um2,520114
 tdi_corrector,core_area_um2,2.59226e+06
 tdi_corrector,die_area_um2,2.84502e+06
 tdi_corrector,excepted_endpoints,896
 tdi_corrector,exceptions,12
-tdi_corrector,hold_slack_ns,0.121437
+tdi_corrector,hold_slack_ns,0.119497
 tdi_corrector,line_cycles_at_four_lanes,1040
 tdi_corrector,max_delays_ns,8.333
 tdi_corrector,period_ns,8.333
-tdi_corrector,power_mw,70.1873
-tdi_corrector,setup_slack_ns,0.498739
+tdi_corrector,power_mw,70.123
+tdi_corrector,setup_slack_ns,0.453754
 tdi_corrector,synth_cells,25988
 tdi_corrector,timed_endpoints,18728
-tdi_corrector,wire_length_um,3.14667e+06
+tdi_corrector,wire_length_um,3.14779e+06
