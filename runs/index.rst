@@ -99,3 +99,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 33,684
      - 520,114
+   * - `r09 <r09_release.rst>`_
+     - 3f84941
+     - release 1.0, two clean builds
+     - +0.454
+     - 0.000
+     - +0.363
+     - 0
+     - 0
+     - 33,684
+     - 520,114
