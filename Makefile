@@ -38,6 +38,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include checks/checks_sim.mk
+-include checks/formal.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) \

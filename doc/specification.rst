@@ -788,10 +788,16 @@ starts on an event of the reset task instead.
      - 14 of 20 caught
      - 20 of 20
 
-One mutant survives, and it cannot be seen at the ports or registers. ``u_datapath.ctl_word_q``
-is never reset. Every reader of a token word stage is qualified by that stage's valid bit, which is
-reset, and a valid word carries its own word index. Stale words reach only results that are never
-loaded, and they are gone 13 cycles after release.
+One mutant survives in sign-off's count, ``u_datapath.ctl_word_q`` without its reset, and it is
+shown equivalent by a formal proof (``make prove-word-reset``, about four minutes). The datapath and
+a copy without that reset run from the same free inputs (tokens, SRAM read data, a reset at any
+time), and k-induction proves every output equal in every cycle, with a state relation in which
+each token word stage is equal wherever its valid bit is set. Every reader of a token word stage is
+qualified by that valid bit, which is reset, and a valid word carries its own word index, so a
+stale word reaches only registers that are never loaded from it. The proof takes the clock gate
+from a model of the cell's table and leaves the sequencer out, whose tokens are free inputs. It
+fails, as it must, on a copy whose valid bits also lose their reset and on one in which
+``line_sol`` does not wait for a valid output word (``make prove-word-reset-bad``).
 
 ``u_sequencer.ctrl_ack_q`` without its reset used to survive and is now caught by
 ``reset_control``. Its acknowledge falls at the first ``clk`` edge of the reset instead of at its

@@ -109,3 +109,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 33,684
      - 520,114
+   * - `r10 <r10_word_reset_proof.rst>`_
+     - (after cef7c7d)
+     - proof of the surviving mutant
+     -
+     -
+     -
+     -
+     -
+     -
+     -
