@@ -110,7 +110,7 @@ one. Area is standard-cell area without macros.
      - 33,684
      - 520,114
    * - `r10 <r10_word_reset_proof.rst>`_
-     - (after cef7c7d)
+     - 7e0cd62
      - proof of the surviving mutant
      -
      -

@@ -2,7 +2,7 @@ r10: proof of the surviving mutant
 ==================================
 
 Sign-off's mutation check leaves one survivor, ``u_datapath.ctl_word_q`` without its reset, which
-the specification had only argued unobservable. ``make prove-word-reset`` (commit after cef7c7d,
+the specification had only argued unobservable. ``make prove-word-reset`` (at commit 7e0cd62,
 cores 8 and 9) now proves it equivalent. A miter runs the datapath beside a copy made at run time
 from the RTL with that one reset line deleted, from the same free inputs, with a reset at any
 time. The asserted state relation holds every token field equal, each token word stage equal
