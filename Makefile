@@ -21,7 +21,7 @@ EQUIV_DIR := $(BUILD)/equiv
 # Layout and checks that make signoff needs beyond synthesis and equivalence
 SIGNOFF_PREREQUISITES ?= backend layout-checks checks-route
 
-.PHONY: all synth equiv bench early ci model-check checks-sim-final signoff FORCE
+.PHONY: all synth equiv bench early ci model-check checks-sim-final signoff signoff-release FORCE
 all: synth
 
 # Content stamps
@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include checks/checks_sim.mk
 -include checks/formal.mk
+include eco/eco.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) \
@@ -81,7 +82,10 @@ checks-sim-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory checks-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		RESET_X_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(LAYOUT_DIR)/final.v"
 
-signoff: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
+# Release 1.0, then the ECO of release 1.1 (eco/eco.mk), one run at a time
+signoff: signoff-release signoff-eco
+
+signoff-release: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 FORCE:
