@@ -40,6 +40,7 @@ include tools/tools.mk
 -include checks/checks_sim.mk
 -include checks/formal.mk
 include eco/eco.mk
+include eco/formal.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) \
