@@ -63,7 +63,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # Landing checks, each run even when an earlier one fails, with a closing count
-CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest
+CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest \
+	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad
 
 model-check:
 	python3 -m unittest discover -s model

@@ -20,6 +20,7 @@ ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)
 ECO_CORES ?= $(ROUTE_CORES)
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco-equiv eco-checks eco-views eco-bench eco-model-check \
+	eco-compare-views eco-region-image \
 	eco-signoff signoff-eco
 
 # Patched copy
@@ -96,6 +97,16 @@ ifndef ECO_NESTED
 views: eco-views
 endif
 
+# Views of release 1.1 against those of release 1.0
+eco-compare-views: eco-views $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
+	python3 eco/compare_views.py $(VIEWS_DIR) $(ECO_LAYOUT)/views | tee $(ECO_LAYOUT)/logs/views_compare.txt
+
+# Picture of the ECO's region, its cells marked
+eco-region-image: $(ECO_LAYOUT)/eco_region.png
+
+$(ECO_LAYOUT)/eco_region.png: $(ECO_FINAL_DB) eco/region_image.py flow/unit_image.py
+	$(PYTHON_EXE) eco/region_image.py --def $(ECO_LAYOUT)/final.def --lef $(UNIT_IMAGE_LEFS) --output $@ --width 900
+
 # Bench and model of the patched design
 eco-model-check: eco-src
 	cd $(ECO_SRC) && python3 -m unittest discover -s model
@@ -104,7 +115,7 @@ eco-bench: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_bench
 
 # Sign-off of the ECO
-signoff-eco: eco-synth eco-equiv eco-checks
+signoff-eco: eco-synth eco-equiv eco-checks eco-model-check prove-counter-hold prove-counter-hold-bad
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff_eco
 
 eco-signoff: signoff-eco
