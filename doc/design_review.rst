@@ -135,7 +135,8 @@ sign-off (r05).
        With none, the previous sample is reused and counted.
      - ``+test=encoder_enable`` passes.
 
-A later review of the plan's enable, reset and BIST rules found four more cases.
+A later review of the plan's enable, reset and BIST rules found four more cases, and the review of
+the counter change for release 1.1 one more (R21).
 
 .. list-table:: Later findings
    :header-rows: 1
@@ -174,3 +175,25 @@ A later review of the plan's enable, reset and BIST rules found four more cases.
      - The frame is judged at the last word of its eighth row, and later rows are dropped and
        counted as overrun.
      - ``+test=framing_errors`` and ``+test=replay_framing`` pass.
+   * - R21
+     - Release 1.0 wraps every counter, so after 65,536 dropped words ``CNT_OVERRUN`` reads 0
+       again and a flood of errors between two snapshots can read as none.
+     - serious
+     - In release 1.1 the five error counters hold at 65,535 until ``rst_n``, and an event at a
+       held counter still sets its ``EVENTS`` bit. ``CNT_FRAMES`` and ``CNT_LINES`` still wrap.
+     - ``+test=framing_errors`` passes on the release 1.1 RTL in the ECO sign-off's bench check,
+       and fails on release 1.0's (``CNT_OVERRUN`` = 0, expected 65535). It covers these cases on
+       ``CNT_OVERRUN``:
+
+       * 65,534 and one dropped word gives 65,535, and one more leaves 65,535 with
+         ``EVENTS.OVERRUN`` and ``irq`` set, each read from a snapshot.
+       * A snapshot in the middle of a stream of 4,000 dropped words at the held counter reads
+         65,535.
+       * ``rst_n`` clears the held counter to 0, and a ninth row then counts 128.
+
+       Only ``CNT_DROPPED`` can see two events in one cycle, when a frame without a buffer meets
+       a full queue, and it counts them once. ``+test=framing_errors`` has a directed case for
+       this, at low counts only. No other counter comes near 65,535 in the bench. The counter-hold
+       proof (make prove-counter-hold) covers every counter at 65,534 and 65,535, ``CNT_DROPPED``
+       with two events in one cycle there, and the wrap of ``CNT_FRAMES`` and ``CNT_LINES``. For
+       all of these but ``CNT_OVERRUN`` it is the only cover.

@@ -477,37 +477,38 @@ The slave decodes ``haddr[11:0]``. Registers are 32 bits wide, and bits not list
      - ``CNT_FRAMES``
      - RO
      - none
-     - [15:0] frames that advanced ``f``
+     - [15:0] frames that advanced ``f``, wraps
    * - 0x024
      - ``CNT_DROPPED``
      - RO
      - none
-     - [15:0] frames dropped (no buffer, full queue, or started during BIST)
+     - [15:0] frames dropped (no buffer, full queue, or started during BIST), holds at 65,535
    * - 0x028
      - ``CNT_MALFORMED``
      - RO
      - none
-     - [15:0] malformed frames
+     - [15:0] malformed frames, holds at 65,535
    * - 0x02C
      - ``CNT_OVERRUN``
      - RO
      - none
-     - [15:0] dropped words, one per word, of long rows and of rows after a frame was judged full
+     - [15:0] dropped words, one per word, of long rows and of rows after a frame was judged
+       full, holds at 65,535
    * - 0x030
      - ``CNT_ENC_REUSE``
      - RO
      - none
-     - [15:0] sweeps that reused the previous sample
+     - [15:0] sweeps that reused the previous sample, holds at 65,535
    * - 0x034
      - ``CNT_LINES``
      - RO
      - none
-     - [15:0] lines that left with ``line_eol``
+     - [15:0] lines that left with ``line_eol``, wraps
    * - 0x038
      - ``CNT_PARTIAL``
      - RO
      - none
-     - [15:0] of those, lines flagged partial
+     - [15:0] of those, lines flagged partial, holds at 65,535
    * - 0x400 + 8p
      - ``KERNEL_LO[p]``
      - RW
@@ -535,12 +536,15 @@ The slave decodes ``haddr[11:0]``. Registers are 32 bits wide, and bits not list
      - a control, table or snapshot handshake with the ``clk`` domain is in flight, or a control
        transfer is still waiting to be sent, and 0 otherwise (around a reset see section Resets)
 
-The counters live in the ``clk`` domain. They are 16 bits, wrap at 65,536, and are cleared by
-``rst_n`` only. Software reads them from the snapshot registers, which hold the values of the
-last ``SNAPSHOT`` and have no reset, so they are read only after a snapshot. The ``EVENTS`` bits
-are sticky in the ``clk`` domain, set with the matching counter (``PARTIAL`` with
-``CNT_PARTIAL``), and cleared by a snapshot and by ``rst_n``. The ``hclk`` side shows them through
-synchronizers. ``irq`` is a register on ``hclk`` that follows ``EVENTS & IRQ_ENABLE``.
+The counters live in the ``clk`` domain. They are 16 bits and are cleared by ``rst_n`` only.
+``CNT_FRAMES`` and ``CNT_LINES`` wrap at 65,536. The five error counters hold at 65,535. A further
+event leaves such a counter at 65,535 and still sets its ``EVENTS`` bit, and a snapshot copies it
+as 65,535. Release 1.0 wraps all seven counters at 65,536. Software reads the counters from the
+snapshot registers, which hold the values of the last ``SNAPSHOT`` and have no reset, so they are
+read only after a snapshot. The ``EVENTS`` bits are sticky in the ``clk`` domain, set by the
+events of the matching counter (``PARTIAL`` with ``CNT_PARTIAL``), and cleared by a snapshot and
+by ``rst_n``. The ``hclk`` side shows them through synchronizers. ``irq`` is a register on
+``hclk`` that follows ``EVENTS & IRQ_ENABLE``.
 
 ``TABLE_VALID`` is held at 0 while ``STATUS.CLK_RESET`` or ``STATUS.BIST`` reads 1. A write of 1
 to it then completes with OKAY but leaves it 0, so the block cannot run on a table that a reset or
