@@ -28,9 +28,11 @@ $(ECO_SRC)/applied.inputs: $(ECO_PATCH) $(ECO_SOURCES) FORCE
 	$(call update_stamp,$(ECO_COPIED))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/applied.inputs
-	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED) tests)
+	@mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	rm -rf $(ECO_SRC)/model/__pycache__
+	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	touch $@
 
