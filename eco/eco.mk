@@ -61,19 +61,26 @@ $(ECO_DB): $(ECO_DB).inputs
 	  > $(ECO_LAYOUT)/logs/eco.log 2>&1 || { tail -40 $(ECO_LAYOUT)/logs/eco.log; exit 1; }
 	@grep -h '^\(ECO figures\|antenna\|worst\)' $(ECO_LAYOUT)/logs/eco.log
 
+# The nested make below reads the ECO folder as its layout, whose final files come from here
+ifndef ECO_NESTED
 $(ECO_FINAL_DB): $(ECO_DB)
 	for ext in odb def v $(addsuffix .spef,$(CORNERS)); do \
 	  cp $(basename $<).$$ext $(ECO_LAYOUT)/final.$$ext || exit 1; done
 	cp $(LAYOUT_DIR)/01_floorplan.rpt $(ECO_LAYOUT)/
 
+endif
+
 eco-layout: eco-synth $(ECO_FINAL_DB)
 
+ifndef ECO_NESTED
 $(ECO_FINAL_GDS).inputs: $(ECO_FINAL_DB) flow/finish.py $(GDS_LEFS) $(GDS_CELLS) FORCE
 	$(call update_stamp,$(GDS_ARGS))
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_GDS).inputs
 	$(PYTHON_EXE) flow/finish.py --def $(ECO_LAYOUT)/final.def --gds $@ --picture $(ECO_LAYOUT)/layout.png \
 	  $(GDS_ARGS) > $(ECO_LAYOUT)/logs/finish.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/finish.log; exit 1; }
+
+endif
 
 eco-gds: eco-layout $(ECO_FINAL_GDS)
 
