@@ -26,6 +26,26 @@ report_worst_slack -min -digits 3
 
 source $plan
 set db [ord::get_db]
+
+# Slack at the data pins of the held counters, before and after the ECO
+set counter_names {frames dropped malformed overrun enc_reuse lines partial}
+set held_bits {}
+foreach name $eco_held_counters {
+  set index [lsearch -exact $counter_names $name]
+  for {set bit 0} {$bit < 16} {incr bit} { lappend held_bits [expr {16 * $index + $bit}] }
+}
+set held_pins {}
+foreach pin [get_pins -of_objects [get_cells -regexp "u_sequencer\\.counter_q\\\[([join $held_bits |])\\\]\\$.*"]] {
+  if {[get_property $pin lib_pin_name] eq "D"} { lappend held_pins $pin }
+}
+proc held_counter_slack {when} {
+  puts "held counters' data pins ($when, [llength $::held_pins] pins):"
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -to $::held_pins -format end -group_path_count 1
+    report_checks -corner $corner -path_delay min -to $::held_pins -format end -group_path_count 1
+  }
+}
+held_counter_slack "release"
 set block [ord::get_db_block]
 
 # Names
@@ -302,3 +322,4 @@ foreach corner {slow fast} {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+held_counter_slack "after the ECO"
