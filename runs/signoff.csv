@@ -15,3 +15,19 @@ tdi_corrector,setup_slack_ns,0.453754
 tdi_corrector,synth_cells,25988
 tdi_corrector,timed_endpoints,18728
 tdi_corrector,wire_length_um,3.14779e+06
+tdi_corrector-eco,bench_lanes,4
+tdi_corrector-eco,bench_line_cycles,1040
+tdi_corrector-eco,cell_area_um2,520439
+tdi_corrector-eco,core_area_um2,2.59226e+06
+tdi_corrector-eco,die_area_um2,2.84502e+06
+tdi_corrector-eco,excepted_endpoints,896
+tdi_corrector-eco,exceptions,12
+tdi_corrector-eco,hold_slack_ns,0.119894
+tdi_corrector-eco,line_cycles_at_four_lanes,1040
+tdi_corrector-eco,max_delays_ns,8.333
+tdi_corrector-eco,period_ns,8.333
+tdi_corrector-eco,power_mw,70.1272
+tdi_corrector-eco,setup_slack_ns,0.453754
+tdi_corrector-eco,synth_cells,25821
+tdi_corrector-eco,timed_endpoints,18728
+tdi_corrector-eco,wire_length_um,3.15181e+06
