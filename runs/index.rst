@@ -119,3 +119,13 @@ one. Area is standard-cell area without macros.
      -
      -
      -
+   * - `r11 <r11_counter_eco.rst>`_
+     - dfa27ad
+     - release 1.1 counter ECO on r08's routed database
+     - +0.454
+     - 0.000
+     - +0.363
+     - 0
+     - 0
+     - 33,714
+     - 520,439
