@@ -83,18 +83,19 @@ def main():
         if not before or not after:
             sys.exit(f"compare_views: no timing tables read from {name}")
         only = set(before) ^ set(after)
-        worst = 0.0
-        worst_arc = None
+        differences = []
         for arc in set(before) & set(after):
             if len(before[arc]) != len(after[arc]):
                 only.add(arc)
                 continue
-            difference = max(abs(a - b) for a, b in zip(before[arc], after[arc]))
-            if difference > worst:
-                worst, worst_arc = difference, arc
+            differences.append((max(abs(a - b) for a, b in zip(before[arc], after[arc])), arc))
+        differences.sort(key=lambda item: (-item[0], str(item[1])))
+        changed = sum(1 for difference, _ in differences if difference > 0)
         print(f"{name}: {len(before)} and {len(after)} timing tables, {len(only)} in one model only, "
-              f"largest difference {worst * 1000:.1f} ps"
-              + (f" ({worst_arc[0]} from {worst_arc[1]}, {worst_arc[2]}, {worst_arc[3]})" if worst_arc else ""))
+              f"{changed} with another value")
+        for difference, arc in differences[:5]:
+            if difference > 0:
+                print(f"  {difference * 1000:5.1f} ps  {arc[0]} from {arc[1]}, {arc[2]}, {arc[3]}")
         for arc in sorted(only, key=str)[:10]:
             print(f"  in one model only: {arc}")
 
