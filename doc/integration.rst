@@ -10,7 +10,9 @@ given in the interface specification, and the sizes and budgets are derived in t
 specification.
 
 Figures in these notes come from release 1.0, whose layout and views are those of run r08 (see
-the runs table). The views are listed at the end.
+the runs table), unless they are given for release 1.1. Release 1.1 is an ECO on the routed
+layout of release 1.0 that changes the error counters, and its own section at the end says what
+changed for the chip. The views are listed before it.
 
 Outline
 -------
@@ -333,9 +335,11 @@ antenna check and repair see the block's side of each net.
 Hand-off views
 --------------
 
-``make views`` writes every view from the final routed database into
-``build/tdi_corrector/views/``, and ``make checks-views`` checks them against the layout before
-sign-off. The chip needs nothing else from the block.
+``make views`` writes every view of release 1.0 from its final routed database into
+``build/tdi_corrector/views/``, and those of release 1.1 from the ECO's database into
+``build/eco/tdi_corrector/views/``. ``make checks-views`` checks release 1.0's views against its
+layout before sign-off, and ``make eco-checks`` runs the same checks on release 1.1's. The chip
+needs nothing else from the block.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +394,79 @@ The layout is made by the scripts in ``flow/`` (settings in ``flow/settings.tcl`
 stage from ``flow/floorplan.tcl`` to ``flow/eco.tcl``, GDS by ``flow/finish.py``, views by
 ``flow/views.tcl``, ``flow/view_sdc.tcl`` and ``flow/abstract_lef.py``), which ``make`` runs in
 order.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour at the registers. The five error counters (``CNT_DROPPED``,
+``CNT_MALFORMED``, ``CNT_OVERRUN``, ``CNT_ENC_REUSE`` and ``CNT_PARTIAL``) hold at 65,535 instead
+of wrapping, so that software which reads them through snapshots at its own rate never mistakes
+a wrapped count for a small one. ``CNT_FRAMES`` and ``CNT_LINES`` still wrap at 65,536, since
+software takes their differences between snapshots. An event at a held counter still sets its
+``EVENTS`` bit and so can still raise ``irq``, a snapshot copies a held counter as 65,535, and
+only ``rst_n`` clears the counters. Ports, addresses, reset values and every other behaviour are
+those of release 1.0, and the interface specification gives the counters of both releases.
+
+The change is an ECO on the routed database of release 1.0 (run r11): 30 cells placed in fill
+next to the counters, in the sequencer's area east of the centre gap, and 144 nets with new
+wires. No cell, pin or clock-tree branch of release 1.0 moved, which sign-off checks against
+release 1.0's layout, and the ECO drew nothing on the supply nets. Outline, pins, LEF and grid are those of release 1.0, so
+a floorplan and a grid made for release 1.0 take release 1.1 unchanged. Every slack of the
+block is within 1 ps of release 1.0's, at every mode and corner.
+
+The views of the two releases, compared by checksum (``make eco-compare-views``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - View
+     - Release 1.1
+     - What differs
+   * - ``tdi_corrector.lef``
+     - unchanged
+     -
+   * - ``tdi_corrector.gds``
+     - changed
+     - the 30 cells, the fill around them and the wires of the 144 nets
+   * - ``tdi_corrector.v``
+     - changed
+     - the 30 cells and the 10 carry-chain inputs that moved to them
+   * - ``tdi_corrector.slow.spef``, ``.typ.spef``, ``.fast.spef``
+     - changed
+     - the new and rerouted nets, and coupling to their neighbours
+   * - ``tdi_corrector_slow.lib``, ``tdi_corrector_fast.lib``
+     - changed
+     - port timing by at most 5.2 ps (slow) and 1.7 ps (fast), see below
+   * - ``tdi_corrector.func.sdc``, ``tdi_corrector.shift.sdc``
+     - changed
+     - the ``clk`` reference register only, with the same budgets
+
+No timing arc of the Liberty models was added or removed. 365 of the 1,327 timing tables of
+the slow model and 356 of the fast model carry other values, and the largest differences are
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - ``scan_out[2]`` from ``clk``, clock to output
+     - 5.2 ps
+     - 1.7 ps
+   * - ``hwdata[4]`` setup to ``hclk``
+     - 4.5 ps
+     - 1.4 ps
+   * - ``scan_in[7]`` setup to ``hclk``
+     - 2.4 ps
+     - below 1.2 ps
+
+All lie within the models' 20 ps tolerance, and each model of release 1.1 matches its routed
+block within 9 ps at every port, so a chip timed with release 1.0's models moves by these few
+picoseconds at most. The SDC's ``clk`` reference register, the one whose clock arrival is
+nearest the mean at every corner, is now ``u_datapath.u_line_accum.g_lane[3].acc_wdata_q[9]``
+instead of ``u_sequencer.counter_q[3]``: the two arrivals differ by about a picosecond, and the
+budgets are unchanged. Its arrivals at the slow corner are 2.380 ns early and 2.630 ns late,
+against 2.379 and 2.630 ns in release 1.0, so a chip that reads the new SDC needs no other
+change.
