@@ -68,7 +68,43 @@ Layout
 connects them, and places each in the run of fill cells nearest the centre of the cells that it
 connects to, 1.0 to 11.1 um from that centre. No cell of the release moves. The 44 fill cells
 under the new cells gave way and are named in the stage's log with the cell that took their
-place, and 42 fill cells close the rest of those runs. The 115 nets whose pins changed (30 new,
+place, and 42 fill cells close the rest of those runs. Each fill cell gave way because a new
+cell took its sites; the stage's log gives them as follows (new cell, then the fill under it):
+
+.. code-block:: text
+
+   eco_dropped_0        FILLER_54_5767 (fill_4), FILLER_54_5771 (fill_2)
+   eco_dropped_1        FILLER_35_5557 (fill_8)
+   eco_dropped_2        FILLER_37_5780 (fill_8)
+   eco_dropped_3        FILLER_33_5635 (fill_8)
+   eco_dropped_4        FILLER_40_5682 (fill_8)
+   eco_dropped_gate     FILLER_67_5698 (fill_4), FILLER_67_5702 (fill_1)
+   eco_malformed_0      FILLER_50_5873 (fill_8), FILLER_50_5881 (fill_8)
+   eco_malformed_1      FILLER_55_5516 (fill_8), FILLER_55_5524 (fill_2), FILLER_55_5526 (fill_1)
+   eco_malformed_2      FILLER_39_5824 (fill_8)
+   eco_malformed_3      FILLER_50_5636 (fill_8)
+   eco_malformed_4      FILLER_48_5713 (fill_8)
+   eco_malformed_gate   FILLER_68_5765 (fill_8), FILLER_68_5773 (fill_8)
+   eco_overrun_0        FILLER_64_5904 (fill_8)
+   eco_overrun_1        FILLER_65_5529 (fill_8)
+   eco_overrun_2        FILLER_53_5821 (fill_8), FILLER_53_5829 (fill_4)
+   eco_overrun_3        FILLER_56_5652 (fill_8)
+   eco_overrun_4        FILLER_59_5735 (fill_8)
+   eco_overrun_gate     FILLER_80_5794 (fill_8)
+   eco_enc_reuse_0      FILLER_90_5830 (fill_8)
+   eco_enc_reuse_1      FILLER_94_5539 (fill_8), FILLER_94_5547 (fill_8)
+   eco_enc_reuse_2      FILLER_109_5817 (fill_8)
+   eco_enc_reuse_3      FILLER_105_5633 (fill_8), FILLER_105_5641 (fill_2)
+   eco_enc_reuse_4      FILLER_100_5707 (fill_8)
+   eco_enc_reuse_gate   FILLER_85_5488 (fill_8), FILLER_85_5496 (fill_8)
+   eco_partial_0        FILLER_96_5918 (fill_8)
+   eco_partial_1        FILLER_106_5593 (fill_8), FILLER_106_5601 (fill_4)
+   eco_partial_2        FILLER_107_5797 (fill_4), FILLER_107_5801 (fill_2), FILLER_107_5803 (fill_1)
+   eco_partial_3        FILLER_108_5672 (fill_4), FILLER_108_5676 (fill_2)
+   eco_partial_4        FILLER_106_5747 (fill_8)
+   eco_partial_gate     FILLER_84_5637 (fill_8)
+
+The 115 nets whose pins changed (30 new,
 80 counter bits with a new load, 5 increments) lost their wires and were routed again by
 incremental global and detailed routing. The stage runs in about 4 s, the router ended with no
 violation, and ``check_antennas`` found none. The ECO's region lies at x 2,647 to 2,893 um,
