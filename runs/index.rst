@@ -129,3 +129,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 33,714
      - 520,439
+   * - `r12 <r12_release.rst>`_
+     - 015e96f
+     - release 1.1, two clean builds
+     - +0.454
+     - 0.000
+     - +0.363
+     - 0
+     - 0
+     - 33,714
+     - 520,439
