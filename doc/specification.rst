@@ -719,7 +719,10 @@ which run covers each finding.
      - dropped and malformed frames, a short frame followed early by a good one (with each buffer
        holding the short frame, and a frame in buffer 1 cut by a start of frame that takes buffer
        0), a long row in each row position, a ninth row after a full frame, a burst of tiny frames
-       that fills the pass queue, stray ``sof`` and ``sor``
+       that fills the pass queue, stray ``sof`` and ``sor``. In release 1.1 also ``CNT_OVERRUN``
+       driven to 65,534 and 65,535 by dropped words, held there across 4,000 more and a snapshot
+       with ``EVENTS.OVERRUN`` and ``irq`` set, then cleared by ``rst_n``, and frames that meet a
+       full queue without a buffer (two ``CNT_DROPPED`` sources in one cycle)
    * - ``encoder_enable`` (4)
      - samples at the start of frame, at the last word, up to 2 cycles after it, 20 and 25 cycles
        late and missing, re-enable after disable, ``rst_n`` alone clearing ``TABLE_VALID``
@@ -830,6 +833,13 @@ The RTL is frozen at commit 15a20bc, whose change selects the counters and the B
 case and qualifies the bank assertion by reset. After the freeze an RTL change needs a reason from
 a report, a review or a failing test.
 
+Release 1.1 changes the RTL once, for finding R21 of the design review: the five error counters
+hold at 65,535. The change is ``eco/counter_hold.patch``, applied to a copy of the frozen sources
+with the testbench and model changes that go with it, so release 1.0 still builds from the frozen
+RTL. Its layout is an ECO on release 1.0's routed database (r11), and a formal proof
+(``make prove-counter-hold``) shows each of the seven counters held or wrapping, which no
+simulation can reach for ``CNT_FRAMES``.
+
 Measured figures
 ----------------
 
@@ -874,3 +884,6 @@ layers and whose layout is release 1.0, gave these figures:
      - clean
    * - Slice check and read-data distance on the routed DEF
      - pass
+
+The ECO of release 1.1 (r11) adds 30 cells and moves none of release 1.0's, and every slack above
+stays within 1 ps. The ``clk`` skew is 0.224 ns at the slow corner, and power is 70.1 mW.
