@@ -407,12 +407,15 @@ software takes their differences between snapshots. An event at a held counter s
 only ``rst_n`` clears the counters. Ports, addresses, reset values and every other behaviour are
 those of release 1.0, and the interface specification gives the counters of both releases.
 
-The change is an ECO on the routed database of release 1.0 (run r11): 30 cells placed in fill
-next to the counters, in the sequencer's area east of the centre gap, and 144 nets with new
-wires. No cell, pin or clock-tree branch of release 1.0 moved, which sign-off checks against
-release 1.0's layout, and the ECO drew nothing on the supply nets. Outline, pins, LEF and grid are those of release 1.0, so
-a floorplan and a grid made for release 1.0 take release 1.1 unchanged. Every slack of the
-block is within 1 ps of release 1.0's, at every mode and corner.
+The change is an ECO on the routed database of release 1.0 (run r11): 30 cells placed in fill next
+to the counters, in the sequencer's area east of the centre gap, and 144 nets with new wires. No
+cell, pin or clock-tree branch of release 1.0 moved, which sign-off checks against release 1.0's
+layout, and the ECO drew nothing on the supply nets. The ECO is made by ``eco/derive.py``, which
+takes the new cells from the patched RTL's synthesis, and ``eco/eco_layout.tcl``, which places and
+routes them on release 1.0's final database, and ``make`` runs both after the release's own flow.
+Outline, pins, LEF and grid are those of release 1.0, so a floorplan and a grid made for release
+1.0 take release 1.1 unchanged. Every slack of the block is within 1 ps of release 1.0's, at every
+mode and corner.
 
 The views of the two releases, compared by checksum (``make eco-compare-views``):
 
