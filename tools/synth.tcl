@@ -51,7 +51,12 @@ set_keep_registers
 set_clock_gating -cells sg13g2_slgcp_1
 
 read_rtl -top tdi_corrector $rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Function-mode constraints: the release's, or another build's named in SYNTH_SDC
+set sdc_file constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 

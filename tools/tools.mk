@@ -19,7 +19,7 @@ EQUIV_BUDGET_S ?= 3600
 SYNTH_SETTINGS = $(SYNTH) $(SYNTH_SCRIPT) $(RTL_FILES) $(shell $(SYNTH) --version)
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
-	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_SDC=$(SYNTH_SDC) $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.rpt
 
