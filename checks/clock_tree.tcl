@@ -92,13 +92,19 @@ foreach clock $clocks {
     lappend failures [format "%s: insertion %.3f ns over %.3f ns" $clock $late $clock_insertion_limit]
   }
 
-  # SRAMs are clocked early for their read path, by at most 0.3 ns
+  # SRAMs are clocked early for their read path, within the settings' window; the least lead
+  # binds at the slow corner only, where the read is timed
+  lassign $sram_clock_lead_window lead_min lead_max
+  if {$corner ne "slow"} {
+    set lead_min 0.0
+  }
   foreach {pin arrival} $macros {
     set lead [expr {$mean - $arrival}]
     puts [format "%s %s %s: macro %s at %.3f ns, %.3f ns before the register mean" \
       $mode $corner $clock $pin $arrival $lead]
-    if {$lead < 0.0 || $lead > 0.3} {
-      lappend failures [format "%s: clocked %.3f ns before the register mean, outside 0 to 0.3 ns" $pin $lead]
+    if {$lead < $lead_min || $lead > $lead_max} {
+      lappend failures [format "%s: clocked %.3f ns before the register mean, outside %g to %g ns" \
+        $pin $lead $lead_min $lead_max]
     }
   }
 }

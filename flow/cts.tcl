@@ -44,6 +44,26 @@ proc register_latency {clock} {
 # pins have negative setup and can take it.
 set block [ord::get_db_block]
 set register_mean [register_latency clk]
+
+# The net up the branch from NET whose driver's output is at least LEAD ns ahead of the mean,
+# or the root's net if none is. Nets that already drive eight pins are passed over.
+proc sram_lead_net {net mean lead} {
+  while {1} {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      return $net
+    }
+    set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+    if {$loads < 8 && $mean - [get_property $driver arrival_max_rise] >= $lead} {
+      return $net
+    }
+    set inst [$driver instance]
+    if {![string match sg13g2_buf_* [get_property $inst ref_name]]} {
+      return $net
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+  }
+}
 puts [format "clk register latency (slow) %.3f ns" $register_mean]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
 foreach name $macros {
@@ -58,9 +78,14 @@ foreach name $macros {
     continue
   }
   set parent [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  set buffer_input $parent
+  # With a lead set, further up the branch: the first net whose driver is that far ahead
+  if {$::sram_clock_lead ne ""} {
+    set parent [sram_lead_net $parent $register_mean $::sram_clock_lead]
+  }
   set alone [expr {[llength $leaf_loads] == [llength $clock_pins]}]
   set parent_loads [llength [get_pins -of_objects $parent -filter "direction == input"]]
-  set fanout [expr {$parent_loads + [llength $clock_pins] - ($alone ? 1 : 0)}]
+  set fanout [expr {$parent_loads + [llength $clock_pins] - ($alone && $parent eq $buffer_input ? 1 : 0)}]
   if {$fanout > 8} {
     puts "WARNING: $name stays on its own tree buffer: [get_full_name $parent] would drive $fanout pins"
     continue
@@ -71,7 +96,7 @@ foreach name $macros {
   }
   if {$alone} {
     set buffer_name [get_full_name $buffer]
-    disconnect_pin [get_full_name $parent] [get_pins $buffer_name/A]
+    disconnect_pin [get_full_name $buffer_input] [get_pins $buffer_name/A]
     delete_instance $buffer_name
     delete_net [get_full_name $leaf]
   }

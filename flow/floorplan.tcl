@@ -165,13 +165,68 @@ $channel setSoft
 set north_y0 $north_y
 set south_y1 [expr {$south_y + $acc_height}]
 set band [format "%.2f-%.2f" [expr {$south_y1 + $macro_halo}] [expr {$north_y0 - $macro_halo}]]
-set_io_pin_constraint -pin_names [get_ports $pins_north] \
-  -region [format "top:%.2f-%.2f" [expr {$gap_x0 + $macro_halo}] [expr {$gap_x1 - $macro_halo}]]
-set_io_pin_constraint -pin_names [get_ports $pins_south] \
-  -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + $macro_halo}] [expr {$acc_x0 - $macro_halo}]]
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$band
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:$band
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Signal pins copied from another layout's pin table: each pin's layer, shape and origin as
+# written there, so that both layouts offer the chip the same pins
+proc copy_pins {path} {
+  set tech [[ord::get_db] getTech]
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set entries {}
+  set inside 0
+  foreach line $lines {
+    if {[regexp {^PINS [0-9]+ ;} $line]} {
+      set inside 1
+    } elseif {[regexp {^END PINS} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*- \S+ \+ NET } $line]} {
+      lappend entries $line
+    } elseif {$inside && [llength $entries]} {
+      lset entries end "[lindex $entries end] $line"
+    }
+  }
+  if {![llength $entries]} {
+    error "copy_pins: no pins in $path"
+  }
+  set copied 0
+  foreach entry $entries {
+    if {![string match {*+ USE SIGNAL*} $entry]} continue
+    if {![regexp {^\s*- (\S+) \+ NET .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} \
+        $entry -> name layer x0 y0 x1 y1 status px py orient]} {
+      error "copy_pins: unread pin entry: $entry"
+    }
+    if {$orient ne "N"} {
+      error "copy_pins: $name has orientation $orient, only N is read"
+    }
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "copy_pins: $name is not a port of this netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$px + $x0}] [expr {$py + $y0}] \
+      [expr {$px + $x1}] [expr {$py + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      error "copy_pins: [$bterm getName] has no pin in $path"
+    }
+  }
+  puts "pins copied from $path: $copied"
+}
+
+if {$pins_from_def ne ""} {
+  copy_pins $pins_from_def
+} else {
+  set_io_pin_constraint -pin_names [get_ports $pins_north] \
+    -region [format "top:%.2f-%.2f" [expr {$gap_x0 + $macro_halo}] [expr {$gap_x1 - $macro_halo}]]
+  set_io_pin_constraint -pin_names [get_ports $pins_south] \
+    -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + $macro_halo}] [expr {$acc_x0 - $macro_halo}]]
+  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$band
+  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:$band
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 set_routing_layers -signal $signal_layers
 

@@ -8,7 +8,7 @@ read_db $results/04_slices.odb
 read_constraints
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 detailed_placement
 check_placement

@@ -39,6 +39,30 @@ if {[llength $far_buffers]} {
 buffer_ports -inputs -outputs
 hold_port_nets 1
 
+# With port_buffers_at_pins set, each port's buffer is placed at its pin and locked there, since
+# the buffering and the repairs move it toward its loads, far inside
+if {$port_buffers_at_pins} {
+  set core [[ord::get_db_block] getCoreArea]
+  set port_buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![get_property [get_cells [$inst getName]] is_buffer]} continue
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      lappend port_buffers $inst
+    }
+  }
+  detailed_placement
+  foreach inst $port_buffers {
+    $inst setPlacementStatus LOCKED
+  }
+  puts "port buffers placed and locked at their pins: [llength $port_buffers]"
+}
+
 # Reset tree
 source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement

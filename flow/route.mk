@@ -17,7 +17,7 @@ ROUTE_CORES ?= 0-$(shell expr $(LAYOUT_THREADS) - 1)
 ROUTE_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_SDC=$(LAYOUT_SDC) FLOW_THREADS=$(LAYOUT_THREADS) \
 	CTS_ARGS='$(CTS_ARGS)' 
 PINNED = taskset -c $(ROUTE_CORES)
-ROUTE_SETTINGS = flow/settings.tcl $(LAYOUT_SDC_FILES)
+ROUTE_SETTINGS = $(LAYOUT_SETTINGS) $(LAYOUT_SDC_FILES)
 
 # Stage outputs; the ECO's database becomes the final one unless ECO=0
 ECO ?= 1

@@ -63,6 +63,9 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # Pins by edge; the middle band holds the pins of the west and east edges
+# A build that must keep another layout's pins names that layout's pin table in pins_from_def
+# (a DEF PINS section), and the floorplan copies each signal pin's shape from it instead.
+set pins_from_def ""
 set pins_north {clk rst_n pix_*}
 set pins_south {line_*}
 set pins_west {enc_*}
@@ -102,6 +105,8 @@ set macro_stripe_offset 4.0
 
 # Global placement
 set place_density 0.60
+# Further options of the global placer
+set place_options {}
 
 # Repair, and the placement targets of the timing budget: the SRAM reads and the accumulator
 # loop's hops cannot be pipelined later, so they keep the margin that the tree and routing take
@@ -152,6 +157,8 @@ proc reset_tree_root {} {
 # 1.56 mm of wire that way), which the block's timing model can only show as a lumped load.
 # The clock ports are left to the tree builder.
 set port_buffer_reach 50.0
+# Each port's own buffer is moved to its pin right after it is inserted
+set port_buffers_at_pins 0
 proc hold_port_nets {held} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
@@ -172,6 +179,13 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
 }
+
+# SRAM clock lead in ns ahead of the register mean at the slow corner. Empty: each SRAM is
+# clocked from its own leaf buffer's input, one buffer delay early. A figure moves it further up
+# its branch, to the first tree net whose arrival is at least that far ahead.
+set sram_clock_lead ""
+# Window of that lead on the routed layout, in ns: the least at the slow corner, the most at any
+set sram_clock_lead_window {0.0 0.3}
 
 # Clock tree targets at the register clock pins, at every corner: the read budget leaves
 # about 0.25 ns for skew, and the insertion delay is bounded so that OCV on the tree stays
@@ -211,4 +225,10 @@ proc write_routed {out} {
   foreach corner {slow fast} {
     read_spef -corner $corner $out.$corner.spef
   }
+}
+
+# Settings of another build of the same block, such as a speed grade, read last so that they
+# override the defaults above
+if {[setting FLOW_SETTINGS_EXTRA ""] ne ""} {
+  source [setting FLOW_SETTINGS_EXTRA ""]
 }
