@@ -102,11 +102,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macros [$inst getName]
   }
 }
+# Clocks are ideal here, so an SRAM clock lead that the tree adds later is taken off the gate
+set read_gate [expr {$target_protected_slack - ($sram_clock_lead eq "" ? 0.0 : $sram_clock_lead)}]
 foreach macro [lsort $macros] {
   set wrapper [wrapper_of $macro]
   set registers [get_cells -quiet "${wrapper}.${read_data_register}*"]
   figure "sram read $wrapper" [worst -through [get_pins $macro/${read_data_pin}*] -to $registers] \
-    $target_protected_slack
+    $read_gate
 }
 
 # Accumulator loop, hop by hop
