@@ -840,6 +840,298 @@ RTL. Its layout is an ECO on release 1.0's routed database (r11), and a formal p
 (``make prove-counter-hold``) shows each of the seven counters held or wrapping, which no
 simulation can reach for ``CNT_FRAMES``.
 
+135 MHz grade
+-------------
+
+The 135 MHz grade is release 1.1 built again with ``clk`` at 7.407 ns, with the same RTL, function
+and footprint, so the chip can take either grade's views. ``hclk`` stays at 20 ns, the
+uncertainties are those of section Clocks, resets and modes, and the crossings and the
+asynchronous reset are bounded at 7.407 ns. One line leaves every 1,040 x 7.407 ns, or 129,815
+lines/s. Figures follow the rules of section Timing budget, and the grade's routed figures come
+from its own run records.
+
+SRAM read and clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the period changes in the budget of section SRAM read, and the 512x64 read is now 0.10 ns
+short before any clock skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - 512x64
+     - 64x64
+   * - Clock period
+     - 7.407
+     - 7.407
+   * - ``A_CLK`` to ``A_DOUT``
+     - 6.60
+     - 5.36
+   * - 5% OCV, setup uncertainty, setup of ``sg13g2_sdfrbp_1``
+     - 0.33 + 0.25 + 0.33
+     - 0.27 + 0.25 + 0.33
+   * - Left for the wire, skew and OCV into ``rdata_q``, SRAM clock at the register mean
+     - -0.10
+     - 1.20
+   * - The same at r08's smallest lead (0.127), and at the grade's (0.45)
+     - +0.02, +0.35
+     - 1.32, 1.65
+   * - Wire into ``rdata_q`` within 50 um, ``rdata_q`` clock below the mean by half the skew
+       target, OCV of the tree that the SRAM does not share (5% each side of about 1 ns)
+     - 0.02 + 0.13 + 0.10
+     - 0.02 + 0.13 + 0.10
+   * - Margin at the grade's lead
+     - +0.10
+     - 1.40
+
+The lead covers the shortfall, the wire, the skew and the unshared OCV, and leaves the 0.1 ns that
+the grade's repairs keep above zero, which adds up to 0.10 + 0.02 + 0.13 + 0.10 + 0.10 = 0.45 ns. At
+r08's smallest lead the read would be 0.22 ns short of these allowances. So the tree stage hangs
+each SRAM clock pin higher on its branch, at the first clock net whose driver is at least 0.45 ns
+ahead of the register mean (``sram_clock_lead`` = 0.45 in the grade's layout settings). In a trial
+run the seven SRAMs came out 0.44 to 0.51 ns ahead, and 0.44 ns still leaves +0.09 ns. All seven
+must move, since an SRAM left on its own leaf buffer keeps the release's lead.
+
+We take no more lead than the read needs, because every path into an SRAM pin gives it up and each
+step up a branch adds unshared tree and its OCV. Those paths and hold at ``rdata_q`` could give up
+more than 1 ns (below), so the read alone sets the figure. The grade's SRAM clocks must lead the
+register mean by 0.40 to 0.60 ns at the slow corner. At 0.40 ns the read keeps +0.05 ns, and
+0.60 ns is about one tree level above the target.
+
+Hold with the lead
+~~~~~~~~~~~~~~~~~~
+
+The early SRAM clock eases hold at the SRAM inputs and takes margin from ``rdata_q``. It shrinks
+with the tree at the fast corner, to about 0.45 x 1.11 / 2.73 = 0.18 ns with r08's insertion
+delays. The table takes 0.45 ns at both corners, the hard case for ``rdata_q``, and gives the SRAM
+inputs at 0.18 ns in parentheses. The input rows start from section SRAM input hold. For ``rdata_q``
+we take the smallest ``A_CLK`` to ``A_DOUT`` in the kit's tables and the kit's hold of
+``sg13g2_sdfrbp_1`` and ``sg13g2_sdfrbpq_1`` at its least negative for transitions of 0.05 to
+0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - Slow
+     - Fast
+   * - Shortfall at ``A_DIN`` from a register next to the pin, SRAM clock at the mean
+     - 0.76
+     - 0.31
+   * - The same with the lead
+     - 0.31
+     - -0.14 (0.13)
+   * - The same at ``A_ADDR``, and at the enables
+     - 0.20, -0.24
+     - -0.16, -0.31 (0.11, -0.04)
+   * - Margin at ``A_DIN`` with one ``sg13g2_dlygate4sd3_1`` (0.58 and 0.28 less 5%)
+     - +0.27
+     - +0.42 (+0.15)
+   * - Smallest ``A_CLK`` to ``A_DOUT`` less 5%, 64x64 (512x64)
+     - 4.79 (5.99)
+     - 1.76 (2.20)
+   * - Lead, ``rdata_q`` clock above the mean, unshared OCV, hold uncertainty, hold at
+       ``rdata_q``
+     - 0.45 + 0.13 + 0.10 + 0.05 - 0.19
+     - 0.45 + 0.13 + 0.10 + 0.05 - 0.08
+   * - Margin at ``rdata_q``, 64x64 (512x64)
+     - +4.25 (+5.45)
+     - +1.11 (+1.55)
+
+Each address and data pin still needs about one delay cell, which now covers 0.31 ns instead of
+0.46 ns, and the enables meet hold without one. Hold at ``rdata_q`` would matter only with a lead
+of about 1.5 ns.
+
+SRAM inputs and the accumulator loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register hop keeps 7.407 - 0.40 (clock to Q with OCV) - 0.25 - 0.33 = 6.43 ns for
+wire and logic. Into an SRAM the lead comes off and the kit's setup of the pin replaces the
+register's: -0.69 ns at ``A_ADDR``, -0.83 ns at ``A_DIN`` and ``A_BM``, and 0.36 ns at the enables
+(0.97 ns at the edge of the table), for transitions of 0.15 and 0.05 ns. A hold delay cell costs
+0.67 ns with OCV. The estimates are r03's placed slack less 0.926 ns, and for the last hop less
+the lead and a delay cell too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Left for wire and logic
+     - Estimate from r03
+   * - Register to ``A_ADDR``, 7.407 - 0.45 - 0.40 - 0.25 + 0.69
+     - 7.00 (6.33 with a delay cell)
+     -
+   * - Register to ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 5.95 (5.34)
+     -
+   * - Loop, ``rdata_q`` to ``acc_read_q``
+     - 6.43
+     - +3.56
+   * - Loop, ``acc_read_q`` to ``acc_sum_q``
+     - 6.43
+     - +1.79
+   * - Loop, ``acc_sum_q`` to ``acc_wdata_q``
+     - 6.43
+     - +5.27
+   * - Loop, ``acc_wdata_q`` to ``A_DIN`` with a delay cell, 7.14 - 0.67
+     - 6.47
+     - +4.22
+
+The longest SRAM input path is the BIST bus from the east end to ``u_row_mem_f0_p0``, up to about
+3 mm, and ``A_BIST_CLK`` shares the lead with ``A_CLK``. A repeated wire costs about 0.55 ns/mm at
+the slow corner (the kit's ``sg13g2_buf_8`` every 400 to 500 um on the platform's wire RC), so the
+bus takes about 1.7 ns of its 5.34 ns.
+
+The loop still cannot take another stage (section Accumulator loop), so its two SRAM reads and four
+hops must close as placed. The reads bind and close only through the lead. The hops keep at least
+1.8 ns, the add being the smallest. Placement has ideal clocks, so it shows the reads without the
+lead. In a trial run they were the worst placed paths at +0.065 ns, which is +0.515 ns with the
+lead, and they are held to the +0.4 ns gate of section Placement gates with the lead counted.
+
+Control broadcast and multiplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Token registers at the centre of the middle band drive all four lanes, up to about 1.6 mm away. The
+tap load (``ctl_valid_q[8]`` and ``ctl_first_q[8]``) enables 192 ``tap_q`` bits, and each bit of
+``ctl_fy_q[3]`` feeds every lane's blend multiplier. The tap multiply (``tap_q`` to ``product_q``)
+and the blend (``fetch_a_q``, ``fetch_b_q`` and ``ctl_fy_q`` to ``blend_q``) are one stage each, so
+the ``fy`` path pays for the wire and nearly the whole blend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - Tap load
+     - ``fy`` into the blend
+     - Tap multiply
+   * - Left for wire and logic
+     - 6.43
+     - 6.43
+     - 6.43
+   * - 1.6 mm at 0.55 ns/mm and three fan-out buffer levels, with 5%
+     - 0.92 + 0.63
+     - 0.92 + 0.63
+     -
+   * - Logic, and what is left or the time per level
+     - AND and load mux 0.50, +4.38
+     - about 30 levels, 0.16 each
+     - about 30 levels, 0.21 each
+
+The kit's two-input gates take 0.08 to 0.22 ns at the slow corner for a 0.15 ns input transition and
+6 fF (``sg13g2_nand2_2`` to ``sg13g2_xor2_1``), and ``sg13g2_mux2_1`` up to 0.30 ns. In a trial run
+the grade's synthesized netlist had about 30 levels from ``tap_q`` to ``product_q``, and synthesis's
+own estimate met 7.407 ns with 0.085 ns to spare. The ``fy`` path has the least time per level of
+the three. A second multiply stage would move the pixel a cycle against the accumulator read timed
+to it (section Pipeline and throughput), so both multiplies close as one stage, by mapping and
+repair.
+
+In r08 the worst routed path was the tap load into lane 0's ``tap_q``, at +0.454 ns or, scaled to
+7.407 ns, at -0.47 ns. It was built from ``sg13g2_buf_1`` at about 0.7 ns a stage because it had
+slack, so the scaled figure overstates the problem. A trial run at 7.407 ns with the grade's
+synthesis and placement repair met timing with +0.065 ns worst at ideal clocks, the SRAM reads being
+the worst. Repair sizes the broadcasts against the tighter clock, 0.1 ns above zero at every repair.
+The fallback, not planned, is a copy of the control registers in each lane, loaded from the stage
+before so that no cycle is added, as a patch of the grade's sources.
+
+Ports
+~~~~~
+
+The port budgets are the release's, so the blocks around the grade keep their share and every
+``clk`` port gives up 0.926 ns inside. An input keeps the period less its budget, the uncertainty
+and 0.33 ns of setup, and an output the period less its budget, the uncertainty and 0.40 ns of clock
+to Q, for its buffer and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ns)
+     - Left inside at 7.407 ns (8.333 ns)
+   * - ``pix_*`` in, ``line_*`` out
+     - 3.3
+     - 3.53 in, 3.46 out (4.45, 4.38)
+   * - ``enc_*`` in
+     - 4.2
+     - 2.63 (3.55)
+   * - ``bist_*``, ``scan_in`` and ``scan_out`` of chains 0 to 6
+     - 4.0
+     - 2.83 in, 2.76 out (3.75, 3.68)
+   * - AHB, ``irq``, ``scan_in[7]`` and ``scan_out[7]``, on ``hclk``
+     - 9.0
+     - 10.07 in, 10.00 out, unchanged
+
+The tightest, ``enc_*``, has its pins and port registers together at the west end of the middle
+band. ``rst_n`` is bounded at 7.407 ns from the pin, and the grade's Liberty view carries the new
+arcs.
+
+Crossings
+~~~~~~~~~
+
+An ``hclk`` cycle now spans 20 / 7.407 = 2.7 ``clk`` cycles (2.4 at 120 MHz). The crossings are the
+three four-phase handshakes (control and snapshot in the sequencer, the table in the kernel table),
+``hclk_up`` into the ``clk`` side, and the acknowledges, ``clk_up``, ``running``, ``bist_active``
+and the five event bits into the register file, each through a two-flop synchronizer. Nothing in the
+RTL counts cycles of one clock against the other, so the ratio only changes how long the ``clk``
+steps take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (ns)
+     - 120 MHz
+     - 135 MHz
+   * - Request or ``hclk_up`` seen by the ``clk`` side, and a control or snapshot request
+       acknowledged, at most 3 and 4 ``clk`` edges
+     - 25.0, 33.3
+     - 22.2, 29.6
+   * - Held data settled before it is taken, at least 2 periods of the taking clock less the
+       bound, ``hclk`` to ``clk`` (``clk`` to ``hclk``)
+     - 8.33 (31.67)
+     - 7.41 (32.59)
+
+Held data stays stable at any ratio. The register file loads the control value and the table's
+entry, write flag and data at the edge that raises the request, and changes them only after request
+and synchronized acknowledge are both low again. The ``clk`` side takes them in the one cycle in
+which it acts. The other way, the table read data and the snapshot are loaded at the edge that
+raises the acknowledge (the refusal flag at or before it) and taken once it is seen.
+
+No level can be missed. Requests and acknowledges are held until answered, the event bits are
+sticky until a snapshot clears them, ``hclk_up`` and ``clk_up`` stay low through a whole reset of
+at least 100 ns (13 ``clk`` cycles), and a BIST session holds ``bist_active`` for at least 37
+``clk`` cycles (274 ns). Only ``running`` can be high for a single ``clk`` cycle, when a BIST entry
+or ``hresetn`` meets the control transfer that started the block, and ``STATUS.RUNNING`` may miss
+that at either clock. Each side sees the other's reset within about 3 cycles of its own clock, now
+22.2 ns on the ``clk`` side.
+
+The counts that the interface specification gives in ``hclk`` cycles were derived at 120 MHz. Each
+``clk`` step ends sooner at 135 MHz and is seen at the same or an earlier ``hclk`` edge, so the
+counts still hold, and the bench's allowance of four ``clk`` cycles per answer (29.6 ns) stays
+within two ``hclk`` cycles. On r08's layout the worst crossing (``refused_q`` to ``hrdata_q``,
+2.33 ns) would keep +5.08 ns against the new bound, and the synchronized reset about +3.95 ns of
+recovery.
+
+Floorplan and clock plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything the chip sees stays. The outline is 3,373.44 x 843.36 um with the release's core, every
+signal pin is copied shape for shape from release 1.1's routed DEF, and the supply pins and the
+TopMetal1 grid are unchanged. The grade's sign-off fails if its pins differ from release 1.1's or
+its feed points from the release's. The macro placement and the slice plan are the release's. The
+placer takes the global router's congestion map, because the grade's trial layouts left single
+tracks of overflow at the centre of the middle band that the placer's own estimate did not see,
+and each port's buffer is placed at its pin and locked there, because the repairs pulled some of
+them hundreds of micrometres inside.
+
+The clock plan changes only by the SRAM lead. The tree targets stay at 0.25 ns of skew and 3.0 ns
+of insertion at every corner. That skew is now 3.4% of the period instead of 3.0%, and the read has
+no room left for it, so the lead carries the half that falls on a read. A tighter target would
+return only half its gain as lead, and r08's routed tree already came to 0.225 ns against the tree
+builder's bound of 0.15 ns, so we keep the target and move the SRAMs. The insertion limit keeps the
+5% derate on the tree near 0.15 ns. Placement repair, the repairs after the tree and after routing,
+and the ECO aim 0.1 ns above zero (``setup_margin`` = 0.1), to keep a margin against sign-off's own
+extraction.
+
 Measured figures
 ----------------
 
