@@ -11,6 +11,9 @@ SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 SYNTH_DIR := $(BUILD)/synth
+# Function-mode constraints that synthesis reads, and the files they source
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SDC_FILES ?= $(wildcard constraints/*.sdc)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAYOUT_DIR := $(BUILD)/$(TOP)
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
@@ -41,9 +44,10 @@ include tools/tools.mk
 -include checks/formal.mk
 include eco/eco.mk
 include eco/formal.mk
+include grade135/grade.mk
 
 # Synthesis
-$(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) \
+$(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \
 		$(SIGNOFF_SDC_HELPER) $(SLOW_LIBERTY) FORCE
 	$(call update_stamp,$(SYNTH_SETTINGS))
 
@@ -84,8 +88,9 @@ checks-sim-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory checks-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		RESET_X_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(LAYOUT_DIR)/final.v"
 
-# Release 1.0, then the ECO of release 1.1 (eco/eco.mk), one run at a time
-signoff: signoff-release signoff-eco
+# Release 1.0, the ECO of release 1.1 (eco/eco.mk) and the 135 MHz grade (grade135/grade.mk),
+# one run at a time
+signoff: signoff-release signoff-eco signoff-135
 
 signoff-release: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
