@@ -197,3 +197,126 @@ the counter change for release 1.1 one more (R21).
        proof (make prove-counter-hold) covers every counter at 65,534 and 65,535, ``CNT_DROPPED``
        with two events in one cycle there, and the wrap of ``CNT_FRAMES`` and ``CNT_LINES``. For
        all of these but ``CNT_OVERRUN`` it is the only cover.
+
+A review of the 135 MHz grade's plan by a reviewer who had no part in it, given the statement of
+work, the specification and the release records, found ten more cases (R22 to R31). R32 was found
+while building the grade. The grade's routed figures are in its run records (r13 for the trials,
+r14 for the final run).
+
+.. list-table:: Findings on the 135 MHz grade
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - Hanging the SRAM clock pins higher on their branches loads the nets above them. In r06,
+       moving 11 clock gates one level up raised the ``clk`` skew from 0.247 to 0.277 ns, and the
+       target is 0.25 ns (0.225 ns routed in r08). The move also changes the transition at
+       ``A_CLK``. The read's 6.60 ns assumes 0.35 ns, and at the table's edge (0.595 ns) the arc
+       is 6.68 ns.
+     - serious
+     - The grade's tree is judged on the routed layout by the clock-tree check (skew 0.25 ns,
+       insertion 3.0 ns and the lead window, in every mode and corner) and by sign-off's clocks
+       check (clock-pin slew at most 150 ps at the typical corner). The tree builder's repeaters
+       are every 200 um instead of 160 um, because a routed trial with 160 um reached 3.095 ns of
+       insertion and 0.243 ns of skew, and 240 or 320 um spread the routed registers by 0.272 and
+       0.316 ns (r13).
+     - The clock-tree check (make grade-checks, check-clock-tree) and the grade's sign-off
+       (clocks, slack), with the figures in r14.
+   * - R23
+     - The grade's SRAM input hold rows leave out the register clock's half of the skew (0.13 ns)
+       and the unshared OCV (0.10 ns) that the ``rdata_q`` row counts. With them ``A_DIN`` is
+       0.54 ns short at the slow corner, and one delay cell (0.58 ns) leaves +0.04 ns, not +0.27.
+       At the fast corner the enables go from 0.04 ns to spare to about 0.04 ns short, and
+       ``A_ADDR`` at the largest hold in the tables (1.38 ns) is 0.87 ns short at the slow corner.
+       Setup into the SRAM inputs loses the same 0.23 ns (6.77 ns at ``A_ADDR``, not 7.00).
+     - moderate
+     - The hold table and the SRAM input setup figures of the grade (sections Hold with the lead,
+       and SRAM inputs and the accumulator loop) count both terms at both corners, 0.13 + 0.10 ns
+       slow and 0.04 + 0.04 ns fast. Each address and data pin needs about one delay cell, two
+       where the largest hold applies, and the enables may need one at the fast corner. Hold
+       repair after the tree pads every pin to 0.1 ns.
+     - The SRAM input hold check on the grade's routed layout, slow and fast (make grade-checks,
+       check-sram-hold), and sign-off's hold check.
+   * - R24
+     - The lead window's lower end, 0.40 ns, leaves the 512x64 read +0.05 ns by the
+       specification's allowances, below the 0.1 ns that the repairs aim for, and the clock-tree
+       check passes it.
+     - moderate
+     - The window stays at 0.40 to 0.60 ns as a guard on the tree stage. The read's own margin is
+       judged on the routed layout by sign-off's setup check, and the run record gives each
+       SRAM's lead and read slack.
+     - The grade's sign-off (slack), with each SRAM's lead and read slack in r14.
+   * - R25
+     - The fetch select (``ctl_a_odd_q[2]`` to lane 0's ``fetch_b_q``) is not in the broadcast
+       budget. It reaches about 1.8 mm, not 1.6, and showed +0.656 ns routed in r06 and +0.756 ns
+       in r08, which is -0.27 and -0.17 ns scaled to 7.407 ns.
+     - moderate
+     - The broadcast table (section Control broadcast and multiplies) has a fetch select column:
+       1.8 mm at 0.55 ns/mm, three fan-out levels, and its XNOR, four-way mux and load mux. The
+       per-lane copy fallback names its select bits (``ctl_buffer_q[2]``, ``ctl_a_odd_q[2]``,
+       ``ctl_same_q[2]``).
+     - The grade's routed worst-path table (r14) and sign-off's slack.
+   * - R26
+     - The plan does not show the grade's starting utilization. The floorplan check holds it
+       within 54 +/- 0.5% of the fixed core, which caps the cells counted as scan flops at about
+       461,700 um2, and synthesis at 7.407 ns gives larger cells.
+     - moderate
+     - The grade's floorplan report gives 446,268 um2 of cells counted as scan flops and 53.91%
+       starting utilization (release: 444,457 um2 and 53.84%), and section Floorplan and clock
+       plan says so.
+     - The floorplan-target check on the grade (make grade-checks, layout-checks).
+   * - R27
+     - The loop hop margins are placed figures (r03) less 0.926 ns. Routing took 0.6 ns from the
+       add hop in r05 (+2.720 ns placed, +2.112 ns routed), so it keeps +1.19 ns at 7.407 ns, not
+       +1.79.
+     - moderate
+     - The loop hops in section SRAM inputs and the accumulator loop are r05's routed slacks less
+       0.926 ns, and less the lead and a delay cell for the last hop. They keep +1.19 ns or more,
+       so all four stay positive.
+     - The routed-paths check on the grade (make grade-checks, check-routed-paths) and sign-off's
+       slack.
+   * - R28
+     - The plan says all seven SRAMs must move, but the kernel SRAM's 64x64 read keeps about
+       +1.08 ns at r08's smallest lead.
+     - minor
+     - The kernel SRAM moves too, by the same rule, because its inputs keep more than 5 ns and one
+       rule for all seven keeps the tree stage and its check simple. The specification says that
+       all seven move and only the six 512x64 macros need it.
+     - The clock-tree check holds all seven SRAMs to the lead window (make grade-checks,
+       check-clock-tree), with the figures in r14.
+   * - R29
+     - The placement gate is 5% of the period, so -0.37 ns at 7.407 ns, and the grade's plan took
+       the release's -0.42 ns from section Placement gates.
+     - minor
+     - The grade's layout settings set the gate to -0.37 ns (``target_worst_slack``), and section
+       SRAM inputs and the accumulator loop states it.
+     - The grade's placement report.
+   * - R30
+     - The plan says everything the chip sees stays, which leaves out power. It rises with the
+       clock, to about 70.1 x 8.333 / 7.407 = 78.9 mW per instance from r08's figure.
+     - minor
+     - Section Floorplan and clock plan says that power rises with the clock, and the grade's
+       measured power and IR drop at 135 MHz are in its run record and the integration notes.
+     - The grade's sign-off (power, ir), with the figures in r14.
+   * - R31
+     - The multiply column takes the scan flop's setup as 0.33 ns, but r06 gives 0.44 ns on the
+       product path, so the multiply has 6.32 ns, not 6.43. About 0.21 ns per level still holds.
+     - minor
+     - The multiply column of section Control broadcast and multiplies uses 0.44 ns.
+     - The grade's budget (section Control broadcast and multiplies), and sign-off's slack on the
+       routed layout.
+   * - R32
+     - The release's flow leaves each port buffer where the buffering and the repairs put it. In
+       the grade's first layouts some scan and encoder port buffers sat 300 to 400 um inside
+       (``scan_in[1]`` at 395 um), which showed in the abstract's antenna figures as up to
+       79 um2 of Metal3 on a port net.
+     - moderate
+     - The grade places each port's buffer at its pin and locks it there
+       (``port_buffers_at_pins``).
+     - The grade's LEF against release 1.1's (make grade-compare-lef) and r14. No own check
+       measures the distance from a port buffer to its pin yet.

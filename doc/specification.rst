@@ -891,13 +891,23 @@ r08's smallest lead the read would be 0.22 ns short of these allowances. So the 
 each SRAM clock pin higher on its branch, at the first clock net whose driver is at least 0.45 ns
 ahead of the register mean (``sram_clock_lead`` = 0.45 in the grade's layout settings). In a trial
 run the seven SRAMs came out 0.44 to 0.51 ns ahead, and 0.44 ns still leaves +0.09 ns. All seven
-must move, since an SRAM left on its own leaf buffer keeps the release's lead.
+move, although only the six 512x64 macros need it. The kernel SRAM's read would keep about
++1.08 ns at r08's smallest lead, but its inputs keep more than 5 ns with the lead, and one rule for
+all seven keeps the tree stage and its check simple.
+
+Moving a clock pin also changes its transition. The 6.60 ns above assumes 0.35 ns at ``A_CLK``,
+and at the edge of the kit's table (0.595 ns) the arc is 6.68 ns. Sign-off's clocks check holds
+every clock pin to 150 ps of slew at the typical corner, and its setup check times each read with
+the pin's own transition.
 
 We take no more lead than the read needs, because every path into an SRAM pin gives it up and each
 step up a branch adds unshared tree and its OCV. Those paths and hold at ``rdata_q`` could give up
 more than 1 ns (below), so the read alone sets the figure. The grade's SRAM clocks must lead the
 register mean by 0.40 to 0.60 ns at the slow corner. At 0.40 ns the read keeps +0.05 ns, and
-0.60 ns is about one tree level above the target.
+0.60 ns is about one tree level above the target. The window is a guard on the tree stage, and its
+lower end leaves the read less than the 0.1 ns that the repairs aim for. The read's own margin is
+judged on the routed layout by sign-off's setup check, and r14 records each SRAM's lead and read
+slack.
 
 Hold with the lead
 ~~~~~~~~~~~~~~~~~~
@@ -905,7 +915,9 @@ Hold with the lead
 The early SRAM clock eases hold at the SRAM inputs and takes margin from ``rdata_q``. It shrinks
 with the tree at the fast corner, to about 0.45 x 1.11 / 2.73 = 0.18 ns with r08's insertion
 delays. The table takes 0.45 ns at both corners, the hard case for ``rdata_q``, and gives the SRAM
-inputs at 0.18 ns in parentheses. The input rows start from section SRAM input hold. For ``rdata_q``
+inputs at 0.18 ns in parentheses. The input rows start from section SRAM input hold and count the
+same skew and unshared OCV as ``rdata_q``, with the launching register's clock below the mean. At
+the fast corner that is half of r08's skew of 0.082 ns and about 0.04 ns of OCV. For ``rdata_q``
 we take the smallest ``A_CLK`` to ``A_DOUT`` in the kit's tables and the kit's hold of
 ``sg13g2_sdfrbp_1`` and ``sg13g2_sdfrbpq_1`` at its least negative for transitions of 0.05 to
 0.15 ns.
@@ -919,15 +931,24 @@ we take the smallest ``A_CLK`` to ``A_DOUT`` in the kit's tables and the kit's h
    * - Shortfall at ``A_DIN`` from a register next to the pin, SRAM clock at the mean
      - 0.76
      - 0.31
-   * - The same with the lead
-     - 0.31
-     - -0.14 (0.13)
+   * - Register clock below the mean by half the skew, unshared OCV
+     - 0.13 + 0.10
+     - 0.04 + 0.04
+   * - Shortfall at ``A_DIN`` with these and the lead
+     - 0.54
+     - -0.06 (0.21)
    * - The same at ``A_ADDR``, and at the enables
-     - 0.20, -0.24
-     - -0.16, -0.31 (0.11, -0.04)
+     - 0.43, -0.01
+     - -0.08, -0.23 (0.19, 0.04)
+   * - The same at the largest hold in the tables (``A_ADDR``, 1.38 and 0.64)
+     - 0.87
+     - 0.18 (0.45)
    * - Margin at ``A_DIN`` with one ``sg13g2_dlygate4sd3_1`` (0.58 and 0.28 less 5%)
-     - +0.27
-     - +0.42 (+0.15)
+     - +0.04
+     - +0.34 (+0.07)
+   * - Margin at the largest hold with two
+     - +0.29
+     - +0.37 (+0.10)
    * - Smallest ``A_CLK`` to ``A_DOUT`` less 5%, 64x64 (512x64)
      - 4.79 (5.99)
      - 1.76 (2.20)
@@ -939,18 +960,21 @@ we take the smallest ``A_CLK`` to ``A_DOUT`` in the kit's tables and the kit's h
      - +4.25 (+5.45)
      - +1.11 (+1.55)
 
-Each address and data pin still needs about one delay cell, which now covers 0.31 ns instead of
-0.46 ns, and the enables meet hold without one. Hold at ``rdata_q`` would matter only with a lead
-of about 1.5 ns.
+Each address and data pin still needs about one delay cell, and two where the largest hold in the
+tables applies. One cell leaves only +0.04 ns at ``A_DIN`` at the slow corner. The enables just
+meet hold at the slow corner and may need a cell at the fast one, where the lead shrinks with the
+tree. Hold repair after the tree pads every pin to 0.1 ns, so the real count comes from it. Hold at
+``rdata_q`` would matter only with a lead of about 1.5 ns.
 
 SRAM inputs and the accumulator loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register-to-register hop keeps 7.407 - 0.40 (clock to Q with OCV) - 0.25 - 0.33 = 6.43 ns for
-wire and logic. Into an SRAM the lead comes off and the kit's setup of the pin replaces the
+wire and logic. Into an SRAM the lead comes off, and so do the launching register's half of the
+skew and the unshared OCV (0.13 + 0.10 ns, as in the read). The kit's setup of the pin replaces the
 register's: -0.69 ns at ``A_ADDR``, -0.83 ns at ``A_DIN`` and ``A_BM``, and 0.36 ns at the enables
 (0.97 ns at the edge of the table), for transitions of 0.15 and 0.05 ns. A hold delay cell costs
-0.67 ns with OCV. The estimates are r03's placed slack less 0.926 ns, and for the last hop less
+0.67 ns with OCV. The estimates are r05's routed slack less 0.926 ns, and for the last hop less
 the lead and a delay cell too.
 
 .. list-table::
@@ -958,45 +982,50 @@ the lead and a delay cell too.
 
    * - Path
      - Left for wire and logic
-     - Estimate from r03
-   * - Register to ``A_ADDR``, 7.407 - 0.45 - 0.40 - 0.25 + 0.69
-     - 7.00 (6.33 with a delay cell)
+     - Estimate from r05
+   * - Register to ``A_ADDR``, 7.407 - 0.45 - 0.23 - 0.40 - 0.25 + 0.69
+     - 6.77 (6.10 with a delay cell)
      -
    * - Register to ``A_MEN``, ``A_WEN``, ``A_REN``
-     - 5.95 (5.34)
+     - 5.72 (5.11 at the edge of the table)
      -
    * - Loop, ``rdata_q`` to ``acc_read_q``
      - 6.43
-     - +3.56
+     - +3.11
    * - Loop, ``acc_read_q`` to ``acc_sum_q``
      - 6.43
-     - +1.79
+     - +1.19
    * - Loop, ``acc_sum_q`` to ``acc_wdata_q``
      - 6.43
-     - +5.27
-   * - Loop, ``acc_wdata_q`` to ``A_DIN`` with a delay cell, 7.14 - 0.67
-     - 6.47
-     - +4.22
+     - +5.16
+   * - Loop, ``acc_wdata_q`` to ``A_DIN`` with a delay cell, 6.91 - 0.67
+     - 6.24
+     - +3.49
 
 The longest SRAM input path is the BIST bus from the east end to ``u_row_mem_f0_p0``, up to about
 3 mm, and ``A_BIST_CLK`` shares the lead with ``A_CLK``. A repeated wire costs about 0.55 ns/mm at
 the slow corner (the kit's ``sg13g2_buf_8`` every 400 to 500 um on the platform's wire RC), so the
-bus takes about 1.7 ns of its 5.34 ns.
+bus takes about 1.7 ns of its 5.11 ns.
 
 The loop still cannot take another stage (section Accumulator loop), so its two SRAM reads and four
-hops must close as placed. The reads bind and close only through the lead. The hops keep at least
-1.8 ns, the add being the smallest. Placement has ideal clocks, so it shows the reads without the
-lead. In a trial run they were the worst placed paths at +0.065 ns, which is +0.515 ns with the
-lead, and they are held to the +0.4 ns gate of section Placement gates with the lead counted.
+hops must close as placed. The reads bind and close only through the lead. On r05's routed layout
+the hops keep at least +1.19 ns at 7.407 ns, the add being the smallest, so all four stay positive.
+Placement has ideal clocks, so it shows the reads without the lead. In a trial run they were the
+worst placed paths at +0.065 ns, which is +0.515 ns with the lead, and they are held to the +0.4 ns
+gate of section Placement gates with the lead counted. The worst-slack gate there is 5% of the
+period, so -0.37 ns for the grade (``target_worst_slack`` in the grade's layout settings).
 
 Control broadcast and multiplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Token registers at the centre of the middle band drive all four lanes, up to about 1.6 mm away. The
 tap load (``ctl_valid_q[8]`` and ``ctl_first_q[8]``) enables 192 ``tap_q`` bits, and each bit of
-``ctl_fy_q[3]`` feeds every lane's blend multiplier. The tap multiply (``tap_q`` to ``product_q``)
-and the blend (``fetch_a_q``, ``fetch_b_q`` and ``ctl_fy_q`` to ``blend_q``) are one stage each, so
-the ``fy`` path pays for the wire and nearly the whole blend.
+``ctl_fy_q[3]`` feeds every lane's blend multiplier. The fetch select (``ctl_buffer_q[2]``,
+``ctl_a_odd_q[2]`` and ``ctl_same_q[2]``) picks the row memory for every ``fetch_a_q`` and
+``fetch_b_q`` bit, and reaches lane 0's ``fetch_b_q`` about 1.8 mm away. The tap multiply
+(``tap_q`` to ``product_q``) and the blend (``fetch_a_q``, ``fetch_b_q`` and ``ctl_fy_q`` to
+``blend_q``) are one stage each, so the ``fy`` path pays for the wire and nearly the whole blend.
+The multiply has 6.32 ns, because r06 gives the scan flop's setup at ``product_q`` as 0.44 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1004,35 +1033,42 @@ the ``fy`` path pays for the wire and nearly the whole blend.
    * - Item (ns)
      - Tap load
      - ``fy`` into the blend
+     - Fetch select
      - Tap multiply
    * - Left for wire and logic
      - 6.43
      - 6.43
      - 6.43
-   * - 1.6 mm at 0.55 ns/mm and three fan-out buffer levels, with 5%
+     - 6.32
+   * - 1.6 mm (1.8 mm) at 0.55 ns/mm and three fan-out buffer levels, with 5%
      - 0.92 + 0.63
      - 0.92 + 0.63
+     - 1.04 + 0.63
      -
    * - Logic, and what is left or the time per level
      - AND and load mux 0.50, +4.38
      - about 30 levels, 0.16 each
+     - XNOR, four-way mux and load mux 1.12, +3.64
      - about 30 levels, 0.21 each
 
 The kit's two-input gates take 0.08 to 0.22 ns at the slow corner for a 0.15 ns input transition and
 6 fF (``sg13g2_nand2_2`` to ``sg13g2_xor2_1``), and ``sg13g2_mux2_1`` up to 0.30 ns. In a trial run
 the grade's synthesized netlist had about 30 levels from ``tap_q`` to ``product_q``, and synthesis's
-own estimate met 7.407 ns with 0.085 ns to spare. The ``fy`` path has the least time per level of
-the three. A second multiply stage would move the pixel a cycle against the accumulator read timed
-to it (section Pipeline and throughput), so both multiplies close as one stage, by mapping and
-repair.
+own estimate met 7.407 ns with 0.085 ns to spare. The ``fy`` path has the least time per level. A
+second multiply stage would move the pixel a cycle against the accumulator read timed to it
+(section Pipeline and throughput), so both multiplies close as one stage, by mapping and repair.
 
 In r08 the worst routed path was the tap load into lane 0's ``tap_q``, at +0.454 ns or, scaled to
 7.407 ns, at -0.47 ns. It was built from ``sg13g2_buf_1`` at about 0.7 ns a stage because it had
-slack, so the scaled figure overstates the problem. A trial run at 7.407 ns with the grade's
-synthesis and placement repair met timing with +0.065 ns worst at ideal clocks, the SRAM reads being
-the worst. Repair sizes the broadcasts against the tighter clock, 0.1 ns above zero at every repair.
+slack, so the scaled figure overstates the problem. The fetch select into lane 0's ``fetch_b_q``
+was built the same way and showed +0.656 ns in r06 and +0.756 ns in r08, or -0.27 and -0.17 ns
+scaled. A trial run at 7.407 ns with the grade's synthesis and placement repair met timing with
++0.065 ns worst at ideal clocks, the SRAM reads being the worst. Repair sizes the broadcasts
+against the tighter clock, 0.1 ns above zero at every repair.
 The fallback, not planned, is a copy of the control registers in each lane, loaded from the stage
-before so that no cycle is added, as a patch of the grade's sources.
+before so that no cycle is added, as a patch of the grade's sources. It would copy the tap load's
+``ctl_valid_q[8]`` and ``ctl_first_q[8]``, ``ctl_fy_q[3]``, and the fetch select's
+``ctl_buffer_q[2]``, ``ctl_a_odd_q[2]`` and ``ctl_same_q[2]``.
 
 Ports
 ~~~~~
@@ -1114,23 +1150,40 @@ recovery.
 Floorplan and clock plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Everything the chip sees stays. The outline is 3,373.44 x 843.36 um with the release's core, every
-signal pin is copied shape for shape from release 1.1's routed DEF, and the supply pins and the
-TopMetal1 grid are unchanged. The grade's sign-off fails if its pins differ from release 1.1's or
-its feed points from the release's. The macro placement and the slice plan are the release's. The
-placer takes the global router's congestion map, because the grade's trial layouts left single
-tracks of overflow at the centre of the middle band that the placer's own estimate did not see,
-and each port's buffer is placed at its pin and locked there, because the repairs pulled some of
-them hundreds of micrometres inside.
+Everything the chip sees stays but power. The outline is 3,373.44 x 843.36 um with the release's
+core, every signal pin is copied shape for shape from release 1.1's routed DEF, and the supply pins
+and the TopMetal1 grid are unchanged. The grade's sign-off fails if its pins differ from release
+1.1's or its feed points from the release's. The macro placement and the slice plan are the
+release's. The placer takes the global router's congestion map, because the grade's trial layouts
+left single tracks of overflow at the centre of the middle band that the placer's own estimate did
+not see, and each port's buffer is placed at its pin and locked there, because the repairs pulled
+some of them hundreds of micrometres inside.
 
-The clock plan changes only by the SRAM lead. The tree targets stay at 0.25 ns of skew and 3.0 ns
-of insertion at every corner. That skew is now 3.4% of the period instead of 3.0%, and the read has
-no room left for it, so the lead carries the half that falls on a read. A tighter target would
-return only half its gain as lead, and r08's routed tree already came to 0.225 ns against the tree
-builder's bound of 0.15 ns, so we keep the target and move the SRAMs. The insertion limit keeps the
-5% derate on the tree near 0.15 ns. Placement repair, the repairs after the tree and after routing,
-and the ECO aim 0.1 ns above zero (``setup_margin`` = 0.1), to keep a margin against sign-off's own
-extraction.
+The floorplan check holds the starting utilization within 54 +/- 0.5% of the fixed core, which caps
+the cells, counted as scan flops, at about 461,700 um2. The grade's floorplan report gives
+446,268 um2 and 53.91%, against the release's 444,457 um2 and 53.84%.
+
+Power rises with the clock, to about 70.1 x 8.333 / 7.407 = 78.9 mW at the workload from r08's
+figure. The grade's measured power and IR drop at 135 MHz are in its run record (r14) and in the
+integration notes.
+
+The clock plan changes by the SRAM lead and the repeater distance. The tree targets stay at
+0.25 ns of skew and 3.0 ns of insertion at every corner. That skew is now 3.4% of the period
+instead of 3.0%, and the read has no room left for it, so the lead carries the half that falls on a
+read. A tighter target would return only half its gain as lead, and r08's routed tree already came
+to 0.225 ns against the tree builder's bound of 0.15 ns, so we keep the target and move the SRAMs.
+The insertion limit keeps the 5% derate on the tree near 0.15 ns. Placement repair, the repairs
+after the tree and after routing, and the ECO aim 0.1 ns above zero (``setup_margin`` = 0.1), to
+keep a margin against sign-off's own extraction.
+
+Moving the SRAM clock pins loads the nets above them and can spread the registers. In r06, moving
+11 clock gates one level up raised the skew from 0.247 to 0.277 ns. The grade's tree is therefore
+judged on the routed layout by the clock-tree check, which holds skew to 0.25 ns, insertion to
+3.0 ns and the SRAM lead to its window in every mode and corner, and by sign-off's clocks check.
+The tree builder places repeaters every 200 um instead of the release's 160 um
+(``cts_buffer_distance``), because with 160 um a routed trial (r13) reached 3.095 ns of insertion
+and 0.243 ns of skew, while 240 and 320 um cut the insertion but spread the routed registers by
+0.272 and 0.316 ns.
 
 Measured figures
 ----------------
