@@ -15,10 +15,10 @@ set_wire_rc -clock -layer Metal4
 
 # Tree
 # The kit's fanout limit of 8 holds for clock nets too, so leaf clusters stay
-# at 8 sinks and the root gets a repeater every 160 um along the strip (the
-# builder takes nothing under 40 rows, 151 um).
+# at 8 sinks and the root gets a repeater every cts_buffer_distance along the
+# strip (160 um in the release; the builder takes nothing under 40 rows, 151 um).
 # CTS_ARGS carries the layout tool's own options, such as its bound on skew.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 \
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers $cts_buffer_distance \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -apply_ndr none {*}[setting CTS_ARGS {}]
 set_propagated_clock [all_clocks]

@@ -43,10 +43,9 @@ proc report_stage_timing {name} {
 # Clock nets keep to Metal3 and above, whose resistance is a quarter to a half of Metal2's, so
 # the routed tree stays close to the one the builder balanced (r08: 0.247 to 0.225 ns of skew).
 set_routing_layers -signal Metal1-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal1 0.3
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Port diodes
 # The chip's wires to our inputs are not seen by our antenna check, so each

@@ -180,6 +180,9 @@ proc read_constraints {} {
   set_dont_use $::dont_use
 }
 
+# Clock tree: repeater distance along the strip, in um
+set cts_buffer_distance 160
+
 # SRAM clock lead in ns ahead of the register mean at the slow corner. Empty: each SRAM is
 # clocked from its own leaf buffer's input, one buffer delay early. A figure moves it further up
 # its branch, to the first tree net whose arrival is at least that far ahead.
@@ -194,6 +197,9 @@ set clock_skew_limit 0.25
 set clock_insertion_limit 3.0
 
 # Routing
+# Share of each layer's tracks that global routing leaves to the detailed router
+set route_adjustments {Metal1 0.3 Metal2 0.5 Metal3 0.15 Metal4-Metal5 0.15}
+
 # Plain fill cells only: decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
