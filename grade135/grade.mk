@@ -19,7 +19,7 @@ GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_135.toml
 GRADE_CORES ?= $(ROUTE_CORES)
 
 .PHONY: grade-src grade-synth grade-place grade-early grade-equiv grade-layout grade-checks grade-bench \
-	grade-model-check grade-pins grade-pins-check grade-power grade-views signoff-135
+	grade-model-check grade-pins grade-pins-check grade-power grade-views grade-compare-lef signoff-135
 
 # Patched copy
 $(GRADE_SRC)/applied.inputs: $(GRADE_PATCHES) $(ECO_SOURCES) FORCE
@@ -87,6 +87,11 @@ grade-power: grade-layout
 	cmp $(GRADE_BUILD)/power.toml signoff/$(TOP).power.toml
 	@echo "PASS: the grade's feed points equal signoff/$(TOP).power.toml"
 
+# The grade's LEF against release 1.1's: equal but for antenna figures, which are listed
+grade-compare-lef: grade-views eco-views
+	python3 grade135/compare_lef.py $(ECO_LAYOUT)/views/$(TOP).lef $(GRADE_LAYOUT)/views/$(TOP).lef \
+	  --table $(GRADE_BUILD)/lef_antenna.rst | tee $(GRADE_BUILD)/lef_compare.txt
+
 # Bench, coverage and mutants on the grade's RTL at 7.407 ns, and the patched model
 grade-bench: grade-src
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff_bench
@@ -95,5 +100,6 @@ grade-model-check: grade-src
 	cd $(GRADE_SRC) && python3 -m unittest discover -s model
 
 # Sign-off of the grade, after release 1.1's layout, which its frozen table reads
-signoff-135: grade-synth grade-equiv grade-checks grade-pins-check grade-power grade-model-check eco-layout
+signoff-135: grade-synth grade-equiv grade-checks grade-pins-check grade-power grade-compare-lef grade-model-check \
+		eco-layout
 	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_BUILD)/signoff

@@ -23,14 +23,30 @@ set sram_clock_lead_window {0.40 0.60}
 set setup_margin 0.1
 
 
-# Placement by the router's congestion map
-# Seven trial layouts of the grade left one to five gcell edges one track over the global route's
-# adjusted capacity, with the release's placement and with 0.55 and 0.65 density, all around the
-# centre of the middle band (x 1,560 to 1,870 um, y 490 to 610 um) where the window-select wires
-# from the lanes meet. The placer's own congestion estimate did not see those edges. With the
-# global router's map (-routability_use_grt) the placer swells the cells there and the global
-# route has no overflow.
+# Placement by the router's congestion map, and the horizontal layers' share
+# Trial layouts of the grade left one to five gcell edges one track over the global route's
+# adjusted capacity, with the release's placement, at 0.55 and 0.65 density and with a deeper
+# channel under the centre gap, all around the centre of the middle band (x 1,200 to 2,070 um,
+# y 460 to 620 um), where the window-select wires from the lanes meet. The router found free
+# tracks at every one, and the detailed route ended with no violation in every trial. The placer's
+# own congestion estimate did not see those edges, so it takes the global router's map instead,
+# and Metal3 and Metal5, which carry the band's horizontal traffic, hold back 10% of their tracks
+# in place of 15%. Either alone still left an edge over in some trials; together the global route
+# has no overflow.
 set place_options {-routability_use_grt}
+set route_adjustments {Metal1 0.3 Metal2 0.5 Metal3 0.10 Metal4 0.15 Metal5 0.10}
+
+# Clock tree repeaters
+# With repeaters every 160 um as in the release, the grade's routed tree reached 3.095 ns of
+# insertion at the slow corner, over the 3.0 ns target, with 0.243 ns of skew; the trunk from the
+# north pin to the far lanes took 17 to 19 buffer levels. Every 320 um its insertion fell to
+# 2.380 ns but the routed skew rose to 0.316 ns, and every 240 um it was 0.272 ns. Every 200 um
+# the routed tree came to 2.112 ns and 0.246 ns (r13).
+set cts_buffer_distance 200
+
+# Placement gate
+# 5% of the grade's period (the specification, section Placement gates)
+set target_worst_slack -0.37
 
 # Port buffers at their pins
 # In the first grade layouts the port buffering put the buffers of some scan and encoder ports
