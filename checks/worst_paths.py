@@ -223,10 +223,19 @@ class Corner:
         if "/" not in pin:
             found = ports.get(pin, set())
         else:
-            found = self.sinks.get(name) or self.report_clocks.get(name, set())
+            found = self.sinks.get(name) or self.report_clocks.get(name, set()) or self.wrapper_clocks(name)
         if len(found) > 1:
             raise Unparsed(f"{self.folder}: {pin} is on several clocks ({', '.join(sorted(found))})")
         return next(iter(found)) if found else None
+
+    def wrapper_clocks(self, name):
+        """An SRAM macro has no sink row; it runs on the clock of its wrapper's own registers."""
+        match = re.match(r"(.+)\.g_macro\.u_macro$", name)
+        if not match:
+            return set()
+        prefix = match.group(1) + "."
+        return set().union(*[clocks for sink, clocks in self.sinks.items()
+                             if sink.startswith(prefix) and ".g_macro." not in sink] or [set()])
 
     def classify(self, path):
         path.launch = self.clock_of(path.start, self.input_clocks)

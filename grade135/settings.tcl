@@ -2,6 +2,9 @@
 # is built (FLOW_SETTINGS_EXTRA). Only what differs from release 1.0's layout stands here, each
 # with the path or figure that asks for it.
 
+# Constraints: the grade's, also for the checks that read them through these settings
+set sdc_file [setting FLOW_SDC constraints/grade135/func.sdc]
+
 # Pins: release 1.1's, shape for shape, so that the chip takes either grade's views unchanged
 set pins_from_def grade135/pins.def
 

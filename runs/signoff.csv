@@ -31,3 +31,20 @@ tdi_corrector-eco,setup_slack_ns,0.453754
 tdi_corrector-eco,synth_cells,25821
 tdi_corrector-eco,timed_endpoints,18728
 tdi_corrector-eco,wire_length_um,3.15181e+06
+tdi_corrector_135,bench_lanes,4
+tdi_corrector_135,bench_line_cycles,1040
+tdi_corrector_135,cell_area_um2,512965
+tdi_corrector_135,core_area_um2,2.59226e+06
+tdi_corrector_135,die_area_um2,2.84502e+06
+tdi_corrector_135,excepted_endpoints,896
+tdi_corrector_135,exceptions,12
+tdi_corrector_135,hold_slack_ns,0.133143
+tdi_corrector_135,line_cycles_at_four_lanes,1040
+tdi_corrector_135,lines_per_second,129815
+tdi_corrector_135,max_delays_ns,7.407
+tdi_corrector_135,period_ns,7.407
+tdi_corrector_135,power_mw,77.3103
+tdi_corrector_135,setup_slack_ns,0.215086
+tdi_corrector_135,synth_cells,26025
+tdi_corrector_135,timed_endpoints,18728
+tdi_corrector_135,wire_length_um,3.18164e+06
