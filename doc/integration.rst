@@ -337,9 +337,10 @@ Hand-off views
 
 ``make views`` writes every view of release 1.0 from its final routed database into
 ``build/tdi_corrector/views/``, and those of release 1.1 from the ECO's database into
-``build/eco/tdi_corrector/views/``. ``make checks-views`` checks release 1.0's views against its
-layout before sign-off, and ``make eco-checks`` runs the same checks on release 1.1's. The chip
-needs nothing else from the block.
+``build/eco/tdi_corrector/views/``, and those of the 135 MHz grade into
+``build/grade135/tdi_corrector/views/``. ``make checks-views`` checks release 1.0's views against
+its layout before sign-off, and ``make eco-checks`` and ``make grade-checks`` run the same checks
+on release 1.1's and the grade's. The chip needs nothing else from the block.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +474,78 @@ instead of ``u_sequencer.counter_q[3]``: the two arrivals differ by about a pico
 budgets are unchanged. Its arrivals at the slow corner are 2.380 ns early and 2.630 ns late,
 against 2.379 and 2.630 ns in release 1.0, so a chip that reads the new SDC needs no other
 change.
+
+135 MHz grade
+-------------
+
+The 135 MHz grade is a second implementation of release 1.1 with ``clk`` at 7.407 ns, for the
+inspector's faster model: one line every 1,040 cycles gives 129,815 lines/s in place of 115,400.
+Function, registers, ports and reset behaviour are release 1.1's exactly, and ``hclk`` stays at
+50 MHz. The grade's first release is 2.0, and its figures come from run r14.
+
+The chip sees the same footprint. The outline, every signal pin (layer, rectangle, position and
+order) and the supply stripes equal release 1.1's, which sign-off checks against release 1.1's
+routed DEF (``[frozen]``, ports, pins, pin order and outline, 0 changes), and the grade's feed
+points equal the release's. A chip floorplan and grid made for release 1.1 therefore take the
+grade unchanged, and the chip picks a grade by its views alone. Inside the block the SRAMs,
+slices and grid are placed as in release 1.1, while the clock tree, placement and routing are
+the grade's own.
+
+The LEF differs from release 1.1's in antenna figures only, which ``make grade-compare-lef``
+checks line by line. 344 pins carry other figures, because the wires inside the block that reach
+each pin were routed again. The largest figures of the grade are 28.1 um2 of Metal5 and 22.6 um2
+of Metal4 on a port net, 8.9 um2 of Metal3, and a largest area ratio of 57.4 (Metal3), against
+19.6, 37.7, 9.0 and 90.1 in release 1.1. The same make target writes the full list, pin by pin,
+into ``build/grade135/lef_antenna.rst``. The chip's antenna check should read the grade's LEF,
+not release 1.1's.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are those of release 1.1 in nanoseconds, so each ``clk`` port gives the block
+0.926 ns less inside, and the chip sees the same budgets at the faster clock. The table gives
+the block's worst port slack in function mode against those budgets, from the routed layout
+(``checks/port_slack.tcl``, r14). The grade's Liberty models match these within 4.2 ps at the
+slow corner and 3.3 ps at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow (release 1.1)
+     - Hold, fast (release 1.1)
+   * - ``pix_*`` in
+     - +2.496 (+3.193) ns
+     - +0.187 (+0.182) ns
+   * - ``enc_*`` in
+     - +1.513 (+1.947) ns
+     - +0.191 (+0.161) ns
+   * - ``line_*`` out
+     - +0.945 (+1.871) ns
+     - +0.164 (+0.134) ns
+   * - ``bist_*``
+     - +0.302 (+0.636) ns
+     - +0.178 (+0.158) ns
+   * - ``scan_in``, ``scan_out``
+     - +0.860 (+1.189) ns
+     - +0.175 (+0.192) ns
+   * - AHB and ``irq`` (``hclk``)
+     - +5.760 (+5.993) ns
+     - +0.109 (+0.123) ns
+
+The SDC views of the grade set ``clk`` at 7.407 ns and bound the crossings and ``rst_n`` at
+7.407 ns. Their ``clk`` reference register is ``u_sequencer.snap_armed_q``, which sees the clock
+1.819 ns (early) to 2.011 ns (late) after the ``clk`` pin at the slow corner, 0.754 to 0.833 ns at
+the fast one. That is about 0.5 ns earlier than in release 1.1, because the grade's clock tree has
+shorter repeater chains, so a chip that balances its own clock to the block's must read the
+grade's SDC or Liberty, not release 1.1's.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the sign-off workload the grade draws 77.3 mW at the typical corner (release 1.1: 70.1 mW at
+120 MHz), of which 27.5 mW is in the SRAMs and 11.0 mW in the clock tree. The static IR drop
+from the four assumed strap pairs is 0.80 mV (0.07%) on VSS and 0.79 mV on VDD (r14). The sparser
+strap plans of section Power were not run on the grade. With the same grid and a tenth more
+current we expect them within a tenth of the release's figures, the worst single pair near
+0.32%, well inside the 3% limit.

@@ -139,3 +139,23 @@ one. Area is standard-cell area without macros.
      - 0
      - 33,714
      - 520,439
+   * - `r13 <r13_grade_trials.rst>`_
+     - 8db6961 to 7ba98e9
+     - 135 MHz grade, trial layouts to the ECO stage
+     - -0.285 to +0.130 before the ECO
+     -
+     - +0.113 to +0.135 (either corner, after the ECO)
+     - 0 to 5
+     - 0
+     - (not kept)
+     - (not kept)
+   * - `r14 <r14_grade_signoff.rst>`_
+     - 625322f
+     - 135 MHz grade, sign-off passed but for its record row
+     - +0.215
+     - 0.000
+     - +0.361
+     - 0
+     - 0
+     - 32,998
+     - 512,965
