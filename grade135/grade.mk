@@ -19,7 +19,8 @@ GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_135.toml
 GRADE_CORES ?= $(ROUTE_CORES)
 
 .PHONY: grade-src grade-synth grade-place grade-early grade-equiv grade-layout grade-checks grade-bench \
-	grade-model-check grade-pins grade-pins-check grade-power grade-views grade-compare-lef signoff-135
+	grade-model-check grade-pins grade-pins-check grade-power grade-views grade-compare-lef grade-port-buffers \
+	grade-port-buffers-bad signoff-135
 
 # Patched copy
 $(GRADE_SRC)/applied.inputs: $(GRADE_PATCHES) $(ECO_SOURCES) FORCE
@@ -74,6 +75,13 @@ endif
 grade-checks: grade-layout
 	$(GRADE_MAKE) layout-checks checks-route checks-views checks-sim checks-sim-final
 
+# Every cell on a port's net within reach of the port's pin, and the check's broken case
+grade-port-buffers: grade-layout
+	CHECK_DEF=$(GRADE_LAYOUT)/final.def $(LAYOUT_CHECK) checks/port_buffers.tcl
+
+grade-port-buffers-bad:
+	$(call expect_fail,CHECK_DEF=tests/cases/route_checks/port_buffer_far.def $(LAYOUT_CHECK) checks/port_buffers.tcl)
+
 # Pin table of release 1.1, which the grade's floorplan copies
 grade-pins: $(ECO_FINAL_DB)
 	python3 grade135/pins_table.py $(ECO_LAYOUT)/final.def $(GRADE_PINS)
@@ -100,6 +108,6 @@ grade-model-check: grade-src
 	cd $(GRADE_SRC) && python3 -m unittest discover -s model
 
 # Sign-off of the grade, after release 1.1's layout, which its frozen table reads
-signoff-135: grade-synth grade-equiv grade-checks grade-pins-check grade-power grade-compare-lef grade-model-check \
-		eco-layout
+signoff-135: grade-synth grade-equiv grade-checks grade-port-buffers grade-port-buffers-bad grade-pins-check grade-power \
+		grade-compare-lef grade-model-check eco-layout
 	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_BUILD)/signoff
