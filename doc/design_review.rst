@@ -314,9 +314,14 @@ r14 for the final run).
      - The release's flow leaves each port buffer where the buffering and the repairs put it. In
        the grade's first layouts some scan and encoder port buffers sat 300 to 400 um inside
        (``scan_in[1]`` at 395 um), which showed in the abstract's antenna figures as up to
-       79 um2 of Metal3 on a port net.
+       79 um2 of Metal3 on a port net. The check written for it finds two such cells in the
+       routed layout of release 1.0 and 1.1 as well: ``rst_n``'s net reaches a buffer 613 um
+       inside, and ``pix_data[27]``'s a delay cell 55 um inside.
      - moderate
      - The grade places each port's buffer at its pin and locks it there
-       (``port_buffers_at_pins``).
-     - The grade's LEF against release 1.1's (make grade-compare-lef) and r14. No own check
-       measures the distance from a port buffer to its pin yet.
+       (``port_buffers_at_pins``). Releases 1.0 and 1.1 keep their frozen layouts, so their two
+       port nets stay as they are and are listed as open.
+     - The port-cell check on the grade's routed layout (make grade-port-buffers: every cell on a
+       port's net within 50 um of the pin, 44.7 um at most in r14) and its broken case (make
+       grade-port-buffers-bad, in CI), and the grade's LEF against release 1.1's (make
+       grade-compare-lef).

@@ -1,12 +1,15 @@
 # tdi_corrector, 135 MHz grade: release 1.1's function, closed at 7.407 ns in the same footprint
 # The grade's own limits; the IR feed points are release 1.0's, because the grade keeps its power
 # grid and supply pins (make grade-power compares them).
-include = ["signoff/tdi_corrector_135.limits.toml", "signoff/tdi_corrector.power.toml"]
+include = ["signoff/tdi_corrector_135.limits.toml", "signoff/tdi_corrector.power$straps.toml"]
 design = "grade135/design.json"
 
 # The layout folder may be pointed elsewhere with -D layout=FOLDER, for trial layouts
 [vars]
 layout = "build/grade135/tdi_corrector"
+
+# IR feed points of a sparser chip strap plan, such as -D straps=-mid (see flow/feed_points.py)
+straps = ""
 
 [files]
 synth = "build/grade135/synth/tdi_corrector.v"
