@@ -544,8 +544,35 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 At the sign-off workload the grade draws 77.3 mW at the typical corner (release 1.1: 70.1 mW at
-120 MHz), of which 27.5 mW is in the SRAMs and 11.0 mW in the clock tree. The static IR drop
-from the four assumed strap pairs is 0.80 mV (0.07%) on VSS and 0.79 mV on VDD (r14). The sparser
-strap plans of section Power were not run on the grade. With the same grid and a tenth more
-current we expect them within a tenth of the release's figures, the worst single pair near
-0.32%, well inside the 3% limit.
+120 MHz), of which 27.5 mW is in the SRAMs and 11.0 mW in the clock tree. The grid, stripes and
+feed points are release 1.1's, and the IR check ran with each strap plan of section Power on the
+grade's layout (``-D straps=-PLAN`` on the grade's configuration, one run a plan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - VDD drop
+     - VSS drop
+   * - four (r14)
+     - 0.79 mV (0.07%)
+     - 0.80 mV (0.07%)
+   * - two
+     - 0.94 mV (0.08%)
+     - 1.03 mV (0.09%)
+   * - edges
+     - 1.41 mV (0.12%)
+     - 1.50 mV (0.13%)
+   * - mid
+     - 1.75 mV (0.15%)
+     - 1.45 mV (0.12%)
+   * - south
+     - 3.89 mV (0.32%)
+     - 3.53 mV (0.29%)
+   * - north
+     - 3.12 mV (0.26%)
+     - 3.21 mV (0.27%)
+
+Each plan drops a tenth or so more than on release 1.0, as the current does, and the worst single
+pair, along the south edge, leaves 3.89 mV, about an eighth of the 3% limit. A single pair at any
+height still serves the grade.
