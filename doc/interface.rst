@@ -33,13 +33,13 @@ registers. Every input is driven by ``sg13g2_buf_4``, and every output drives 20
      -
      - north centre
      -
-     - compute clock, 120 MHz
+     - compute clock, 120 MHz (135 MHz in the 135 MHz grade)
    * - ``rst_n``
      - in
      - 1
      - asynchronous assert, synchronous release
      - north
-     - 8.333 to every register
+     - 8.333 to every register (7.407 in the 135 MHz grade)
      - ``clk`` domain reset, active low
    * - ``pix_valid``
      - in
@@ -605,14 +605,15 @@ defined only in the last cycle of an OKAY read.
 
 A handshake access holds ``hreadyout`` low while its request crosses to ``clk``, is served and
 is acknowledged. The number of wait states depends on the two clocks' phases and is not fixed.
-While the ``clk`` domain runs at 120 MHz it is at most 16 ``hclk`` cycles. ``STATUS.BUSY`` is 1 for
+While the ``clk`` domain runs at 120 MHz or faster, as in the 135 MHz grade, it is at most 16
+``hclk`` cycles. ``STATUS.BUSY`` is 1 for
 the whole of each handshake, including the control transfer that follows every ``CTRL`` write,
 which does not stall the bus, and while that transfer still waits to be sent.
 
 We count cycle n after an event as the ``hclk`` cycle whose address phase is taken at the n-th
 rising edge of ``hclk`` after it, and a ``STATUS`` read taken in that cycle returns the state of
 that cycle. ``BUSY`` reads 1 from cycle 1 after the address phase of a ``CTRL`` write, and with
-``clk`` at 120 MHz it reads 0 again by cycle 23, which covers a wait for a transfer already in
+``clk`` at 120 MHz or 135 MHz it reads 0 again by cycle 23, which covers a wait for a transfer already in
 flight. After a table or snapshot access completes it reads 0 by cycle 5, once the acknowledge
 has fallen. These counts, and those in section Resets, allow one cycle more at each synchronizer
 than the RTL takes, because a synchronizer can resolve a changing input one cycle late.
@@ -863,7 +864,8 @@ STATUS around a reset
 
 ``STATUS`` can be read in every ``hclk`` cycle that no handshake access holds, and ``CLK_RESET``
 and ``BUSY`` then read as below, with cycles counted as in section AHB responses and wait states
-and ``clk`` at 120 MHz.
+and ``clk`` at 120 MHz. With ``clk`` at 135 MHz each ``clk`` step ends sooner, so every count
+below also holds for the 135 MHz grade (specification, section 135 MHz grade).
 
 .. list-table::
    :header-rows: 1
