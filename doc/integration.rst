@@ -495,9 +495,10 @@ The LEF differs from release 1.1's in antenna figures only, which ``make grade-c
 checks line by line. 344 pins carry other figures, because the wires inside the block that reach
 each pin were routed again. The largest figures of the grade are 28.1 um2 of Metal5 and 22.6 um2
 of Metal4 on a port net, 8.9 um2 of Metal3, and a largest area ratio of 57.4 (Metal3), against
-19.6, 37.7, 9.0 and 90.1 in release 1.1. The same make target writes the full list, pin by pin,
-into ``build/grade135/lef_antenna.rst``. The chip's antenna check should read the grade's LEF,
-not release 1.1's.
+19.6, 37.7, 9.0 and 90.1 in release 1.1. Every difference is listed pin by pin in the generated
+document "LEF antenna figures of the 135 MHz grade" (``make grade-lef-table`` writes it, and
+``make grade-compare-lef`` fails if it no longer matches the two LEFs). The chip's antenna check
+should read the grade's LEF, not release 1.1's.
 
 Port timing
 ~~~~~~~~~~~

@@ -19,7 +19,7 @@ GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_135.toml
 GRADE_CORES ?= $(ROUTE_CORES)
 
 .PHONY: grade-src grade-synth grade-place grade-early grade-equiv grade-layout grade-checks grade-bench \
-	grade-model-check grade-pins grade-pins-check grade-power grade-views grade-compare-lef grade-port-buffers \
+	grade-model-check grade-pins grade-pins-check grade-power grade-views grade-compare-lef grade-lef-table grade-port-buffers \
 	grade-port-buffers-bad signoff-135
 
 # Patched copy
@@ -95,10 +95,18 @@ grade-power: grade-layout
 	cmp $(GRADE_BUILD)/power.toml signoff/$(TOP).power.toml
 	@echo "PASS: the grade's feed points equal signoff/$(TOP).power.toml"
 
-# The grade's LEF against release 1.1's: equal but for antenna figures, which are listed
+# The grade's LEF against release 1.1's: equal but for antenna figures, which the committed
+# table lists pin by pin
+GRADE_LEF_TABLE := doc/grade135_lef_antenna.rst
+
 grade-compare-lef: grade-views eco-views
 	python3 grade135/compare_lef.py $(ECO_LAYOUT)/views/$(TOP).lef $(GRADE_LAYOUT)/views/$(TOP).lef \
-	  --table $(GRADE_BUILD)/lef_antenna.rst | tee $(GRADE_BUILD)/lef_compare.txt
+	  --committed $(GRADE_LEF_TABLE) > $(GRADE_BUILD)/lef_compare.txt; status=$$?; \
+	  cat $(GRADE_BUILD)/lef_compare.txt; exit $$status
+
+grade-lef-table: grade-views eco-views
+	python3 grade135/compare_lef.py $(ECO_LAYOUT)/views/$(TOP).lef $(GRADE_LAYOUT)/views/$(TOP).lef \
+	  --table $(GRADE_LEF_TABLE)
 
 # Bench, coverage and mutants on the grade's RTL at 7.407 ns, and the patched model
 grade-bench: grade-src
