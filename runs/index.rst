@@ -159,3 +159,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 32,998
      - 512,965
+   * - `r15 <r15_release.rst>`_
+     - 380075c
+     - release 2.0, the 135 MHz grade, two clean builds
+     - +0.215
+     - 0.000
+     - +0.361
+     - 0
+     - 0
+     - 32,998
+     - 512,965
