@@ -69,7 +69,7 @@ early: $(PLACED_DEF)
 # Landing checks, each run even when an earlier one fails, with a closing count
 CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest \
 	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad \
-	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad
+	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad
 
 model-check:
 	python3 -m unittest discover -s model

@@ -20,7 +20,7 @@ GRADE_CORES ?= $(ROUTE_CORES)
 
 .PHONY: grade-src grade-synth grade-place grade-early grade-equiv grade-layout grade-checks grade-bench \
 	grade-model-check grade-pins grade-pins-check grade-power grade-views grade-compare-lef grade-lef-table grade-port-buffers \
-	grade-port-buffers-bad signoff-135
+	grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad signoff-135
 
 # Patched copy
 $(GRADE_SRC)/applied.inputs: $(GRADE_PATCHES) $(ECO_SOURCES) FORCE
@@ -119,3 +119,16 @@ grade-model-check: grade-src
 signoff-135: grade-synth grade-equiv grade-checks grade-port-buffers grade-port-buffers-bad grade-pins-check grade-power \
 		grade-compare-lef grade-model-check eco-layout
 	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_BUILD)/signoff
+
+# The grade's constraints are copies of the release's that differ only in titles and the period
+# lines. The broken case takes a copy in which the release's pixel budget has moved and the
+# grade's has not.
+grade-sdc-match:
+	python3 grade135/sdc_match.py constraints constraints/grade135
+
+grade-sdc-match-bad:
+	rm -rf $(GRADE_BUILD)/sdc_bad/release && mkdir -p $(GRADE_BUILD)/sdc_bad
+	cp -r constraints $(GRADE_BUILD)/sdc_bad/release
+	sed -i 's/-max 3.3 $$pixel_inputs/-max 3.1 $$pixel_inputs/' $(GRADE_BUILD)/sdc_bad/release/func.sdc
+	grep -q -- '-max 3.1 $$pixel_inputs' $(GRADE_BUILD)/sdc_bad/release/func.sdc
+	$(call expect_fail,python3 grade135/sdc_match.py $(GRADE_BUILD)/sdc_bad/release constraints/grade135)
