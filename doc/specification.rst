@@ -1185,6 +1185,162 @@ The tree builder places repeaters every 200 um instead of the release's 160 um
 and 0.243 ns of skew, while 240 and 320 um cut the insertion but spread the routed registers by
 0.272 and 0.316 ns.
 
+Low-power build
+---------------
+
+The low-power build is release 1.1 built again to draw less power at the same speed. It has
+release 1.1's function at every port in every cycle, its outline and pins, and its constraints
+(``constraints/func.sdc`` and ``constraints/shift.sdc``, read unchanged), so the chip can take
+its views in place of release 1.1's without a change to its floorplan or grid. Its goal is at most
+63.0 mW at the sign-off workload (the testbench's ``+test=workload`` run on the routed netlist,
+typical corner, ``clk`` at 8.333 ns), about 10% below release 1.1's 70.1 mW. Its RTL is release
+1.0's with the counter patch of release 1.1 and then the build's own power patches applied, and
+its layout is its own. The first release of the build is 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run r16 splits release 1.1's power at the workload by sign-off's classes, by unit and by register
+group (``flow/power_breakdown.py`` on the power check's table of instances).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (r16)
+     - mW
+     - Notes
+   * - SRAM macros
+     - 24.6
+     - accumulator banks 4.96 each, row memories 3.66 each, kernel table under 0.01
+   * - Registers
+     - 21.4
+     - 3,625 scan flops; one that holds its value still draws about 4.3 uW from its clock pin
+   * - Clock network
+     - 10.7
+     - 1,042 buffers and gates, 92 mm of wire; the ungated part 6.0 mW, the gated part 4.0 mW
+   * - Logic and repair buffers
+     - 13.4
+     - of which 4.6 mW in 5,111 repair buffers, most of them on the window's lane-crossing nets
+
+The X window stands out. Each lane shifts its words through ``window_q`` every cycle (325 flops,
+3.1 mW), and every window bit drives the select muxes of all four lanes across the strip
+(section Timing budget, the select stage), so the nets that leave ``window_q`` switch 3.2 mW more.
+Next come registers that load rarely but sit on the ungated tree, or behind a lane gate that is
+open through the whole sweep. The workload keeps the lanes busy about 90% of the time, so the
+pipeline registers (operands, products, sums) load in almost every cycle and gain little from a
+gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group (r16)
+     - Flops
+     - uW per flop
+     - Loads
+   * - ``u_sequencer.snap_data_q``
+     - 112
+     - 5.2
+     - on a status snapshot
+   * - ``u_sequencer.counter_q``
+     - 112
+     - 5.1
+     - on a frame, a line or an error count
+   * - ``u_sequencer`` samples and slot counts
+     - 75
+     - 4.0 to 4.3
+     - once a frame or a pass
+   * - ``u_kernel_table`` read data, write data, tap hold, entry
+     - 150
+     - 4.5 to 5.3
+     - on a table access or a sweep start
+   * - ``u_bist_port.rdata_q``
+     - 64
+     - 5.6
+     - on a BIST read only
+   * - ``u_line_accum.line_data_q``
+     - 64
+     - 4.9
+     - one row in eight (the line output)
+   * - ``u_x_interp`` ``tap_q``, behind the lane gate
+     - 192
+     - 4.4
+     - once a sweep
+
+Measures
+~~~~~~~~
+
+Each measure below was judged from r16's breakdown. The savings are estimates made before the
+layout and are replaced by measured figures in the build's run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimated saving
+     - Cost at 8.333 ns, area and routing
+     - Decision
+   * - Clock gates on the rarely loaded groups of the table above, outside ``x_interp``
+       (power patch 1)
+     - 3.0 mW (570 flops at 4.3 uW, and their share of the leaf buffers, about 1.3 uW a flop)
+     - About a dozen gates, each with its own subtree. A gated branch starts at the gate, so the
+       tree builder balances one more level there. The enables exist already.
+     - taken
+   * - The X window as a register file, one entry written a cycle, each entry behind its own
+       gate, and ``tap_q`` behind a gate of its own (power patch 2)
+     - 4.5 to 5.5 mW (window flops 3.1 to about 0.5, lane-crossing nets 3.2 to about 0.5,
+       ``tap_q`` 0.8)
+     - The select stage muxes physical entries (up to 25 inputs for a tap in place of 16) and
+       needs the entry's number, which the stage before computes from the write pointer. About
+       1,900 more mux cells, 32 more gates. The select stage is a full cycle of its own (R1), and
+       the entry number is a lane-local path.
+     - taken
+   * - Skip accumulator reads of empty slots and the write-back of a leaving line
+     - none
+     - Release 1.0 already does both: a slot whose count is zero is written without a read, and
+       the last stage sends the sum out in place of a write (section Line schedule).
+     - nothing to do
+   * - Read each stored row once per sweep instead of twice
+     - at most 2 mW of row-memory reads
+     - A 128-word line buffer (6,144 flops) would cost more power than it saves.
+     - dropped
+   * - Clock tree repeaters every 200 um instead of 160 um, and ``sg13g2_buf_2`` among its cells
+     - 0.9 mW in a trial layout of the unpatched build
+     - Insertion 2.5 to 1.9 ns (the 135 MHz grade uses 200 um too), skew within the target.
+     - taken
+   * - Sizing and wire length on the nets that toggle most
+     - small once the window nets are quiet
+     - Most of the busiest nets are clock nets or window nets, which the measures above cover.
+     - left to repair
+
+The register file works as follows. Each lane keeps ``window_q`` with its element numbers and
+bit columns, so the slice table and placement are unchanged (section Floorplan). A write pointer
+steps through the lane's entries (seven in lane 3, six in lanes 0 to 2) once per lane cycle, and
+the newest blended word goes into the entry that it points at. Logical word ``j`` of the window
+(``j`` = 6 is the newest) then sits in entry ``FIRST + (p + j - 7) mod N``, where ``p`` is the
+pointer and ``N`` the lane's entry count. The stage before the select turns each tap's logical
+choice into a lane and an entry, and the select stage muxes that entry into ``operand_q``. An
+entry is clocked once every ``N`` lane cycles, and the lane-crossing nets switch only when their
+entry is written.
+
+What the measures keep
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Function. Every register of release 1.1 that both builds have holds the same value in every
+  cycle, but for ``window_q``, whose entries hold the same words in rotated order, and the select
+  registers, which name entries in place of window positions. Patch 1 is proved equal to the
+  counter-patched RTL by register correspondence. Patch 2 is proved by a miter of the two
+  ``x_interp`` modules from corresponding states, and assertions in the patched module check
+  every operand load against the shift register's word.
+* Reset. ``rst_n`` resets the write pointer but not the window, as before. A window word written
+  before a reset is never selected after it, because every sweep fills the window for three
+  cycles before its first select and clamps the row ends onto the row's own words.
+* Scan. Every new gate is a ``clock_gate`` wrapper with ``SCE`` on ``scan_en``, so every gated
+  register shifts. Capture uses the functional enables.
+* Slices. No register of the slice table changes its name, width or column.
+* BIST. The BIST read data loads only while BIST reads, and BIST entry and exit are untouched.
+* Timing and the outline. The constraints are the release's, and the targets of this
+  specification hold as in release 1.1.
+
 Measured figures
 ----------------
 
