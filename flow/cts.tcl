@@ -19,7 +19,7 @@ set_wire_rc -clock -layer Metal4
 # strip (160 um in the release; the builder takes nothing under 40 rows, 151 um).
 # CTS_ARGS carries the layout tool's own options, such as its bound on skew.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers $cts_buffer_distance \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
   -apply_ndr none {*}[setting CTS_ARGS {}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

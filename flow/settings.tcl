@@ -180,8 +180,9 @@ proc read_constraints {} {
   set_dont_use $::dont_use
 }
 
-# Clock tree: repeater distance along the strip, in um
+# Clock tree: repeater distance along the strip, in um, and the buffers that the builder may use
 set cts_buffer_distance 160
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # SRAM clock lead in ns ahead of the register mean at the slow corner. Empty: each SRAM is
 # clocked from its own leaf buffer's input, one buffer delay early. A figure moves it further up
