@@ -45,6 +45,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/formal.mk
 include grade135/grade.mk
+include lp/lp.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \
