@@ -46,6 +46,7 @@ include eco/eco.mk
 include eco/formal.mk
 include grade135/grade.mk
 include lp/lp.mk
+include tools/equiv_reference.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \

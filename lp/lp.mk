@@ -13,7 +13,7 @@ LP_SETTINGS := lp/settings.tcl
 LP_SIGNOFF_CONFIG := signoff/$(TOP)_lp.toml
 LP_CORES ?= $(ROUTE_CORES)
 
-.PHONY: lp-src lp-synth lp-place lp-early lp-equiv lp-equiv-release lp-layout lp-checks lp-bench \
+.PHONY: lp-src lp-synth lp-place lp-early lp-equiv lp-equiv-patches lp-layout lp-checks lp-bench \
 	lp-model-check lp-power lp-views lp-compare-lef lp-lef-table lp-port-buffers signoff-lp
 
 # Patched copy
@@ -51,6 +51,11 @@ lp-early: lp-synth
 
 lp-equiv: lp-synth
 	$(LP_MAKE) equiv
+
+# Equivalence of the synthesized netlist with release 1.1's RTL, where the power patches keep
+# every register (tools/equiv_reference.mk)
+lp-equiv-patches: lp-synth eco-src
+	$(MAKE) --no-print-directory lp-equiv-release
 
 # Clock tree, routing, GDS and views
 lp-layout: lp-synth
@@ -101,6 +106,6 @@ lp-model-check: lp-src
 	cd $(LP_SRC) && python3 -m unittest discover -s model
 
 # Sign-off of the build, after release 1.1's layout, which its frozen table reads
-signoff-lp: lp-synth lp-equiv lp-checks lp-port-buffers lp-power lp-compare-lef lp-model-check \
+signoff-lp: lp-synth lp-equiv lp-equiv-patches lp-checks lp-port-buffers lp-power lp-compare-lef lp-model-check \
 		grade-pins-check eco-layout
 	signoff run $(LP_SIGNOFF_CONFIG) --out $(LP_BUILD)/signoff
