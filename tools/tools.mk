@@ -42,3 +42,6 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/pass.inputs
 # Clock tree
 # The place and route tool's tree builder spends skew on timing unless it is bounded.
 CTS_ARGS = -max_skew 0.15
+# The low-power build's gated branches spread the routed skew to 0.296 ns under that bound, over
+# the 0.25 ns target; bounded at 0.10 ns it came to 0.232 ns (r17).
+LP_CTS_ARGS = -max_skew 0.10
