@@ -47,6 +47,7 @@ include eco/formal.mk
 include grade135/grade.mk
 include lp/lp.mk
 include tools/equiv_reference.mk
+include lp/formal.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \
@@ -71,7 +72,8 @@ early: $(PLACED_DEF)
 # Landing checks, each run even when an earlier one fails, with a closing count
 CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest \
 	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad \
-	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad
+	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad \
+	lp-model-check lp-bench lp-equiv-patches prove-window-file prove-window-file-bad
 
 model-check:
 	python3 -m unittest discover -s model
@@ -91,9 +93,9 @@ checks-sim-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory checks-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		RESET_X_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(LAYOUT_DIR)/final.v"
 
-# Release 1.0, the ECO of release 1.1 (eco/eco.mk) and the 135 MHz grade (grade135/grade.mk),
-# one run at a time
-signoff: signoff-release signoff-eco signoff-135
+# Release 1.0, the ECO of release 1.1 (eco/eco.mk), the 135 MHz grade (grade135/grade.mk) and the
+# low-power build (lp/lp.mk), one run at a time
+signoff: signoff-release signoff-eco signoff-135 signoff-lp
 
 signoff-release: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff

@@ -37,7 +37,8 @@ LP_MAKE = $(MAKE) --no-print-directory LP_NESTED=1 GRADE_NESTED=1 ECO_NESTED=1 B
 	DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) \
 	LAYOUT_NETLIST=$(LP_BUILD)/synth/$(TOP).v \
 	LAYOUT_SETTINGS="flow/settings.tcl $(LP_SETTINGS) $(GRADE_PINS)" \
-	FLOW_SETTINGS_EXTRA=$(LP_SETTINGS) LAYOUT_CORES=$(LP_CORES) ROUTE_CORES=$(LP_CORES)
+	FLOW_SETTINGS_EXTRA=$(LP_SETTINGS) LAYOUT_CORES=$(LP_CORES) ROUTE_CORES=$(LP_CORES) \
+	CTS_ARGS='$(LP_CTS_ARGS)'
 
 lp-synth: lp-src
 	$(LP_MAKE) synth
@@ -52,10 +53,30 @@ lp-early: lp-synth
 lp-equiv: lp-synth
 	$(LP_MAKE) equiv
 
-# Equivalence of the synthesized netlist with release 1.1's RTL, where the power patches keep
-# every register (tools/equiv_reference.mk)
-lp-equiv-patches: lp-synth eco-src
-	$(MAKE) --no-print-directory lp-equiv-release
+# Patch 1 keeps every register of release 1.1, so the netlist of release 1.1's RTL with patch 1
+# alone is proved equal to release 1.1's RTL by register correspondence (tools/equiv_reference.mk).
+# Patches 2 and 3 have proofs of their own (lp/formal.mk and the assertion in patch 3).
+LP_GATES_BUILD := $(LP_BUILD)/gates_only
+LP_GATES_SRC := $(LP_GATES_BUILD)/src
+LP_GATES_PATCHES := $(ECO_PATCH) lp/patches/01_clock_gates.patch
+LP_GATES_DESIGN_JSON := $(LP_GATES_BUILD)/design.json
+
+$(LP_GATES_SRC)/applied.inputs: $(LP_GATES_PATCHES) $(ECO_SOURCES) FORCE
+	$(call update_stamp,$(ECO_COPIED) $(LP_GATES_PATCHES))
+
+$(LP_GATES_SRC)/applied: $(LP_GATES_SRC)/applied.inputs
+	rm -rf $(addprefix $(LP_GATES_SRC)/,$(ECO_COPIED))
+	@mkdir -p $(LP_GATES_SRC)
+	cp -r $(ECO_COPIED) $(LP_GATES_SRC)/
+	for patch in $(LP_GATES_PATCHES); do patch -p1 -s -d $(LP_GATES_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(LP_GATES_DESIGN_JSON): $(LP_DESIGN_JSON) $(LP_GATES_SRC)/applied
+	sed 's#$(LP_SRC)/#$(LP_GATES_SRC)/#g' $(LP_DESIGN_JSON) > $@
+
+lp-equiv-patches: $(LP_GATES_DESIGN_JSON) eco-src
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(LP_GATES_DESIGN_JSON) SYNTH_DIR=$(LP_GATES_BUILD)/synth
+	$(MAKE) --no-print-directory lp-equiv-release LP_BUILD=$(LP_GATES_BUILD)
 
 # Clock tree, routing, GDS and views
 lp-layout: lp-synth
@@ -91,12 +112,12 @@ LP_LEF_TABLE := doc/lp_lef_antenna.rst
 
 lp-compare-lef: lp-views eco-views
 	python3 grade135/compare_lef.py $(ECO_LAYOUT)/views/$(TOP).lef $(LP_LAYOUT)/views/$(TOP).lef \
-	  --committed $(LP_LEF_TABLE) > $(LP_BUILD)/lef_compare.txt; status=$$?; \
+	  --committed $(LP_LEF_TABLE) --build "low-power build" --target lp-lef-table > $(LP_BUILD)/lef_compare.txt; status=$$?; \
 	  cat $(LP_BUILD)/lef_compare.txt; exit $$status
 
 lp-lef-table: lp-views eco-views
 	python3 grade135/compare_lef.py $(ECO_LAYOUT)/views/$(TOP).lef $(LP_LAYOUT)/views/$(TOP).lef \
-	  --table $(LP_LEF_TABLE)
+	  --table $(LP_LEF_TABLE) --build "low-power build" --target lp-lef-table
 
 # Bench, coverage and mutants on the build's RTL, and the patched model
 lp-bench: lp-src
@@ -106,6 +127,6 @@ lp-model-check: lp-src
 	cd $(LP_SRC) && python3 -m unittest discover -s model
 
 # Sign-off of the build, after release 1.1's layout, which its frozen table reads
-signoff-lp: lp-synth lp-equiv lp-equiv-patches lp-checks lp-port-buffers lp-power lp-compare-lef lp-model-check \
+signoff-lp: lp-synth lp-equiv lp-equiv-patches prove-window-file prove-window-file-bad lp-checks lp-port-buffers lp-power lp-compare-lef lp-model-check \
 		grade-pins-check eco-layout
 	signoff run $(LP_SIGNOFF_CONFIG) --out $(LP_BUILD)/signoff

@@ -15,9 +15,13 @@ set port_buffers_at_pins 1
 # With release 1.0's placement settings the build's first layout left three gcell edges one track
 # over the global route's adjusted capacity, at x 1,742 to 1,872 um and y 497 to 590 um, where the
 # window-select wires from the lanes meet. This is the place and the cure of the 135 MHz grade
-# (its settings give the trials).
+# (its settings give the trials). With the power patches in, the lane select logic packs more
+# cells and pins around each lane's taps, and single gcell edges went one track over on Metal1 or
+# Metal2 from one trial to the next (at x 1,810 um and at x 1,634 um, 0.1% of the die above 100%),
+# each with free tracks left. Metal1 and Metal2 hold back 5% fewer tracks than in the release, and
+# the layout routed with no overflow (r17).
 set place_options {-routability_use_grt}
-set route_adjustments {Metal1 0.3 Metal2 0.5 Metal3 0.10 Metal4 0.15 Metal5 0.10}
+set route_adjustments {Metal1 0.25 Metal2 0.45 Metal3 0.10 Metal4 0.15 Metal5 0.10}
 
 # Clock tree
 # The tree draws 10.7 mW in release 1.1, and 5.4 mW of it in the 505 cells of its last level
@@ -27,3 +31,10 @@ set route_adjustments {Metal1 0.3 Metal2 0.5 Metal3 0.10 Metal4 0.15 Metal5 0.10
 # before routing (r17).
 set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Placement density
+# With the window file's select logic and the row-memory data gates in, the global route left
+# Metal1 one track over at two gcell edges near x 1,810 um, y 560 to 620 um (109% of what
+# detailed routing can fill there), among lane 2's select cells. A global placement density of
+# 0.55 in place of 0.60 spreads them, and that layout routed with no overflow (r17).
+set place_density 0.55
