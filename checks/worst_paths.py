@@ -282,14 +282,14 @@ class Corner:
                 raise Unparsed(f"{self.folder}: {side} groups {sorted(ours - groups)} are not in the report")
             for group in groups:
                 first = next(entry for entry in report if entry["group"] == group)
-                if abs(first["slack"] - self.worst(side, 1, group)[0].slack) > 0.5 * 10 ** -SLACK_DIGITS:
+                if abs(first["slack"] - self.worst(side, 1, group)[0].slack) > 0.5 * 10 ** -SLACK_DIGITS + 1e-9:
                     raise Unparsed(f"{self.folder}: worst {group} {side} slack differs from the report")
 
     @staticmethod
     def same(entry, path):
         return (entry["start"] in (path.start, instance_of(path.start))
                 and entry["end"] in (path.end, instance_of(path.end))
-                and abs(entry["slack"] - path.slack) <= 0.5 * 10 ** -SLACK_DIGITS)
+                and abs(entry["slack"] - path.slack) <= 0.5 * 10 ** -SLACK_DIGITS + 1e-9)
 
 
 def corner(run, mode, prefix):
