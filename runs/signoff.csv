@@ -48,3 +48,19 @@ tdi_corrector_135,setup_slack_ns,0.215086
 tdi_corrector_135,synth_cells,26025
 tdi_corrector_135,timed_endpoints,18728
 tdi_corrector_135,wire_length_um,3.18164e+06
+tdi_corrector_lp,bench_lanes,4
+tdi_corrector_lp,bench_line_cycles,1040
+tdi_corrector_lp,cell_area_um2,539773
+tdi_corrector_lp,core_area_um2,2.59226e+06
+tdi_corrector_lp,die_area_um2,2.84502e+06
+tdi_corrector_lp,excepted_endpoints,896
+tdi_corrector_lp,exceptions,12
+tdi_corrector_lp,hold_slack_ns,0.130979
+tdi_corrector_lp,line_cycles_at_four_lanes,1040
+tdi_corrector_lp,max_delays_ns,8.333
+tdi_corrector_lp,period_ns,8.333
+tdi_corrector_lp,power_mw,61.5582
+tdi_corrector_lp,setup_slack_ns,0.49558
+tdi_corrector_lp,synth_cells,26728
+tdi_corrector_lp,timed_endpoints,19098
+tdi_corrector_lp,wire_length_um,3.34454e+06
