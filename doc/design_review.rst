@@ -325,3 +325,94 @@ r14 for the final run).
        port's net within 50 um of the pin, 44.7 um at most in r14) and its broken case (make
        grade-port-buffers-bad, in CI), and the grade's LEF against release 1.1's (make
        grade-compare-lef).
+
+A review of the low-power build's plan by a reviewer who had no part in it, given the statement of
+work, the specification and the release records, found eight more cases (R33 to R40). R41 was found
+while building. The build's trials are in r17 and its final run in r18.
+
+.. list-table:: Findings on the low-power build
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - The window file's wider select adds cells in a fixed outline. The floorplan check holds the
+       starting utilization to 54 +/- 0.5%, which leaves about 17,200 um2 above release 1.1, and
+       1,872 more two-input mux terms at ``sg13g2_mux2_1`` rates alone come to about 34,000 um2
+       (55.2%).
+     - serious
+     - Section Area of the specification. Patch 1 gives every load condition its own gate and
+       gates the lane pipelines too, which removes their hold multiplexers (15,700 um2), and the
+       build starts at 54.39%. A trial with the first version of patch 1 started at 55.03%.
+     - The floorplan-target check on the build's layout (make lp-checks), and r17's trial at
+       55.03%.
+   * - R34
+     - The window file saves on the lane-crossing nets only if the select sits in the
+       destination lane. Coded as a lane and an entry, a per-lane first stage could be placed at
+       the source, and its output, a new word every cycle, would cross the block as before.
+     - moderate
+     - Measured rather than assumed: the select is one 25-input mux per bit on the entry code,
+       and the placed layout keeps it at the destination.
+     - The power check of r17's trials: the nets traced to ``window_q`` fell from 3.21 to
+       0.61 mW, and no mux output appears among the busiest net sources.
+   * - R35
+     - The plan's 4.5 to 5.5 mW for the window counted the flops' output nets twice (in the
+       flops' own power and again in the nets beyond them), left out the select that now changes
+       every cycle, and gave 32 gates for 25 entries and four tap gates.
+     - moderate
+     - The estimate is 3.5 to 5.7 mW with those costs, 29 gates (section Measures).
+     - r17: the window's flops fell from 3.11 to about 1.1 mW, its nets from 3.21 to 0.61 mW,
+       and ``ctl_entry_q`` draws 0.57 mW where ``ctl_select_q`` drew 0.24 mW.
+   * - R36
+     - ``rst_n`` resets the write pointers but not the window, so after a reset in mid-sweep the
+       stale words sit in other entries than in release 1.1, and a stage with no valid word loads
+       a different stale operand. The plan's claims of equal registers in every cycle, of an
+       assertion on every operand load and of a miter from corresponding states do not hold as
+       written.
+     - moderate
+     - The claims are qualified (section What the measures keep). The second miter starts from
+       any state in reset, lets ``rst_n`` fall at any time and compares valid words only,
+       together with the claim that a word selected for a valid word was written after the last
+       reset. The assertions check only loads whose word was written while the lane stayed
+       open.
+     - make prove-window-file (both proofs pass) and make prove-window-file-bad (a select one
+       word off fails each proof); the assertions fail on that wrong select in simulation.
+   * - R37
+     - Some 45 more gated branches, and skew judged only on the unpatched build. Release 1.1
+       leaves 0.025 ns of skew margin.
+     - moderate
+     - The tree is judged on the patched build. With the release's bound the routed skew came
+       to 0.296 ns, over the target, so the build's tree is built to a tighter bound (r17).
+     - The clock-tree check on the build's routed layout, every mode and corner (r18).
+   * - R38
+     - Reading each row once was put at "at most 2 mW"; it is about 4.2 mW. It is still
+       dropped, but for area.
+     - minor
+     - Section Measures gives 4.2 mW and the area reason.
+     - None needed.
+   * - R39
+     - r16 had no row in the runs table, and the tree trial named no run or corner.
+     - minor
+     - The runs table has rows for r16 to r18, and r17 records every trial with its corner.
+     - Runs table.
+   * - R40
+     - The word-reset and counter-hold proofs cover modules that the patches change, and the
+       plan does not run them again.
+     - minor
+     - Patch 1 is proved equal to release 1.1's RTL (every counter included), and patch 2's miter
+       proves the datapath's operands, products and sums equal, so both proofs carry over to the
+       patched sources through these equalities. Neither proof was run again on the patched
+       copy.
+     - make lp-equiv-patches and make prove-window-file.
+   * - R41
+     - In the first version of patch 2, ``window_q`` stayed an unpacked array whose entries are
+       written on six or seven gated clocks. Sign-off's RTL reader took it as a memory that it
+       could not map, and its register check stopped.
+     - moderate
+     - ``window_q`` is declared packed, with the same element numbers and bits, so its entries
+       read as registers.
+     - Sign-off's ``rtl`` check on the build (r18).

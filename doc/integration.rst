@@ -577,3 +577,116 @@ grade's layout (``-D straps=-PLAN`` on the grade's configuration, one run a plan
 Each plan drops a tenth or so more than on release 1.0, as the current does, and the worst single
 pair, along the south edge, leaves 3.89 mV, about an eighth of the 3% limit. A single pair at any
 height still serves the grade.
+
+Low-power build
+---------------
+
+The low-power build is a third implementation of release 1.1, at 120 MHz like release 1.1, that
+draws less power at the sign-off workload: 61.6 mW at the typical corner against 70.1 mW. It is
+meant for the four instances of the image processor, whose power budget needs about 10% back from
+each. Function, registers as seen at the ports, reset behaviour and port timing budgets are
+release 1.1's, and the constraints are release 1.1's files. The build's first release is 1.2,
+and its figures come from run r18.
+
+The chip sees the same footprint. The outline, every signal pin and the supply stripes equal
+release 1.1's (sign-off ``[frozen]`` against release 1.1's routed DEF, 0 changes), and the feed
+points equal the release's, so a chip floorplan and grid made for release 1.1 take the build
+unchanged. Inside, the build has three RTL patches on top of release 1.1's (clock gates on every
+register group that loads through an enable, the X window as a register file, and the row
+memories' write data held still away from the macro being filled), and its own tree, placement
+and routing. Its scan chains are stitched by location as in release 1.1, so the chain order
+differs, while the chain count, ports and shift rules are the same.
+
+The LEF differs from release 1.1's in antenna figures only (``make lp-compare-lef``). 340 pins carry
+other figures, which the generated document "LEF antenna figures of the low-power build" lists pin
+by pin (``make lp-lef-table`` writes it, and ``make lp-compare-lef`` fails if it no longer
+matches). Among the pins that changed, the largest figures are 26.6 um2 of Metal5 and 36.7 um2 of
+Metal4 on a port net, 8.6 um2 of Metal3, and a largest area ratio of 56.6 (Metal3), against 19.6,
+37.7, 9.0 and 90.1 in release 1.1. The chip's antenna check should read the build's LEF.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets are release 1.1's. The table gives the block's worst port slack in function mode
+against them, from the routed layout (``checks/port_slack.tcl``, r18), and the build's Liberty
+models match these within the check's tolerance at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow (release 1.1)
+     - Hold, fast (release 1.1)
+   * - ``pix_*`` in
+     - +3.060 (+3.193) ns
+     - +0.182 (+0.182) ns
+   * - ``enc_*`` in
+     - +1.506 (+1.947) ns
+     - +0.177 (+0.161) ns
+   * - ``line_*`` out
+     - +2.596 (+1.871) ns
+     - +0.120 (+0.134) ns
+   * - ``bist_*``
+     - +1.265 (+0.636) ns
+     - +0.178 (+0.158) ns
+   * - ``scan_in``, ``scan_out``
+     - +1.054 (+1.189) ns
+     - +0.187 (+0.192) ns
+   * - AHB and ``irq`` (``hclk``)
+     - +6.285 (+5.993) ns
+     - +0.120 (+0.123) ns
+
+The clock arrives later inside the build than inside release 1.1, because its tree is built to a
+tighter skew bound and balances more gated branches. The SDC views' ``clk`` reference register,
+``u_datapath.u_x_interp.g_lane[3].operand_q[1][2]``, sees the clock 2.570 ns (early) to 2.840 ns
+(late) after the ``clk`` pin at the slow corner and 1.054 to 1.165 ns at the fast one, against
+2.380 to 2.630 ns and 0.977 to 1.080 ns in release 1.1. A chip that balances its own clock to the
+block's must read the build's SDC or Liberty, not release 1.1's.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the sign-off workload the build draws 61.6 mW at the typical corner (r18), of which 23.3 mW is
+in the SRAMs, 16.0 mW in the registers, 9.8 mW in the clock network and 12.5 mW in logic. Run r17
+splits the saving against release 1.1 by class. The grid, stripes and feed points are release
+1.1's, and the IR check ran with each strap plan of section Power on the build's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - VDD drop
+     - VSS drop
+   * - four (r18)
+     - 1.00 mV (0.08%)
+     - 0.77 mV (0.06%)
+   * - two
+     - 1.08 mV (0.09%)
+     - 0.87 mV (0.07%)
+   * - edges
+     - 1.45 mV (0.12%)
+     - 1.23 mV (0.10%)
+   * - mid
+     - 1.80 mV (0.15%)
+     - 1.43 mV (0.12%)
+   * - south
+     - 3.51 mV (0.29%)
+     - 3.11 mV (0.26%)
+   * - north
+     - 2.77 mV (0.23%)
+     - 2.72 mV (0.23%)
+
+Each plan ran as ``signoff run signoff/tdi_corrector_lp.toml -D straps=-PLAN --only ir``, one run a
+plan. The worst single pair, along the south edge, leaves 3.51 mV, the same as release 1.0's and about
+a tenth of the limit, with the worst VDD point in lane 2's part of the middle band (x 1,741 um,
+y 638 um). A single pair at any height still serves the build.
+
+Which measures would carry to the 135 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All three patches change no cycle at any port, so each could be applied to the grade's sources.
+Patch 1 and patch 3 add little logic to any path, and patch 3's gates sit on the row memories'
+write data, which has slack to spare at 7.407 ns too. Patch 2 lengthens the select stage by one
+mux level, and at 7.407 ns that stage and the tree with its gated branches would have to be closed
+again, with the skew and insertion margins already thin in the build at 8.333 ns. The grade's
+SRAM clock lead also spends tree depth that the build does not. None of this was tried.

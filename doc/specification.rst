@@ -1269,8 +1269,9 @@ gate.
 Measures
 ~~~~~~~~
 
-Each measure below was judged from r16's breakdown. The savings are estimates made before the
-layout and are replaced by measured figures in the build's run records.
+Each measure below was judged from r16's breakdown before any layout, and the trial layouts of
+r17 then measured it. The estimates count a flop's own power (its clock pin, its data pin and its
+output net) apart from the nets beyond it, so nothing is counted twice.
 
 .. list-table::
    :header-rows: 1
@@ -1279,20 +1280,33 @@ layout and are replaced by measured figures in the build's run records.
      - Estimated saving
      - Cost at 8.333 ns, area and routing
      - Decision
-   * - Clock gates on the rarely loaded groups of the table above, outside ``x_interp``
-       (power patch 1)
+   * - Clock gates on the rarely loaded groups of the table above, outside ``x_interp`` (power
+       patch 1)
      - 3.0 mW (570 flops at 4.3 uW, and their share of the leaf buffers, about 1.3 uW a flop)
-     - About a dozen gates, each with its own subtree. A gated branch starts at the gate, so the
-       tree builder balances one more level there. The enables exist already.
+     - The enables exist already. A gate per load condition, so that no gated register keeps a
+       hold multiplexer. A gated branch starts at the gate, and the tree builder balances it
+       against the rest.
      - taken
+   * - Gates per lane on the fetch, blend, rounding and accumulator pipelines (power patch 1)
+     - small (these registers load in about 90% of the workload's cycles)
+     - Removes 392 hold multiplexers, which pays for much of patch 2's area (see Area below).
+     - taken, for area
    * - The X window as a register file, one entry written a cycle, each entry behind its own
        gate, and ``tap_q`` behind a gate of its own (power patch 2)
-     - 4.5 to 5.5 mW (window flops 3.1 to about 0.5, lane-crossing nets 3.2 to about 0.5,
-       ``tap_q`` 0.8)
-     - The select stage muxes physical entries (up to 25 inputs for a tap in place of 16) and
-       needs the entry's number, which the stage before computes from the write pointer. About
-       1,900 more mux cells, 32 more gates. The select stage is a full cycle of its own (R1), and
-       the entry number is a lane-local path.
+     - 3.5 to 5.7 mW: window flops 3.1 to about 0.5, the nets beyond them 3.2 less their
+       output nets to about 0.5, ``tap_q`` 0.8, less a select that now changes every cycle
+       (0.3 mW in its register, up to 1 mW on its select lines)
+     - The select stage muxes physical entries (25 inputs for a tap in place of 16), from an
+       entry number that the stage before computes from the write pointer. About 28,700 um2 of
+       cells and 29 more gates. The select stage is a full cycle of its own (R1), and the entry
+       number is a lane-local path.
+     - taken
+   * - The row memories' write data held at zero at the three macros that the writer is not
+       filling (power patch 3)
+     - 1.2 mW (each data pin of a row memory toggles 0.44 times a cycle, at 0.165 pJ a toggle,
+       and needs to only while the writer fills that macro, a quarter of the time)
+     - 192 AND gates, about 1,250 um2. The gates sit between the write data register and the
+       data pins, a path with more than 4 ns to spare.
      - taken
    * - Skip accumulator reads of empty slots and the write-back of a leaving line
      - none
@@ -1300,12 +1314,14 @@ layout and are replaced by measured figures in the build's run records.
        the last stage sends the sum out in place of a write (section Line schedule).
      - nothing to do
    * - Read each stored row once per sweep instead of twice
-     - at most 2 mW of row-memory reads
-     - A 128-word line buffer (6,144 flops) would cost more power than it saves.
+     - about 4.2 mW of row-memory reads (15 row reads a sweep against 8)
+     - A 128-word line buffer would take 6,144 scan flops, about 424,000 um2, far beyond the
+       outline's room.
      - dropped
    * - Clock tree repeaters every 200 um instead of 160 um, and ``sg13g2_buf_2`` among its cells
-     - 0.9 mW in a trial layout of the unpatched build
-     - Insertion 2.5 to 1.9 ns (the 135 MHz grade uses 200 um too), skew within the target.
+     - 0.9 mW in r17's trials of the unpatched build
+     - ``clk`` insertion 2.54 to 2.08 ns at the slow corner before routing (the 135 MHz grade
+       uses 200 um too), skew 0.10 ns before routing.
      - taken
    * - Sizing and wire length on the nets that toggle most
      - small once the window nets are quiet
@@ -1315,29 +1331,75 @@ layout and are replaced by measured figures in the build's run records.
 The register file works as follows. Each lane keeps ``window_q`` with its element numbers and
 bit columns, so the slice table and placement are unchanged (section Floorplan). A write pointer
 steps through the lane's entries (seven in lane 3, six in lanes 0 to 2) once per lane cycle, and
-the newest blended word goes into the entry that it points at. Logical word ``j`` of the window
-(``j`` = 6 is the newest) then sits in entry ``FIRST + (p + j - 7) mod N``, where ``p`` is the
-pointer and ``N`` the lane's entry count. The stage before the select turns each tap's logical
-choice into a lane and an entry, and the select stage muxes that entry into ``operand_q``. An
-entry is clocked once every ``N`` lane cycles, and the lane-crossing nets switch only when their
-entry is written.
+the newest blended word goes into the entry that it points at. With pointer ``p``, word ``j`` of
+the shift-register window (``j`` = 6 is the newest) sits in entry ``(p + j) mod 7`` in lane 3 and
+``1 + (p + j - 1) mod 6`` in lanes 0 to 2, which is the identity after a reset (``p`` = 0). Each
+lane keeps its own copy of both pointers, so no pointer crosses the block. The stage before the
+select turns each tap's choice into a lane and an entry (``ctl_entry_q``), and the select stage
+muxes that entry into ``operand_q``. An entry is clocked once every six or seven lane cycles,
+and the nets that cross the lanes switch only when their entry is written.
+
+The row memories' data pins follow the same idea. The frame writer fills one macro a row at a
+time, and in release 1.1 all four macros see every word on their data pins. The build ANDs each
+macro's data with its own select (the writer's buffer and bank), so the three idle macros keep
+zero on their pins. A write to a macro implies its select, so every write carries the same data
+as before.
+
+Area
+~~~~
+
+The outline is fixed, and the starting utilization (the synthesized cells with scan flops, plus
+the macros, over the core) must stay within 54 +/- 0.5%. Release 1.1 starts at 53.84%, which
+leaves about 17,200 um2 of synthesized cells below the 54.5% bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized cells (um2)
+     - Area
+     - Change
+   * - Release 1.1
+     - 391,158
+     -
+   * - Patch 1 alone
+     - 375,504
+     - -15,654 (hold multiplexers removed)
+   * - Patches 1 and 2
+     - 404,171
+     - +28,667 for patch 2
+   * - Patches 1, 2 and 3 (the build)
+     - 405,419
+     - +1,248 for patch 3
+
+The build starts at 54.39%. Patch 2 alone would not fit (55.03% in a trial with the first
+version of patch 1), and patch 1 alone would start at about 53.3%, below the bound, so the
+patches only stand together.
 
 What the measures keep
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * Function. Every register of release 1.1 that both builds have holds the same value in every
-  cycle, but for ``window_q``, whose entries hold the same words in rotated order, and the select
-  registers, which name entries in place of window positions. Patch 1 is proved equal to the
-  counter-patched RTL by register correspondence. Patch 2 is proved by a miter of the two
-  ``x_interp`` modules from corresponding states, and assertions in the patched module check
-  every operand load against the shift register's word.
-* Reset. ``rst_n`` resets the write pointer but not the window, as before. A window word written
-  before a reset is never selected after it, because every sweep fills the window for three
-  cycles before its first select and clamps the row ends onto the row's own words.
+  cycle, with three exceptions. ``window_q`` holds the same words in rotated entries. The select
+  registers name entries in place of window positions. And in cycles where a lane stage holds no
+  valid word (the first lane cycles after a reset, or after an idle gap), ``operand_q`` and the
+  stages after it may load different stale words than release 1.1, which nothing uses: rounding
+  loads only for a valid word. The row memories' data pins differ only while the macro is not
+  written.
+* Proofs. Patch 1 is proved equal to the counter-patched RTL by register correspondence. Patch 2
+  is proved by a miter of the two ``x_interp`` modules, once from corresponding states with
+  operands, taps, products and sums equal in every cycle, and once from any reset, for valid
+  words only, together with the claim that every word selected for a valid word was written
+  after the last reset. Assertions in the patched module check each operand load against the
+  shift register's word where the lane was open for the whole age of that word. Patch 3 has an
+  assertion that every write to a row memory carries the writer's data.
+* Reset. ``rst_n`` resets the write pointers but not the window, as before. A word written before
+  a reset is never selected for a valid word after it.
 * Scan. Every new gate is a ``clock_gate`` wrapper with ``SCE`` on ``scan_en``, so every gated
   register shifts. Capture uses the functional enables.
-* Slices. No register of the slice table changes its name, width or column.
-* BIST. The BIST read data loads only while BIST reads, and BIST entry and exit are untouched.
+* Slices. No register of the slice table changes its name, width or column. ``window_q`` is
+  declared packed, so that its entries, each written on its own clock, are read as registers.
+* BIST. The BIST read data loads only while BIST reads, as before, and BIST entry and exit are
+  untouched. BIST writes use the macros' own BIST data pins, which patch 3 does not touch.
 * Timing and the outline. The constraints are the release's, and the targets of this
   specification hold as in release 1.1.
 
