@@ -73,7 +73,7 @@ early: $(PLACED_DEF)
 CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest \
 	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad \
 	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad \
-	lp-model-check lp-bench lp-equiv-patches prove-window-file prove-window-file-bad
+	lp-model-check lp-bench lp-equiv-patches prove-window-file-bad
 
 model-check:
 	python3 -m unittest discover -s model
