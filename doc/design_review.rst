@@ -328,7 +328,8 @@ r14 for the final run).
 
 A review of the low-power build's plan by a reviewer who had no part in it, given the statement of
 work, the specification and the release records, found eight more cases (R33 to R40). R41 was found
-while building. The build's trials are in r17 and its final run in r18.
+while building. R42 to R44 are the build's three power patches, each with the wrong patch that
+its proof or assertion was seen to reject. The build's trials are in r17 and its final run in r18.
 
 .. list-table:: Findings on the low-power build
    :header-rows: 1
@@ -416,3 +417,32 @@ while building. The build's trials are in r17 and its final run in r18.
      - ``window_q`` is declared packed, with the same element numbers and bits, so its entries
        read as registers.
      - Sign-off's ``rtl`` check on the build (r18).
+   * - R42
+     - Power patch 1 (clock gates on every register group that loads through an enable) must keep
+       every register's value in every cycle. A counter gate whose enable misses the hold at
+       65,535, or a snapshot gate opened by the synchronized request in place of the
+       acknowledged snapshot, would change what the registers read.
+     - moderate
+     - Each gate's enable is exactly its registers' load condition, and the registers behind it
+       load unconditionally.
+     - make lp-equiv-patches (patch 1 alone against release 1.1's RTL, equivalent). The snapshot
+       variant ends not equivalent; the counter variant ends undecided, which also fails the
+       target. The locked testbench with mutants and coverage (make lp-bench).
+   * - R43
+     - Power patch 2 (the window file) must select the same word as release 1.1's shift register
+       for every valid word. A select one word off, or a reset code one word off, would shift
+       the interpolation by a pixel.
+     - serious
+     - The entry number follows the pointer mapping of section Measures, and both pointers and
+       the select register reset to the identity mapping.
+     - make prove-window-file (both proofs pass) and make prove-window-file-bad (each wrong
+       variant ends in a counterexample). The operand assertions fail on the wrong select in
+       simulation.
+   * - R44
+     - Power patch 3 (row-memory write data held at zero) must give every write its data. A
+       select that names the wrong bank would write zeros into the row memory.
+     - serious
+     - Each macro's data is gated by the writer's own buffer and bank, which every write to that
+       macro implies.
+     - The assertion ``a_row_din`` (every write carries the writer's data) and the locked
+       testbench; with the bank select inverted every testbench run fails on that assertion.

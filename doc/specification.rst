@@ -1450,3 +1450,8 @@ layers and whose layout is release 1.0, gave these figures:
 
 The ECO of release 1.1 (r11) adds 30 cells and moves none of release 1.0's, and every slack above
 stays within 1 ps. The ``clk`` skew is 0.224 ns at the slow corner, and power is 70.1 mW.
+
+The low-power build (r18) keeps release 1.1's outline, pins and constraints and draws 61.6 mW at
+the workload (70.1 mW in release 1.1), with +0.496 ns of setup slack (slow), +0.131 ns of hold
+slack (fast) and a ``clk`` skew of 0.232 ns and insertion of 2.98 ns at the slow corner. Its
+starting utilization is 54.39%.

@@ -169,3 +169,43 @@ one. Area is standard-cell area without macros.
      - 0
      - 32,998
      - 512,965
+   * - `r16 <r16_release11_power.rst>`_
+     - 910947b
+     - power split of release 1.1's routed layout (power check alone)
+     - (r12)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r17 <r17_low_power_trials.rst>`_
+     - 6734eb7 to 289fe58
+     - low-power build, trial layouts through routing and the power check
+     - (see record)
+     -
+     -
+     - 0 to 3
+     -
+     -
+     -
+   * - `r18 <r18_low_power_signoff.rst>`_
+     - 34171eb
+     - low-power build, sign-off passed
+     - +0.496
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 34,777
+     - 539,770
+   * - `r19 <r19_release.rst>`_
+     - 34171eb
+     - release 1.2, the low-power build, two clean builds
+     - +0.496
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 34,777
+     - 539,770
