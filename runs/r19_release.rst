@@ -103,5 +103,7 @@ notes give the table.
 Not run in these builds
 -----------------------
 
-The DRC extra rules (above, once). CI ran separately on a clean clone of the release commit (see
-the closing lines of the runs table).
+The DRC extra rules (above, once). CI ran separately on a clean clone of the release commit with
+an empty home folder (``bash .ci/run``) and ended ``24 passed, 0 failed`` in 1,902 s on one core.
+The window file's proofs then moved from CI to ``make signoff`` (commit 2b15cb0), which changes
+no file of the release.
