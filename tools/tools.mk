@@ -10,6 +10,10 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy sim
+# The sign-off simulator on small cases outside the sign-off command: it builds in the current
+# folder with two build jobs, and VERILATOR_RUN starts what it built
+VERILATOR_BINARY = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir obj -o case
+VERILATOR_RUN = obj/case
 SIM_NETLIST_FLAGS = -nospecify
 EQUIV = eqcheck
 EQUIV_BUDGET_S ?= 3600
