@@ -48,6 +48,7 @@ include grade135/grade.mk
 include lp/lp.mk
 include tools/equiv_reference.mk
 include lp/formal.mk
+include lp/past_sampling.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \
@@ -73,7 +74,8 @@ early: $(PLACED_DEF)
 CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest \
 	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad \
 	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad \
-	lp-model-check lp-bench lp-equiv-patches prove-window-file-bad
+	lp-model-check lp-bench lp-equiv-patches prove-window-file-bad \
+	prove-queue-head-bad past-sampling-case past-sampling-case-bad
 
 model-check:
 	python3 -m unittest discover -s model

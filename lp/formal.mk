@@ -24,3 +24,23 @@ prove-window-file-bad: $(WINDOW_FILE_INPUTS)
 	@mkdir -p $(WINDOW_FILE_DIR)
 	taskset -c $(FORMAL_CORES) $(WINDOW_FILE_RUN) bad_prove $(ECO_SRC)/rtl $(WINDOW_FILE_SRC)/rtl $(WINDOW_FILE_DIR)
 	taskset -c $(FORMAL_CORES) $(WINDOW_FILE_RUN) bad_reset $(ECO_SRC)/rtl $(WINDOW_FILE_SRC)/rtl $(WINDOW_FILE_DIR)
+
+# Formal proof that the sequencer of the low-power build gives the same outputs when its queue head
+# clears to 2 while stopped, the survivor of the mutation test
+QUEUE_HEAD_RUN := checks/formal/queue_head.sh
+QUEUE_HEAD_DIR := $(FORMAL_DIR)/queue_head
+QUEUE_HEAD_INPUTS := $(QUEUE_HEAD_RUN) checks/formal/queue_head.sby checks/formal/queue_head_miter.sv \
+	checks/formal/first_step.v checks/formal/gating_cell.sv $(LP_SRC)/applied
+
+.PHONY: prove-queue-head prove-queue-head-bad
+
+prove-queue-head: $(QUEUE_HEAD_INPUTS)
+	@mkdir -p $(QUEUE_HEAD_DIR)
+	taskset -c $(FORMAL_CORES) $(QUEUE_HEAD_RUN) prove $(QUEUE_HEAD_DIR) $(LP_SRC)/rtl
+
+# Observable variants (a count kept while stopped, a wrong reset value in the entry the mutant's
+# empty queue reads), each of which must end in an output difference
+prove-queue-head-bad: $(QUEUE_HEAD_INPUTS)
+	@mkdir -p $(QUEUE_HEAD_DIR)
+	taskset -c $(FORMAL_CORES) $(QUEUE_HEAD_RUN) bad_count $(QUEUE_HEAD_DIR) $(LP_SRC)/rtl
+	taskset -c $(FORMAL_CORES) $(QUEUE_HEAD_RUN) bad_entry $(QUEUE_HEAD_DIR) $(LP_SRC)/rtl

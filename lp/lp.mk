@@ -127,6 +127,6 @@ lp-model-check: lp-src
 	cd $(LP_SRC) && python3 -m unittest discover -s model
 
 # Sign-off of the build, after release 1.1's layout, which its frozen table reads
-signoff-lp: lp-synth lp-equiv lp-equiv-patches prove-window-file prove-window-file-bad lp-checks lp-port-buffers lp-power lp-compare-lef lp-model-check \
+signoff-lp: lp-synth lp-equiv lp-equiv-patches prove-window-file prove-window-file-bad prove-queue-head lp-checks lp-port-buffers lp-power lp-compare-lef lp-model-check \
 		grade-pins-check eco-layout
 	signoff run $(LP_SIGNOFF_CONFIG) --out $(LP_BUILD)/signoff
