@@ -48,6 +48,7 @@ include grade135/grade.mk
 include lp/lp.mk
 include tools/equiv_reference.mk
 include lp/formal.mk
+include spares/spares.mk
 include lp/past_sampling.mk
 
 # Synthesis
@@ -75,7 +76,7 @@ CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-si
 	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad \
 	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad \
 	lp-model-check lp-bench lp-equiv-patches prove-window-file-bad \
-	prove-queue-head-bad past-sampling-case past-sampling-case-bad
+	spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case past-sampling-case-bad
 
 model-check:
 	python3 -m unittest discover -s model
@@ -95,9 +96,28 @@ checks-sim-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory checks-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		RESET_X_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(LAYOUT_DIR)/final.v"
 
-# Release 1.0, the ECO of release 1.1 (eco/eco.mk), the 135 MHz grade (grade135/grade.mk) and the
-# low-power build (lp/lp.mk), one run at a time
-signoff: signoff-release signoff-eco signoff-135 signoff-lp
+# Release 1.0, the ECO of release 1.1 (eco/eco.mk), the 135 MHz grade (grade135/grade.mk), the
+# low-power build (lp/lp.mk) and its spare build (spares/spares.mk), one run at a time
+signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares
+
+# A full sign-off from an empty build folder needs this much free space on the folder's disk
+# (README, section Building); it stops at once with less, rather than partway through
+SIGNOFF_FREE_GB ?= 24
+
+.PHONY: signoff-space signoff-space-bad
+signoff-space:
+	@mkdir -p $(BUILD)
+	@free=$$(df -P -k $(BUILD)/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	  if [ -z "$$free" ]; then echo "make signoff: cannot read the free space of $(BUILD)"; exit 1; fi; \
+	  if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
+	    echo "make signoff needs $(SIGNOFF_FREE_GB) GB free where $(BUILD) is, and only $$free GB is free: free space first"; \
+	    exit 1; fi; \
+	  echo "make signoff: $$free GB free where $(BUILD) is ($(SIGNOFF_FREE_GB) GB needed)"
+
+# The space check must stop when the requirement is above the free space
+signoff-space-bad:
+	@output=$$($(MAKE) --no-print-directory signoff-space SIGNOFF_FREE_GB=1000000 2>&1); status=$$?; \
+	  echo "$$output"; test $$status -ne 0 && echo "$$output" | grep -q '^make signoff needs 1000000 GB free'
 
 signoff-release: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff

@@ -295,10 +295,17 @@ proc next_on {net depth} {
   return $found
 }
 
+# Spare registers of a spare build (CHECK_SPARES, a name pattern) stand on no chain by plan
+set spare_pattern [setting CHECK_SPARES ""]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set stitched 0
@@ -343,6 +350,7 @@ for {set i 0} {$i < $target_chains} {incr i} {
   }
 }
 puts "scan flops $scan_flops, stitched $stitched"
+if {$spare_pattern ne ""} { puts "spare scan flops left off the chains: $spare_flops" }
 if {$stitched != $scan_flops || $scan_flops == 0} {
   fail "$scan_flops scan flops, $stitched in chains"
 }

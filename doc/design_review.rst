@@ -446,3 +446,84 @@ its proof or assertion was seen to reject. The build's trials are in r17 and its
        macro implies.
      - The assertion ``a_row_din`` (every write carries the writer's data) and the locked
        testbench; with the bank select inverted every testbench run fails on that assertion.
+
+A review of the spare-cell plan of release 1.3 by a reviewer who had no part in it, given the
+statement of work, the specification and the release records, worked through an ECO register on
+each clock, a change inside a gated group, scan with spares present, equivalence and simulation
+from random starts, the slices, hold, IR and power, and the plan's figures. It found eight cases
+(R45 to R52), and found no fault in the rest. The spare build's runs are r20 and r21.
+
+.. list-table:: Findings on the spare cells
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R45
+     - An ECO register's clock taken from "the nearest leaf" makes that leaf drive nine loads,
+       over the cell library's fan-out limit of 8, because the tree builder fills most leaves to
+       the limit. Splitting a full leaf with the group's buffer adds a stage, which the ``clk``
+       tree's 18 ps of skew margin (r18) cannot take.
+     - serious
+     - The clock rules of section Spare cells name a leaf with room. The spare check lists the
+       nearest leaves and reset nets with fewer than eight loads for every group, and fails a
+       group with none within 250 um.
+     - make spares-check on the routed build (r21). Open: free ``clk`` leaves with room lie
+       within reach of only some groups, and no trial metal-only ECO has been signed off.
+   * - R46
+     - The nearest leaf may be a gated leaf, for example a window entry's clock, so an ECO
+       register on it would load only when an unrelated enable is on, and the scan flush, with
+       every gate open, would not show it.
+     - moderate
+     - The rules tell a free leaf from a gated one and say which register takes which. The spare
+       check lists both kinds apart.
+     - make spares-check (r21).
+   * - R47
+     - A change inside a gated group relied on a hold multiplexer that power patch 1 removed, so
+       a second load condition on ``counter_q`` would need 16 multiplexers and 16 registers moved
+       to the free clock.
+     - moderate
+     - A changed load condition is made at the group's clock gate ``GATE`` input with spare logic,
+       which sign-off's gating check times. Each group gains a spare clock gate
+       (``sg13g2_slgcp_1``) for a new gated group.
+     - The group's kinds in the spare check (make spares-check, and its missing-kind case in CI).
+   * - R48
+     - A register added in an ECO off the scan chains breaks full scan, which the statement of
+       work requires.
+     - moderate
+     - The ECO stitches every spare register it uses into the chain of its own clock, in metal.
+     - Section Spare cells, for the ECO release; its scan flush covers the new register. Not
+       tried on a trial ECO.
+   * - R49
+     - The group's only delay was its buffer (about 0.09 ns slow), far short of the hold that a
+       new path into an SRAM enable or address needs (0.21 to 0.65 ns, section SRAM input hold).
+     - moderate
+     - Each group gains a delay cell (``sg13g2_dlygate4sd3_1``).
+     - The group's kinds in the spare check.
+   * - R50
+     - The plan said that the insertion leaves every path and tree as signed off, yet the router
+       reroutes neighbouring nets, clock nets among them, and ``[frozen] clock_tree`` compares
+       cells and sinks, not wires.
+     - moderate
+     - The insertion stage counts the rerouted nets and the clock nets among them, and the run
+       record gives the clock-tree figures at every corner and mode against release 1.2's.
+     - The insertion log and make spares-checks (the clock-tree check at every corner and mode),
+       r21.
+   * - R51
+     - With the spares counted, the starting utilization (54.78%) would be outside the
+       floorplan target of 54 +/- 0.5%.
+     - moderate
+     - The specification states that the starting figure counts the design's own synthesized
+       cells, as in release 1.2, and the spare check reports the figure with the spares beside it.
+     - The floorplan check on the build (54.39%) and make spares-check.
+   * - R52
+     - Nothing in sign-off held TopVia1, TopMetal1 or the Metal5 stripes for a metal-only ECO,
+       so a changed grid shape would still pass.
+     - minor
+     - The ECO's ``[frozen]`` table holds the layers TopVia1 and TopMetal1. Release 1.3's own
+       table holds them against release 1.2. The Metal5 stripes are judged by the feed-point
+       comparison.
+     - Sign-off ``frozen`` on release 1.3 (r21) and make spares-power.

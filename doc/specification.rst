@@ -1403,6 +1403,211 @@ What the measures keep
 * Timing and the outline. The constraints are the release's, and the targets of this
   specification hold as in release 1.1.
 
+Spare cells
+-----------
+
+Release 1.3 is the low-power build of release 1.2 with spare cells, so that a fault found after
+the base layers are made can be mended by a change to the metal and via masks alone. It has
+release 1.2's RTL, function, outline, pins and constraints, and the low-power build's limits,
+power goal included. A functional ECO in metal follows as a release of its own, so the spares
+must be able to serve a few gates and one or two registers in the sequencer, the register file,
+the kernel table or a lane's control, on ``clk`` or on ``hclk``.
+
+Groups
+~~~~~~
+
+The spares stand in groups of 16 cells, each group with five tie cells of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in an ECO
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - polarity, and an XNOR with the XOR
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - a longer net
+   * - NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any two-input function with the inverters
+   * - AOI, OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a qualified set or clear term in one stage, or a second term at a clock gate's enable
+   * - Multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a hold loop around a spare register on a free clock
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a parity bit
+   * - Register
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's own scan flop with asynchronous reset
+   * - Clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - a new gated group, with its scan enable as in the RTL's ``clock_gate``
+   * - Delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold padding, about 0.54 ns slow and 0.24 ns fast, for a new path into an SRAM input
+   * - Tie high
+     - ``sg13g2_tiehi``
+     - 1
+     - a constant 1 (for a reset pin or a gate input)
+   * - Tie low
+     - ``sg13g2_tielo``
+     - 5
+     - hold the group's inputs; not counted as spares
+
+Every spare input is tied low, to one of the group's five ``sg13g2_tielo`` cells, at most eight
+inputs to a cell because the cell library's fan-out limit is 8. A group has 36 inputs. With all
+inputs low, every spare output is at a constant level, nothing toggles, and a spare draws only
+leakage, about 3 nW a group at the typical corner. No spare output is connected.
+
+A spare register has ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` tied low, so it sits in
+reset with ``Q`` at 0 from power-up, draws no clock power and stands on no scan chain. The spare
+clock gate has ``GATE``, ``SCE`` and ``CLK`` tied low. We tie the clocks rather than hang the
+registers on a tree because on a tree they would load leaf buffers that the tree builder has
+mostly filled to the fan-out limit, add about 0.3 mW of clock power (64 clock pins at about
+4.3 uW each, run r16), change the trees of release 1.2, whose ``clk`` skew and insertion margins
+are 18 and 23 ps (r18), and serve one clock only.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A new register's ``CLK`` goes to a clock net with room for one more load. Which net depends on
+the register:
+
+* A register that loads in every cycle, or behind a multiplexer hold loop, takes a free leaf of
+  its clock, one driven by the tree and not by a clock gate.
+* A register that belongs to a gated group takes that group's gated leaf, so that it loads
+  exactly when the group does. Most lane registers are gated, so a lane's new register usually
+  takes a gated leaf.
+* A new gated group uses the spare clock gate, with ``CLK`` on a free leaf, ``SCE`` on
+  ``scan_en`` and ``GATE`` on the new load condition.
+
+A changed load condition of an existing gated group is made at its clock gate's ``GATE`` input
+with the spare AOI, OAI or NOR cells. The gating check of sign-off times that input. ``RESET_B``
+goes to a net of the register's own reset tree with room for one more load (the ``clk``
+registers' synchronized ``rst_n`` or ``hresetn``'s for ``hclk``). A new register is stitched into
+the scan chain of its own clock in the same ECO: ``SCE`` to the ``scan_en`` net, ``SCD`` from the
+chain's flop before it, and its ``Q`` to the next flop's ``SCD``, so that full scan holds. The
+scan flush then covers the new register, and the ECO checks hold on the new scan hop at the fast
+corner. A new path into an SRAM input takes the group's delay cell where its hold needs it
+(section SRAM input hold).
+
+The spare check lists, for every group, the nearest free ``clk`` leaf, gated ``clk`` leaf, free
+and gated ``hclk`` leaves and reset net that have fewer than eight loads, with their distances,
+and fails a group with no clock leaf or no reset net with room within 250 um. The register
+file's group must also have a free ``hclk`` leaf with room within 250 um. On release 1.3 a gated
+``clk`` leaf with room lies within 155 um of every group and a reset net with room within 103 um,
+but a free ``clk`` leaf with room lies within 250 um of only 14 of the 32 groups (the lanes' part
+of the die is almost all gated). A
+free-clock register beyond that reach needs its own leaf buffer, hung from the net above the
+nearest leaf where that net has room. Its arrival then matches its siblings' only as closely as
+the buffer's load does, and the ECO's sign-off must show the tree's skew within its target.
+
+Where the groups stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan (``spares/plan.py``) reads release 1.2's routed DEF. It first puts one group beside each
+of seven control units, at the free place nearest the median of the unit's registers: the
+sequencer, the register file with its event counters (``u_ahb_regs`` and
+``u_sequencer.counter_q``), the kernel table's control, and the control registers of each of the
+four lanes of ``u_x_interp``. It then adds groups, one at a time, where the most registers are
+still out of reach, and drops any added group that later groups have made needless. A register is
+within reach of a group when every cell of the group is within 250 um of it, measured along the
+axes (``|dx| + |dy|`` between cell centres). While planning, the reach from a group's centre is
+taken as 220 um, leaving 30 um for the group's own spread. A free place needs enough fill within
+30 um and four rows for 1.5 times the group's width, with two runs long enough for a register.
+
+On release 1.2 this gives 32 groups: 512 spares, 1.92% of the 26,728 synthesized cells (at least
+1.5% is required), and 160 tie cells. The groups are named ``spare_gNN`` and their cells
+``spare_gNN_KIND_N``, for example ``spare_g00_sdfrbpq_1``. The tie nets are ``spare_gNN_loN``.
+
+How they go in
+~~~~~~~~~~~~~~
+
+The groups go into release 1.2's routed database as an ECO that moves none of its cells, rather
+than through the build's layout flow after global placement. The flow would move every cell,
+rebuild both trees and redo timing closure, and the ``clk`` tree of release 1.2 has only its thin
+margins to give. In release 1.2's database the trees' cells and every cell of the design stay
+where they were signed off, and the new wiring is the tie nets. The ECO stage
+(``spares/insert.tcl``) places each cell, widest first, in the fill run nearest its group's
+centre. Fill under a spare gives way and the rest of that run is filled again. The spares are
+placed FIXED with ``dont_touch``, so that no later repair sizes, moves or removes them, and the
+stage writes each spare's master, place and orientation for the spare check. Global and detailed
+routing then run incrementally. The router reroutes some neighbouring nets, clock nets among
+them, so the run record gives the count and the clock trees' figures at every corner and mode
+against release 1.2's.
+
+Costs
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Figure
+   * - Area of spares and ties
+     - 10,161 um2, 0.39% of the core
+   * - Utilization
+     - The floorplan check's starting figure counts the design's own (synthesized) cells, 54.39%
+       as in release 1.2. With the spares it would be 54.78%, which the spare check reports
+       beside it. Routed, 57.5% without the spares and 57.9% with them.
+   * - Power
+     - leakage only, about 0.1 uW at the typical corner for all groups
+   * - Timing
+     - no spare is on a path; slack changes only where the router moved a neighbour's wire
+   * - Clock trees
+     - no spare is on a tree; rerouted tree nets are judged by the clock-tree check
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO on release 1.3 can change Metal1 to Metal5 and the vias Via1 to Via4. It keeps
+the base layers (wells, active, poly, implants and contacts), every cell and fill cell in its
+place, the power grid's Metal5 and TopMetal1 stripes, TopVia1, TopMetal1 and everything above, and
+the pins. To use a spare, the ECO cuts the spare's input from its tie net in Metal1 or Metal2 and
+routes the input to the new driver, and routes the spare's output to its loads. The cells,
+contacts and device layers are not touched, so only the masks of Metal1 to Metal5 and Via1 to
+Via4 are made again.
+
+Sign-off judges a metal-only ECO by a ``[frozen]`` table against release 1.3's routed DEF that
+keeps ``base_layers`` (the same cells in the same places, fill too), with ``ports``, ``pins``,
+``pin_order`` and ``outline``, and holds the layers TopVia1 and TopMetal1 (``layers``). Release
+1.3's own table already holds those two layers against release 1.2. The Metal5 stripes are
+judged by the feed-point comparison (``make spares-power``), whose points come from the stripes.
+The spare check then confirms that every unused spare is still tied and unconnected.
+
+What the spares keep
+~~~~~~~~~~~~~~~~~~~~
+
+* Function. No spare drives a net, so the netlist is release 1.2's with cells added that nothing
+  reads. Sign-off's equivalence and RTL checks compare it with release 1.2's RTL, and its
+  ``[frozen]`` table against release 1.2's routed DEF keeps ``logic``, ``placement`` and
+  ``clock_tree`` with the spares excepted by name.
+* Scan. The chains are release 1.2's. The spare registers are on no chain, and the floorplan
+  check and the scan flush count them apart from the chains' flops (``CHECK_SPARES`` and
+  ``SCAN_SPARES``, set by ``spares/spares.mk``).
+* Slices. Slice membership is by register name, and no spare name matches the slice table.
+* Gate-level simulation from random starts. A spare register is held in reset by its tie and its
+  output is open, so no random start can reach a design net through a spare. In a two-state
+  simulation a constant reset has no edge, so ``Q`` may keep its random start value, which is
+  harmless because ``Q`` is open.
+* IR drop. The spares draw no switching current, and the grid and feed points are release 1.2's.
+
 Measured figures
 ----------------
 

@@ -2,6 +2,7 @@
 """Trace the scan chains of a stitched gate netlist from scan_in[i] to scan_out[i]."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -184,6 +185,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--lengths", help="write the lengths, one per line, to this file")
+    parser.add_argument("--spares", help="name pattern of spare scan flops, which stand on no chain")
     args = parser.parse_args()
 
     cells, drivers, loads = read_netlist(args.netlist)
@@ -216,8 +218,12 @@ def main():
                   f"elsewhere than scan_en, for example {example} from {example_source}")
             failures += 1
 
-    scan_flops = sum(1 for cell, pins in cells.values() if "SCD" in pins)
+    spares = {name for name, (cell, pins) in cells.items()
+              if "SCD" in pins and args.spares and fnmatch.fnmatchcase(name, args.spares)}
+    scan_flops = sum(1 for name, (cell, pins) in cells.items() if "SCD" in pins and name not in spares)
     print(f"scan flops in the netlist: {scan_flops}, on chains: {sum(lengths)}")
+    if args.spares:
+        print(f"spare scan flops left off the chains: {len(spares)}")
     if scan_flops != sum(lengths):
         print(f"FAIL {scan_flops - sum(lengths)} scan flops are on no chain")
         failures += 1

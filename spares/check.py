@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+"""Spare check on a routed DEF and its netlist.
+
+Every group of the plan holds each kind in full, every spare input is on a tie cell of its own
+group, no spare output is connected, every spare stands as inserted (same master, place and
+orientation, fixed), every register is within reach of a complete group, and the spares reach
+their share of the synthesized cells. Prints FAIL lines and exits 1 on any miss.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+REGISTER_MASTERS = re.compile(r"sg13g2_(sdfrbpq|dfrbp)")
+FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_\d+")
+TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
+# The database's orientation names as the DEF writes them
+DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "MXR90": "FW", "MYR90": "FE", "R270": "E"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_lef(paths):
+    """Size and pin directions of each macro."""
+    sizes, directions = {}, {}
+    macro = pin = None
+    for line in (line for path in paths for line in open(path)):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+            directions[macro] = {}
+        elif macro and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
+        elif macro and words[0] == "PIN":
+            pin = words[1]
+        elif macro and pin and words[0] == "DIRECTION":
+            directions[macro][pin] = words[1]
+        elif words[0] == "END" and len(words) > 1:
+            if words[1] == pin:
+                pin = None
+            elif words[1] == macro:
+                macro = None
+    return sizes, directions
+
+
+def read_def(path):
+    text = open(path).read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not match:
+        raise CheckError(f"{path}: no UNITS")
+    units = int(match.group(1))
+    try:
+        components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+        nets = text[text.index("\nNETS"):text.index("END NETS")]
+    except ValueError:
+        raise CheckError(f"{path}: no COMPONENTS or NETS section")
+
+    cells = {}
+    statements = components.split(";")[1:]
+    pattern = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \S+)?(?: \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+))?")
+    for statement in statements:
+        if not statement.strip():
+            continue
+        match = pattern.match(statement)
+        if not match:
+            raise CheckError(f"{path}: unparsed component '{statement.strip()[:80]}'")
+        name, master, status, x, y, orient = match.groups()
+        place = None if status is None else (int(x) / units, int(y) / units)
+        cells[name.replace("\\", "")] = {"master": master, "status": status, "place": place, "orient": orient}
+
+    connections = {}
+    for chunk in re.split(r"^\s*- ", nets, flags=re.M)[1:]:
+        name = chunk.split(None, 1)[0].replace("\\", "")
+        head = re.split(r"\+|;", chunk, 1)[0]
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        connections[name] = pins
+    rows = [(int(x) / units, int(y) / units, int(count) * int(step) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    return cells, connections, rows
+
+
+def read_netlist(path, names):
+    """Master and pin connections of the named cells."""
+    text = open(path).read()
+    found = {}
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        name = name.lstrip("\\")
+        if name in names:
+            pins = dict(re.findall(r"\.(\w+)\(\s*([^)\s]*)\s*\)", body))
+            found[name] = (master, {pin: net.lstrip("\\") for pin, net in pins.items() if net})
+    return found
+
+
+def read_placed(path):
+    placed = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 5:
+            raise CheckError(f"{path}: unparsed line '{line.strip()}'")
+        name, master, x, y, orient = words
+        placed[name] = (master, (float(x), float(y)), DEF_ORIENT.get(orient, orient))
+    return placed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--placed", required=True, help="the spares as the insertion placed them")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--floorplan-report", help="the floorplan stage's report, for the starting utilization")
+    parser.add_argument("--anchor-distance", type=float, default=100.0,
+                        help="largest distance from a control unit's registers to the centre of its group")
+    args = parser.parse_args()
+
+    plan = json.load(open(args.plan))
+    sizes, directions = read_lef(args.lef)
+    cells, connections, rows = read_def(args.def_file)
+    placed = read_placed(args.placed)
+    failures = []
+
+    # Pins of each cell, from the DEF's nets
+    net_of = {}
+    for net, pins in connections.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def centre(name):
+        cell = cells[name]
+        width, height = sizes[cell["master"]]
+        return (cell["place"][0] + width / 2, cell["place"][1] + height / 2)
+
+    # Groups: kinds, ties, outputs, and each cell as inserted
+    kinds = {master: count for master, count in plan["kinds"]}
+    complete = []
+    spare_count = 0
+    spare_area = 0.0
+    planned = set()
+    for group in plan["groups"]:
+        name = group["name"]
+        members = group["spares"] + group["ties"]
+        tie_names = {tie["name"] for tie in group["ties"]}
+        have = {}
+        group_ok = True
+        for member in members:
+            planned.add(member["name"])
+            cell = cells.get(member["name"])
+            if cell is None:
+                failures.append(f"{member['name']}: missing")
+                group_ok = False
+                continue
+            master = cell["master"]
+            have[master] = have.get(master, 0) + 1
+            spare_area += sizes[master][0] * sizes[master][1]
+            if member["name"] not in placed:
+                failures.append(f"{member['name']}: not in the insertion's list")
+                group_ok = False
+                continue
+            placed_master, placed_at, placed_orient = placed[member["name"]]
+            if master != placed_master:
+                failures.append(f"{member['name']}: {master}, inserted as {placed_master}")
+                group_ok = False
+            if cell["place"] is None or any(abs(a - b) > 1e-3 for a, b in zip(cell["place"], placed_at)) \
+                    or cell["orient"] != placed_orient:
+                failures.append(f"{member['name']}: at {cell['place']} {cell['orient']}, inserted at "
+                                f"{placed_at} {placed_orient}")
+                group_ok = False
+            if cell["status"] != "FIXED":
+                failures.append(f"{member['name']}: {cell['status']}, not FIXED")
+                group_ok = False
+
+            for pin, direction in directions[master].items():
+                if pin in ("VDD", "VSS"):
+                    continue
+                net = net_of.get((member["name"], pin))
+                if direction == "INPUT":
+                    drivers = [] if net is None else [
+                        inst for inst, other in connections[net]
+                        if inst != member["name"] and inst in cells and cells[inst]["master"] in TIE_MASTERS]
+                    if net is None or len(drivers) != 1 or drivers[0] not in tie_names:
+                        failures.append(f"{member['name']} pin {pin}: not on a tie cell of its group")
+                        group_ok = False
+                elif direction == "OUTPUT" and member["name"] not in tie_names:
+                    others = [] if net is None else [p for p in connections[net] if p != (member["name"], pin)]
+                    if others:
+                        failures.append(f"{member['name']} pin {pin}: drives {others[0][0]}/{others[0][1]}")
+                        group_ok = False
+
+        for tie in group["ties"]:
+            net = net_of.get((tie["name"], "L_LO"))
+            loads = [] if net is None else [p for p in connections[net] if p[0] != tie["name"]]
+            strangers = [inst for inst, _ in loads if not inst.startswith(name + "_")]
+            if strangers:
+                failures.append(f"{tie['name']}: ties {strangers[0]}, a cell outside its group")
+                group_ok = False
+            if len(loads) > plan["tie_fanout"]:
+                failures.append(f"{tie['name']}: {len(loads)} loads, more than {plan['tie_fanout']}")
+                group_ok = False
+
+        for master, count in kinds.items():
+            if have.get(master, 0) != count:
+                failures.append(f"group {name}: {master} {have.get(master, 0)} of {count}")
+                group_ok = False
+        spare_count += sum(count for master, count in kinds.items() if have.get(master, 0) >= count)
+        if group_ok:
+            complete.append(group)
+
+    # Spare-named cells that the plan doesn't hold
+    for name in cells:
+        if name.startswith("spare_g") and name not in planned:
+            failures.append(f"{name}: a spare that the plan doesn't hold")
+
+    # The netlist agrees with the DEF
+    netlist = read_netlist(args.netlist, planned)
+    for name in sorted(planned):
+        if name not in cells:
+            continue
+        if name not in netlist:
+            failures.append(f"{name}: not in the netlist")
+            continue
+        master, pins = netlist[name]
+        def_pins = {pin: net for (inst, pin), net in net_of.items() if inst == name}
+        if master != cells[name]["master"] or pins != def_pins:
+            failures.append(f"{name}: netlist {master} {pins} differs from the DEF")
+
+    # Reach of every register to a complete group, and the groups beside the control units
+    group_centres = {}
+    for group in complete:
+        points = [centre(m["name"]) for m in group["spares"] + group["ties"]]
+        group_centres[group["name"]] = (points, (sum(p[0] for p in points) / len(points),
+                                                 sum(p[1] for p in points) / len(points)))
+    registers = [(name, centre(name)) for name, cell in cells.items()
+                 if REGISTER_MASTERS.match(cell["master"]) and not name.startswith("spare_g")
+                 and cell["place"] is not None]
+    if not registers:
+        failures.append("reach: no registers in the DEF")
+    worst = (0.0, None, None)
+    beyond = []
+    for name, (x, y) in registers:
+        best = None
+        for group_name, (points, _) in group_centres.items():
+            distance = max(abs(x - px) + abs(y - py) for px, py in points)
+            if best is None or distance < best[0]:
+                best = (distance, group_name)
+        if best is None or best[0] > plan["reach"]:
+            beyond.append((name, best))
+        elif best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    if beyond:
+        name, best = beyond[0]
+        failures.append(f"reach: {len(beyond)} registers beyond {plan['reach']:.0f} um of a complete group, "
+                        f"first {name} ({'no group' if best is None else f'{best[0]:.1f} um from {best[1]}'})")
+
+    for group in plan["groups"]:
+        if "anchor" not in group:
+            continue
+        if group["name"] not in group_centres:
+            failures.append(f"group {group['name']} beside the {group['label']} is not complete")
+            continue
+        distance = sum(abs(a - b) for a, b in zip(group_centres[group["name"]][1], group["anchor"]))
+        if distance > args.anchor_distance:
+            failures.append(f"group {group['name']}: {distance:.0f} um from the {group['label']}")
+
+    # Clock leaves and reset nets with room for one more load near each group, for an ECO register
+    def is_output(inst, pin):
+        if inst == "PIN" or inst not in cells:
+            return False
+        return directions.get(cells[inst]["master"], {}).get(pin) == "OUTPUT"
+
+    driver_of = {}
+    loads_of = {}
+    for net, pins in connections.items():
+        drivers = [(inst, pin) for inst, pin in pins if is_output(inst, pin)]
+        if len(drivers) == 1:
+            driver_of[net] = drivers[0]
+        loads_of[net] = [(inst, pin) for inst, pin in pins if inst != "PIN" and not is_output(inst, pin)]
+
+    def clock_root(net, gated=False, depth=0):
+        pins = connections.get(net, [])
+        ports = [pin for inst, pin in pins if inst == "PIN" and pin in ("clk", "hclk")]
+        if ports:
+            return ports[0], gated
+        if net not in driver_of or depth > 40:
+            return None, gated
+        inst, _ = driver_of[net]
+        master = cells[inst]["master"]
+        if re.match(r"sg13g2_s?lgcp", master):
+            return clock_root(net_of.get((inst, "CLK")), True, depth + 1)
+        if re.match(r"sg13g2_(buf|inv)_", master):
+            return clock_root(net_of.get((inst, "A")), gated, depth + 1)
+        return None, gated
+
+    limit = plan["fanout_limit"]
+    leaves = []
+    resets = []
+    for net, loads in loads_of.items():
+        if net not in driver_of or net.startswith("spare_g") or len(loads) >= limit:
+            continue
+        where = centre(driver_of[net][0])
+        if any(pin == "CLK" and REGISTER_MASTERS.match(cells[inst]["master"]) for inst, pin in loads):
+            root, gated = clock_root(net)
+            if root:
+                leaves.append((f"{root}, {'gated' if gated else 'free'}", net, len(loads), where))
+        if any(pin == "RESET_B" and not inst.startswith("spare_g") for inst, pin in loads):
+            resets.append(("reset", net, len(loads), where))
+
+    print(f"ECO room: clock leaves and reset nets with fewer than {limit} loads, nearest to each group "
+          f"(um from the group's centre to the net's driver)")
+    for group in plan["groups"]:
+        if group["name"] not in group_centres:
+            continue
+        middle = group_centres[group["name"]][1]
+        found = {}
+        for kind, net, count, where in leaves + resets:
+            distance = abs(where[0] - middle[0]) + abs(where[1] - middle[1])
+            if kind not in found or distance < found[kind][0]:
+                found[kind] = (distance, net, count)
+        listed = "; ".join(f"{kind} {found[kind][1]} ({found[kind][2]} loads) {found[kind][0]:.0f}"
+                           for kind in ("clk, free", "clk, gated", "hclk, free", "hclk, gated", "reset")
+                           if kind in found)
+        print(f"  {group['name']}: {listed}")
+        near = {kind for kind, (distance, _, _) in found.items() if distance <= plan["reach"]}
+        if not near & {"clk, free", "clk, gated", "hclk, free", "hclk, gated"}:
+            failures.append(f"group {group['name']}: no clock leaf with room within {plan['reach']:.0f} um")
+        if "reset" not in near:
+            failures.append(f"group {group['name']}: no reset net with room within {plan['reach']:.0f} um")
+        if "register file" in group.get("label", "") and "hclk, free" not in near:
+            failures.append(f"group {group['name']}: no free hclk leaf with room within {plan['reach']:.0f} um")
+
+    needed = plan["share"] * plan["synth_cells"]
+    if spare_count < needed:
+        failures.append(f"share: {spare_count} spares in complete kinds, fewer than {needed:.0f} "
+                        f"({100 * plan['share']:.1f}% of {plan['synth_cells']} synthesized cells)")
+
+    # Area beside the design's own cells, as (cells + macros) over the core
+    height = sizes["sg13g2_inv_1"][1]
+    core_area = (max(x + length for x, _, length in rows) - min(x for x, _, _ in rows)) * \
+        (max(y for _, y, _ in rows) + height - min(y for _, y, _ in rows))
+    design_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for name, c in cells.items()
+                      if not FILL_MASTER.fullmatch(c["master"]) and name not in planned)
+
+    print(f"groups: {len(complete)} complete of {len(plan['groups'])}; spares {spare_count} "
+          f"({100.0 * spare_count / plan['synth_cells']:.2f}% of {plan['synth_cells']} synthesized cells) "
+          f"and {sum(len(g['ties']) for g in plan['groups'])} tie cells")
+    if worst[1]:
+        print(f"reach: {len(registers)} registers, farthest {worst[0]:.1f} um from its nearest complete group "
+              f"({worst[1]}, {worst[2]}; limit {plan['reach']:.0f} um)")
+    print(f"area: spares and ties {spare_area:.0f} um2, {100.0 * spare_area / core_area:.2f}% of the core; "
+          f"utilization {100.0 * design_area / core_area:.2f}% without them, "
+          f"{100.0 * (design_area + spare_area) / core_area:.2f}% with them")
+    if args.floorplan_report:
+        match = re.search(r"^utilization ([\d.]+) %", open(args.floorplan_report).read(), re.M)
+        if not match:
+            raise CheckError(f"{args.floorplan_report}: no utilization line")
+        start = float(match.group(1))
+        print(f"starting utilization: {start:.2f}% of the design's own cells, "
+              f"{start + 100.0 * spare_area / core_area:.2f}% with the spares")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"FAIL spare check: {len(failures)} misses")
+        return 1
+    print("PASS spare check")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        print(f"FAIL spare check could not run: {error}")
+        sys.exit(2)
