@@ -64,3 +64,19 @@ tdi_corrector_lp,setup_slack_ns,0.49558
 tdi_corrector_lp,synth_cells,26728
 tdi_corrector_lp,timed_endpoints,19098
 tdi_corrector_lp,wire_length_um,3.34454e+06
+tdi_corrector_spares,bench_lanes,4
+tdi_corrector_spares,bench_line_cycles,1040
+tdi_corrector_spares,cell_area_um2,549934
+tdi_corrector_spares,core_area_um2,2.59226e+06
+tdi_corrector_spares,die_area_um2,2.84502e+06
+tdi_corrector_spares,excepted_endpoints,896
+tdi_corrector_spares,exceptions,12
+tdi_corrector_spares,hold_slack_ns,0.130979
+tdi_corrector_spares,line_cycles_at_four_lanes,1040
+tdi_corrector_spares,max_delays_ns,8.333
+tdi_corrector_spares,period_ns,8.333
+tdi_corrector_spares,power_mw,61.5716
+tdi_corrector_spares,setup_slack_ns,0.494771
+tdi_corrector_spares,synth_cells,26728
+tdi_corrector_spares,timed_endpoints,19098
+tdi_corrector_spares,wire_length_um,3.35215e+06
