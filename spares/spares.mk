@@ -93,11 +93,12 @@ spares-check: spares-layout
 # It must fail on each broken copy of the committed case, for the reason it was broken for
 SP_CASE_MISSES := missing_kind:'^FAIL group spare_g00: sg13g2_nor2_1 1 of 2' \
 	open_input:'^FAIL spare_g01_nand2_0 pin B: not on a tie cell of its group' \
-	moved:'^FAIL spare_g02_mux2_0: at' far:'^FAIL reach: '
+	moved:'^FAIL spare_g02_mux2_0: at' far:'^FAIL reach: ' no_room:'^FAIL group spare_g00: no clock leaf with room'
 
 spares-check-bad:
-	@python3 spares/check.py --def $(SP_CASES)/good.def --netlist $(SP_CASES)/good.v --plan $(SP_CASES)/plan.json \
-	  --placed $(SP_CASES)/placed.txt --lef $(UNIT_IMAGE_LEFS) | tail -1
+	@output=$$(python3 spares/check.py --def $(SP_CASES)/good.def --netlist $(SP_CASES)/good.v \
+	  --plan $(SP_CASES)/plan.json --placed $(SP_CASES)/placed.txt --lef $(UNIT_IMAGE_LEFS) 2>&1); status=$$?; \
+	  echo "$$output" | tail -1; test $$status -eq 0 || { echo "spare check fails its sound case"; exit 1; }
 	@mkdir -p $(SP_BUILD)/check_cases
 	@python3 tests/cases/spares/break.py $(SP_CASES) $(SP_BUILD)/check_cases
 	@for case in $(SP_CASE_MISSES); do name=$${case%%:*}; miss=$${case#*:}; \

@@ -2,7 +2,8 @@
 """Broken copies of the spare check's case, one fault each.
 
 missing_kind: a NOR gate of group 0 removed; open_input: a NAND input of group 1 cut from its tie;
-moved: the multiplexer of group 2 one site east; far: a register moved where no group reaches.
+moved: the multiplexer of group 2 one site east; far: a register moved where no group reaches;
+no_room: every clock and reset net given eight more loads, so that none has room for an ECO register.
 """
 
 import json
@@ -63,7 +64,14 @@ def main():
     text = def_text.replace(register.group(0), register.group(0).replace(
         f"( {register.group(2)} {register.group(3)} )", f"( {far[0] * units} {far[1] * units} )"), 1)
     write_case(out, "far", text, netlist, plan_path)
-    print(f"broken cases in {out}: missing_kind open_input moved far (register {register.group(1)} at {far})")
+    # No clock leaf or reset net with room
+    def crowd(match):
+        if re.fullmatch(r"spare_g\d+_lo\d+", match.group(1)):
+            return match.group(0)
+        return match.group(0).replace(" + USE", "".join(f" ( crowd_{n} A )" for n in range(8)) + " + USE", 1)
+    text = re.sub(r"^\s*- (\S+) .*\+ USE SIGNAL ;$", crowd, def_text, flags=re.M)
+    write_case(out, "no_room", text, netlist, plan_path)
+    print(f"broken cases in {out}: missing_kind open_input moved far (register {register.group(1)} at {far}) no_room")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trim a routed build's files to the spare check's case: rows, registers, spares and tie nets."""
+"""Trim a routed build's files to the spare check's case: rows, registers, spares, tie nets, clock and reset nets."""
 
 import argparse
 import os
@@ -23,17 +23,50 @@ def main():
     kept = [c.strip() for c in components
             if re.match(r"\s*- spare_g", c) or re.match(r"\s*- \S+ sg13g2_(sdfrbpq|dfrbp)", c)]
     nets = text[text.index("\nNETS"):text.index("END NETS")]
-    tie_nets = []
+    net_pins = {}
     for chunk in re.split(r"^\s*- ", nets, flags=re.M)[1:]:
         name = chunk.split(None, 1)[0]
-        if re.fullmatch(r"spare_g\d+_lo\d+", name):
-            head = re.split(r"\+|;", chunk, 1)[0].split(None, 1)[1]
-            pins = " ".join(f"( {inst} {pin} )" for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
-            tie_nets.append(f"- {name} {pins} + USE SIGNAL ;")
+        head = re.split(r"\+|;", chunk, 1)[0].split(None, 1)[1]
+        net_pins[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+    # Tie nets, and the clock and reset nets of the registers with the tree up to the ports, so
+    # that the check's list of clock leaves and reset nets with room sees what it sees on the layout
+    by_name = {re.match(r"\s*- (\S+)", c).group(1): c.strip() for c in components if c.strip()}
+    kept_names = {re.match(r"\s*- (\S+)", c).group(1) for c in kept}
+    driver_pins = ("X", "Y", "GCLK", "Q", "L_LO", "L_HI")
+    input_of = {}
+    for name, pins in net_pins.items():
+        for inst, pin in pins:
+            if pin in ("A", "CLK"):
+                input_of.setdefault((inst, pin), name)
+    chosen = set()
+    pending = [name for name, pins in net_pins.items()
+               if re.fullmatch(r"spare_g\d+_lo\d+", name)
+               or any(pin in ("CLK", "RESET_B") and inst in kept_names for inst, pin in pins)]
+    while pending:
+        name = pending.pop()
+        if name in chosen:
+            continue
+        chosen.add(name)
+        for inst, pin in net_pins[name]:
+            if pin not in driver_pins or inst == "PIN" or inst not in by_name:
+                continue
+            if inst not in kept_names:
+                kept.append(by_name[inst])
+                kept_names.add(inst)
+            if any(pin == "RESET_B" for _, pin in net_pins[name]):
+                continue
+            for upstream in (input_of.get((inst, "A")), input_of.get((inst, "CLK"))):
+                if upstream:
+                    pending.append(upstream)
+    tie_nets = []
+    for name in sorted(chosen):
+        pins = " ".join(f"( {inst} {pin} )" for inst, pin in net_pins[name])
+        tie_nets.append(f"- {name} {pins} + USE SIGNAL ;")
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "good.def"), "w") as out:
-        out.write("# Spare check case, written by make_case.py from a routed build: registers, spares and tie nets\n")
+        out.write("# Spare check case, written by make_case.py from a routed build: registers, spares, tie nets and clock and reset nets\n")
         out.write("\n".join(header) + "\n")
         out.write(f"COMPONENTS {len(kept)} ;\n")
         out.write("".join(f"    {c} ;\n" for c in kept))
@@ -51,7 +84,7 @@ def main():
 
     shutil.copy(args.plan, os.path.join(args.out, "plan.json"))
     shutil.copy(args.placed, os.path.join(args.out, "placed.txt"))
-    print(f"case: {len(kept)} components, {len(tie_nets)} tie nets, {len(spares)} spares in the netlist")
+    print(f"case: {len(kept)} components, {len(tie_nets)} nets, {len(spares)} spares in the netlist")
 
 
 if __name__ == "__main__":
