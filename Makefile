@@ -100,7 +100,7 @@ checks-sim-final: $(FINAL_DB)
 # low-power build (lp/lp.mk) and its spare build (spares/spares.mk), one run at a time
 signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares
 
-# A full sign-off from an empty build folder needs this much free space on the folder's disk
+# A full sign-off from an empty build folder needs this much free space (GiB) on the folder's disk
 # (README, section Building); it stops at once with less, rather than partway through
 SIGNOFF_FREE_GB ?= 24
 

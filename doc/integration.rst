@@ -690,3 +690,96 @@ write data, which has slack to spare at 7.407 ns too. Patch 2 lengthens the sele
 mux level, and at 7.407 ns that stage and the tree with its gated branches would have to be closed
 again, with the skew and insertion margins already thin in the build at 8.333 ns. The grade's
 SRAM clock lead also spends tree depth that the build does not. None of this was tried.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2 with spare cells for metal-only ECOs: 32 groups of 16 spares each,
+placed in release 1.2's fill without moving any of its cells. Its figures come from run r21. The
+chip sees release 1.2's block. The outline, every signal pin, the supply stripes and the feed
+points are release 1.2's (sign-off ``[frozen]`` against release 1.2's routed DEF keeps ports, pins,
+pin order, outline, every cell's place, the clock tree's cells and sinks, and the layers TopVia1
+and TopMetal1, each with 0 changes). The LEF is byte for byte release 1.2's, so it differs from
+release 1.1's in the antenna figures of 340 pins only, which the generated document "LEF antenna
+figures of the spare build" lists (``make spares-compare-lef``).
+
+The router gave 386 nets new wire lengths around the spares' tie nets, 10 of them in the ``clk``
+tree, so the Liberty models and SDC views differ slightly from release 1.2's. The worst port slack
+of each group in function mode (``checks/port_slack.tcl``, r21) moved only for the BIST ports, by
+at most 25 ps (``bist_rdata[44]``, setup, slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow (release 1.2)
+     - Hold, fast (release 1.2)
+   * - ``pix_*`` in
+     - +3.060 (+3.060) ns
+     - +0.182 (+0.182) ns
+   * - ``enc_*`` in
+     - +1.507 (+1.506) ns
+     - +0.177 (+0.177) ns
+   * - ``line_*`` out
+     - +2.595 (+2.596) ns
+     - +0.120 (+0.120) ns
+   * - ``bist_*``
+     - +1.246 (+1.265) ns
+     - +0.178 (+0.178) ns
+   * - ``scan_in``, ``scan_out``
+     - +1.054 (+1.054) ns
+     - +0.187 (+0.187) ns
+   * - AHB and ``irq`` (``hclk``)
+     - +6.285 (+6.285) ns
+     - +0.120 (+0.120) ns
+
+Power at the sign-off workload is 61.57 mW (release 1.2: 61.56 mW), of which the 672 spare and
+tie cells draw 0.12 uW, all leakage. The IR drop with each strap plan of section Power (r21)
+is within 0.01 mV of release 1.2's, 3.51 mV (0.29%) at the worst single pair.
+
+Where the spares stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each group is named ``spare_gNN``, its cells ``spare_gNN_KIND_N`` (for example
+``spare_g05_sdfrbpq_1`` or ``spare_g05_slgcp_0``) and its tie nets ``spare_gNN_loN``. A group's
+cells lie within 28 um of its centre. The table gives each centre from the plan of r21, in um from
+the block's origin, and ``doc/images/spares_layout.png`` shows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Centres (x, y)
+     - Beside
+   * - ``spare_g00``
+     - (2110, 300)
+     - the sequencer
+   * - ``spare_g01``, ``spare_g02``
+     - (2840, 260), (2790, 320)
+     - the register file and counters, the kernel table's control
+   * - ``spare_g03`` to ``spare_g06``
+     - (1040, 320), (1130, 310), (1420, 330), (1510, 300)
+     - the control of lanes 0 to 3
+   * - ``spare_g07`` to ``spare_g15``
+     - (2330, 530), (1700, 590), (870, 260), (260, 530), (2710, 530), (1950, 550), (1020, 550),
+       (1770, 290), (1290, 590)
+     - the lanes' interpolators and the middle band
+   * - ``spare_g16`` to ``spare_g24``
+     - (2980, 260), (150, 300), (2490, 250), (3020, 600), (3270, 450), (2560, 120), (470, 300),
+       (640, 600), (3070, 120)
+     - the register file's east side, the west end, the south-east corner and the row-memory edge
+   * - ``spare_g25`` to ``spare_g31``
+     - (2320, 590), (40, 460), (1620, 700), (630, 490), (2700, 420), (1450, 400), (2110, 260)
+     - the last registers out of reach, including the channel between the north SRAMs
+
+How a metal-only ECO uses them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low in its own group and every spare output is open. An ECO cuts the
+inputs it needs from their tie net in Metal1 or Metal2 and wires them, and its outputs, in Metal1
+to Metal5. A new register takes a clock leaf and a reset net with room for one more load (the
+spare check lists the nearest ones for every group), and is stitched into the chain of its own
+clock (specification, section Spare cells). Such an ECO changes the masks of Metal1 to Metal5 and
+Via1 to Via4 only. The base layers, the contacts, TopVia1, TopMetal1 and above stay, and so do the
+pins, the LEF's pin shapes and the grid. A chip that takes release 1.3 should read its own
+views: its LEF is release 1.2's, but its Liberty and SDC carry the small changes above.

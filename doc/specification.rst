@@ -1660,3 +1660,9 @@ The low-power build (r18) keeps release 1.1's outline, pins and constraints and 
 the workload (70.1 mW in release 1.1), with +0.496 ns of setup slack (slow), +0.131 ns of hold
 slack (fast) and a ``clk`` skew of 0.232 ns and insertion of 2.98 ns at the slow corner. Its
 starting utilization is 54.39%.
+
+Release 1.3 (r21) adds 512 spares and 160 tie cells in 32 groups to the low-power build's layout
+without moving any of its cells. It draws 61.57 mW at the workload, with +0.495 ns of setup slack
+(slow), +0.131 ns of hold slack (fast) and a ``clk`` skew of 0.233 ns and insertion of 2.98 ns at
+the slow corner. Its starting utilization is 54.39% for the design's own cells and 54.78% with the
+spares.
