@@ -209,3 +209,33 @@ one. Area is standard-cell area without macros.
      - 0
      - 34,777
      - 539,770
+   * - `r20 <r20_spare_trials.rst>`_
+     - 4e6a42a
+     - release 1.3 spare trials, sign-off passed but for the record
+     - +0.495
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 35,449
+     - 549,934
+   * - `r21 <r21_spares_signoff.rst>`_
+     - 13f4e6d
+     - release 1.3 spare build, sign-off passed
+     - +0.495
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 35,449
+     - 549,934
+   * - `r22 <r22_release.rst>`_
+     - 13f4e6d
+     - release 1.3, spare cells, two clean builds
+     - +0.495
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 35,449
+     - 549,934
