@@ -1,6 +1,11 @@
 # tdi_corrector: synthesis, layout, equivalence and sign-off
 
 TOP := tdi_corrector
+
+# Recipes run in bash with pipefail, so that a pipe into tee or a filter keeps a failing status
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 DESIGN_JSON ?= design.json
 BUILD := build
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -76,7 +81,8 @@ CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-si
 	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad \
 	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad \
 	lp-model-check lp-bench lp-equiv-patches prove-window-file-bad \
-	spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case past-sampling-case-bad
+	spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case past-sampling-case-bad \
+	eco-compare-views-missing
 
 model-check:
 	python3 -m unittest discover -s model
@@ -117,7 +123,7 @@ signoff-space:
 # The space check must stop when the requirement is above the free space
 signoff-space-bad:
 	@output=$$($(MAKE) --no-print-directory signoff-space SIGNOFF_FREE_GB=1000000 2>&1); status=$$?; \
-	  echo "$$output"; test $$status -ne 0 && echo "$$output" | grep -q '^make signoff needs 1000000 GB free'
+	  echo "$$output"; test $$status -ne 0 && grep -q '^make signoff needs 1000000 GB free' <<< "$$output"
 
 signoff-release: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff

@@ -107,8 +107,23 @@ views: eco-views
 endif
 
 # Views of release 1.1 against those of release 1.0
+ECO_COMPARE_VIEWS = python3 eco/compare_views.py $(VIEWS_DIR) $(ECO_LAYOUT)/views | tee $(ECO_LAYOUT)/logs/views_compare.txt
+
 eco-compare-views: eco-views $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
-	python3 eco/compare_views.py $(VIEWS_DIR) $(ECO_LAYOUT)/views | tee $(ECO_LAYOUT)/logs/views_compare.txt
+	$(ECO_COMPARE_VIEWS)
+
+# The comparison's status reaches make through tee only under pipefail (SHELLFLAGS in the
+# Makefile): the same recipe on folders without views must fail
+.PHONY: eco-compare-views-recipe eco-compare-views-missing
+eco-compare-views-recipe:
+	$(ECO_COMPARE_VIEWS)
+
+eco-compare-views-missing:
+	@rm -rf $(BUILD)/views_missing && mkdir -p $(BUILD)/views_missing/logs
+	@if $(MAKE) --no-print-directory eco-compare-views-recipe VIEWS_DIR=$(BUILD)/views_missing \
+	    ECO_LAYOUT=$(BUILD)/views_missing; then \
+	  echo "the view comparison passes with no views"; exit 1; fi
+	@echo "the view comparison's recipe fails with no views"
 
 # Picture of the ECO's region, its cells marked
 eco-region-image: $(ECO_LAYOUT)/eco_region.png

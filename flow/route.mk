@@ -175,7 +175,7 @@ checks-views-bad: $(VIEW_CHECKS)/ports_func_slow.tsv
 	@output=$$(CHECK_LIBERTY=$(VIEW_CHECKS)/broken_slow.lib CHECK_SDC=$(LAYOUT_SDC) CHECK_CORNER=slow \
 	  CHECK_OUT=$(VIEW_CHECKS) CHECK_TOLERANCE=$(VIEW_TOLERANCE) $(PINNED) $(PNR) checks/liberty_check.tcl 2>&1); \
 	  status=$$?; echo "$$output" | grep '^FAIL: \(pix_data\[3\]\|line_valid\) '; \
-	  test $$status -ne 0 && echo "$$output" | grep -q '^FAIL: pix_data\[3\] ' && echo "$$output" | grep -q '^FAIL: line_valid '
+	  test $$status -ne 0 && grep -q '^FAIL: pix_data\[3\] ' <<< "$$output" && grep -q '^FAIL: line_valid ' <<< "$$output"
 	@echo "every view check failed on its bad input"
 
 SIGNOFF_PREREQUISITES += $(FINAL_GDS)
@@ -215,7 +215,7 @@ checks-route: check-clock-tree check-topmetal2 check-utilization check-routed-sl
 # Each check must fail on its small bad input, by its own FAIL line and not by a crash
 define expect_fail
 	@output=$$($(1) 2>&1); status=$$?; echo "$$output" | grep '^FAIL:' | tail -3; \
-	  test $$status -ne 0 && echo "$$output" | grep -q '^FAIL:'
+	  test $$status -ne 0 && grep -q '^FAIL:' <<< "$$output"
 endef
 
 checks-route-bad:

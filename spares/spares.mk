@@ -106,7 +106,7 @@ spares-check-bad:
 	    --netlist $(SP_BUILD)/check_cases/$$name.v --plan $(SP_BUILD)/check_cases/$$name.json \
 	    --placed $(SP_CASES)/placed.txt --lef $(UNIT_IMAGE_LEFS) 2>&1); status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "spare check passes its broken case $$name"; exit 1; fi; \
-	  echo "$$output" | grep -q -- "$$miss" || { echo "$$output" | tail -5; \
+	  grep -q -- "$$miss" <<< "$$output" || { echo "$$output" | tail -5; \
 	    echo "spare check fails $$name without $$miss"; exit 1; }; \
 	  echo "$$name: $$(echo "$$output" | grep -m1 -- "$$miss")"; done
 	@echo "the spare check failed on every broken case"
