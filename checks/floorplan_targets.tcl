@@ -295,18 +295,28 @@ proc next_on {net depth} {
   return $found
 }
 
-# Spare registers of a spare build (CHECK_SPARES, a name pattern) stand on no chain by plan
+# Spare registers of a spare build (CHECK_SPARES, a name pattern) stand on no chain by plan. Those
+# that an ECO put on a chain (CHECK_SPARES_USED, a list of names) count as ordinary scan flops.
 set spare_pattern [setting CHECK_SPARES ""]
+set spares_used [setting CHECK_SPARES_USED ""]
 set scan_flops 0
 set spare_flops 0
+set used_found {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
-    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    set name [plain [$inst getName]]
+    if {[lsearch -exact $spares_used $name] >= 0} {
+      lappend used_found $name
+      incr scan_flops
+    } elseif {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
       incr spare_flops
     } else {
       incr scan_flops
     }
   }
+}
+foreach name $spares_used {
+  if {[lsearch -exact $used_found $name] < 0} { fail "used spare $name: no such scan flop" }
 }
 set stitched 0
 for {set i 0} {$i < $target_chains} {incr i} {
@@ -351,6 +361,7 @@ for {set i 0} {$i < $target_chains} {incr i} {
 }
 puts "scan flops $scan_flops, stitched $stitched"
 if {$spare_pattern ne ""} { puts "spare scan flops left off the chains: $spare_flops" }
+if {$spares_used ne ""} { puts "used spare scan flops, counted as ordinary: [llength $used_found]" }
 if {$stitched != $scan_flops || $scan_flops == 0} {
   fail "$scan_flops scan flops, $stitched in chains"
 }

@@ -5,6 +5,9 @@ Every group of the plan holds each kind in full, every spare input is on a tie c
 group, no spare output is connected, every spare stands as inserted (same master, place and
 orientation, fixed), every register is within reach of a complete group, and the spares reach
 their share of the synthesized cells. Prints FAIL lines and exits 1 on any miss.
+
+With --used, after a metal-only ECO, the spares that the ECO's list names may leave their ties
+for the listed nets, and the groups and reach that are left for the next ECO are reported.
 """
 
 import argparse
@@ -109,6 +112,67 @@ def read_placed(path):
     return placed
 
 
+def read_moves(path):
+    """The ECO's pin moves: instance, pin, the net it left and the net it is on."""
+    moves = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 4:
+            raise CheckError(f"{path} line {number}: unparsed '{line}'")
+        inst, pin, old, new = words
+        if (inst, pin) in moves:
+            raise CheckError(f"{path} line {number}: {inst} pin {pin} listed twice")
+        moves[(inst, pin)] = (old, new)
+    if not moves:
+        raise CheckError(f"{path}: no pin moves")
+    return moves
+
+
+def report_after_eco(plan, complete, used, cells, centre):
+    """Groups and reach left for the next ECO: a group counts for reach while it holds one of every kind."""
+    by_group = {}
+    for name in sorted(used):
+        group, _, spare = name[len("spare_"):].partition("_")
+        by_group.setdefault(f"spare_{group}", []).append(spare)
+    print(f"ECO: {len(used)} spares used in {len(by_group)} groups: "
+          + "; ".join(f"{group} {' '.join(spares)}" for group, spares in sorted(by_group.items())))
+
+    full = []
+    usable = {}
+    for group in complete:
+        left = [spare for spare in group["spares"] if spare["name"] not in used]
+        masters = {spare["master"] for spare in left}
+        if len(left) == len(group["spares"]):
+            full.append(group["name"])
+        if all(master in masters for master, _ in plan["kinds"]):
+            usable[group["name"]] = [centre(spare["name"]) for spare in left] + \
+                [centre(tie["name"]) for tie in group["ties"]]
+    spent = sorted(group["name"] for group in complete if group["name"] not in usable)
+    print(f"after the ECO: {len(full)} groups complete, {len(usable)} with one of every kind"
+          + (f" (not {', '.join(spent)})" if spent else ""))
+
+    registers = [(name, centre(name)) for name, cell in cells.items()
+                 if REGISTER_MASTERS.match(cell["master"]) and cell["place"] is not None
+                 and (not name.startswith("spare_g") or name in used)]
+    if not usable or not registers:
+        print("after the ECO: reach: no group with one of every kind, or no register")
+        return
+    worst = (0.0, None, None)
+    beyond = 0
+    for name, (x, y) in registers:
+        best = min((max(abs(x - px) + abs(y - py) for px, py in points), group)
+                   for group, points in usable.items())
+        beyond += best[0] > plan["reach"]
+        if best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    print(f"after the ECO: reach: {len(registers)} registers, farthest {worst[0]:.1f} um from its nearest "
+          f"group with one of every kind ({worst[1]}, {worst[2]}; limit {plan['reach']:.0f} um, "
+          f"{beyond} beyond it)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -119,13 +183,28 @@ def main():
     parser.add_argument("--floorplan-report", help="the floorplan stage's report, for the starting utilization")
     parser.add_argument("--anchor-distance", type=float, default=100.0,
                         help="largest distance from a control unit's registers to the centre of its group")
+    parser.add_argument("--used", metavar="CONNECTIONS", help="the metal ECO's list of pin moves")
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
     sizes, directions = read_lef(args.lef)
     cells, connections, rows = read_def(args.def_file)
     placed = read_placed(args.placed)
+    moves = read_moves(args.used) if args.used else {}
     failures = []
+    notes = []
+
+    # Spares that the ECO's list names
+    spare_plan = {spare["name"]: spare for group in plan["groups"] for spare in group["spares"]}
+    used = {inst for inst, _ in moves if inst in spare_plan}
+    for (inst, pin), (old, new) in sorted(moves.items()):
+        if inst.startswith("spare_g") and inst not in spare_plan:
+            failures.append(f"{inst}: on the ECO's list but not a spare of the plan")
+        elif inst in spare_plan and pin not in directions[spare_plan[inst]["master"]]:
+            failures.append(f"{inst} pin {pin}: on the ECO's list, but {spare_plan[inst]['master']} has no such pin")
+        elif inst in spare_plan and spare_plan[inst]["ties"].get(pin, "-") != old:
+            failures.append(f"{inst} pin {pin}: listed from {old}, but the plan ties it to "
+                            f"{spare_plan[inst]['ties'].get(pin, 'nothing')}")
 
     # Pins of each cell, from the DEF's nets
     net_of = {}
@@ -177,22 +256,38 @@ def main():
                 failures.append(f"{member['name']}: {cell['status']}, not FIXED")
                 group_ok = False
 
+            unlisted = []
             for pin, direction in directions[master].items():
                 if pin in ("VDD", "VSS"):
                     continue
                 net = net_of.get((member["name"], pin))
+                if (member["name"], pin) in moves:
+                    listed = moves[(member["name"], pin)][1]
+                    if net != listed:
+                        failures.append(f"{member['name']} pin {pin}: on {net or 'no net'}, listed onto {listed}")
+                        group_ok = False
+                    continue
                 if direction == "INPUT":
                     drivers = [] if net is None else [
                         inst for inst, other in connections[net]
                         if inst != member["name"] and inst in cells and cells[inst]["master"] in TIE_MASTERS]
                     if net is None or len(drivers) != 1 or drivers[0] not in tie_names:
-                        failures.append(f"{member['name']} pin {pin}: not on a tie cell of its group")
+                        if args.used and net is not None:
+                            failures.append(f"{member['name']} pin {pin}: on {net}, not on the ECO's list")
+                            unlisted.append(pin)
+                        else:
+                            failures.append(f"{member['name']} pin {pin}: not on a tie cell of its group")
                         group_ok = False
                 elif direction == "OUTPUT" and member["name"] not in tie_names:
                     others = [] if net is None else [p for p in connections[net] if p != (member["name"], pin)]
                     if others:
-                        failures.append(f"{member['name']} pin {pin}: drives {others[0][0]}/{others[0][1]}")
+                        failures.append(f"{member['name']} pin {pin}: drives {others[0][0]}/{others[0][1]}"
+                                        + (", not on the ECO's list" if args.used else ""))
+                        unlisted.append(pin)
                         group_ok = False
+            if args.used and unlisted and member["name"] not in used:
+                failures.append(f"{member['name']}: connected but not on the ECO's list "
+                                f"(pin {', '.join(unlisted)})")
 
         for tie in group["ties"]:
             net = net_of.get((tie["name"], "L_LO"))
@@ -219,7 +314,8 @@ def main():
             failures.append(f"{name}: a spare that the plan doesn't hold")
 
     # The netlist agrees with the DEF
-    netlist = read_netlist(args.netlist, planned)
+    functional = {inst for inst, _ in moves if inst not in spare_plan and not inst.startswith("spare_g")}
+    netlist = read_netlist(args.netlist, planned | functional)
     for name in sorted(planned):
         if name not in cells:
             continue
@@ -230,6 +326,17 @@ def main():
         def_pins = {pin: net for (inst, pin), net in net_of.items() if inst == name}
         if master != cells[name]["master"] or pins != def_pins:
             failures.append(f"{name}: netlist {master} {pins} differs from the DEF")
+
+    # The design's own pins that the ECO moved, in both
+    for (inst, pin), (_, new) in sorted(moves.items()):
+        if inst not in functional:
+            continue
+        if inst not in cells or inst not in netlist:
+            failures.append(f"{inst}: on the ECO's list but not in the {'netlist' if inst in cells else 'DEF'}")
+            continue
+        for source, net in (("DEF", net_of.get((inst, pin))), ("netlist", netlist[inst][1].get(pin))):
+            if net != new:
+                failures.append(f"{inst} pin {pin}: on {net or 'no net'} in the {source}, listed onto {new}")
 
     # Reach of every register to a complete group, and the groups beside the control units
     group_centres = {}
@@ -298,6 +405,20 @@ def main():
             return clock_root(net_of.get((inst, "A")), gated, depth + 1)
         return None, gated
 
+    # After an ECO a reset net must lead back through buffers and inverters to something other
+    # than a tie cell: a tied net holds the reset pins of registers that have no reset. Release
+    # 1.3's listing counted such nets, so without --used it is kept as it was.
+    def tied(net, depth=0):
+        if net not in driver_of or depth > 40:
+            return False
+        inst, _ = driver_of[net]
+        master = cells[inst]["master"]
+        if master in TIE_MASTERS:
+            return True
+        if re.match(r"sg13g2_(buf|inv)_", master):
+            return tied(net_of.get((inst, "A")), depth + 1)
+        return False
+
     limit = plan["fanout_limit"]
     leaves = []
     resets = []
@@ -310,7 +431,8 @@ def main():
             if root:
                 leaves.append((f"{root}, {'gated' if gated else 'free'}", net, len(loads), where))
         if any(pin == "RESET_B" and not inst.startswith("spare_g") for inst, pin in loads):
-            resets.append(("reset", net, len(loads), where))
+            if not (args.used and tied(net)):
+                resets.append(("reset", net, len(loads), where))
 
     print(f"ECO room: clock leaves and reset nets with fewer than {limit} loads, nearest to each group "
           f"(um from the group's centre to the net's driver)")
@@ -328,12 +450,14 @@ def main():
                            if kind in found)
         print(f"  {group['name']}: {listed}")
         near = {kind for kind, (distance, _, _) in found.items() if distance <= plan["reach"]}
+        # After an ECO the room left is reported for the next one, not judged
+        misses = notes if args.used else failures
         if not near & {"clk, free", "clk, gated", "hclk, free", "hclk, gated"}:
-            failures.append(f"group {group['name']}: no clock leaf with room within {plan['reach']:.0f} um")
+            misses.append(f"group {group['name']}: no clock leaf with room within {plan['reach']:.0f} um")
         if "reset" not in near:
-            failures.append(f"group {group['name']}: no reset net with room within {plan['reach']:.0f} um")
+            misses.append(f"group {group['name']}: no reset net with room within {plan['reach']:.0f} um")
         if "register file" in group.get("label", "") and "hclk, free" not in near:
-            failures.append(f"group {group['name']}: no free hclk leaf with room within {plan['reach']:.0f} um")
+            misses.append(f"group {group['name']}: no free hclk leaf with room within {plan['reach']:.0f} um")
 
     needed = plan["share"] * plan["synth_cells"]
     if spare_count < needed:
@@ -363,6 +487,10 @@ def main():
         start = float(match.group(1))
         print(f"starting utilization: {start:.2f}% of the design's own cells, "
               f"{start + 100.0 * spare_area / core_area:.2f}% with the spares")
+    if args.used:
+        report_after_eco(plan, complete, used, cells, centre)
+        for note in notes:
+            print(f"after the ECO: {note}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

@@ -16,7 +16,8 @@ here=$(dirname "$0")
 mkdir -p "$dir"
 
 # Chains in the netlist
-python3 "$here/scan_chains.py" "$netlist" --lengths "$dir/lengths.txt" ${SCAN_SPARES:+--spares "$SCAN_SPARES"} > "$dir/chains.log" 2>&1
+python3 "$here/scan_chains.py" "$netlist" --lengths "$dir/lengths.txt" ${SCAN_SPARES:+--spares "$SCAN_SPARES"} \
+  ${SCAN_SPARES_USED:+--used-spares "$SCAN_SPARES_USED"} > "$dir/chains.log" 2>&1
 traced=$?
 cat "$dir/chains.log"
 if [ ! -s "$dir/lengths.txt" ]; then

@@ -186,16 +186,22 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--lengths", help="write the lengths, one per line, to this file")
     parser.add_argument("--spares", help="name pattern of spare scan flops, which stand on no chain")
+    parser.add_argument("--used-spares", default="",
+                        help="names of spare scan flops that an ECO put on a chain, apart by spaces or commas; "
+                             "they count as ordinary scan flops")
     args = parser.parse_args()
+    used = set(args.used_spares.replace(",", " ").split())
 
     cells, drivers, loads = read_netlist(args.netlist)
     ports = {"clk", "hclk", "scan_en"}
     failures = 0
     lengths = []
+    chained = set()
     for index in range(args.chains):
         gates = set()
         flops, clocks, inversions, broken = trace(cells, drivers, loads, index, ports, gates)
         lengths.append(len(flops))
+        chained.update(flops)
         clock_text = ",".join(sorted(clocks)) or "none"
         print(f"chain {index}: {len(flops)} flops, clock {clock_text}, {inversions} inversions")
         if broken:
@@ -219,11 +225,20 @@ def main():
             failures += 1
 
     spares = {name for name, (cell, pins) in cells.items()
-              if "SCD" in pins and args.spares and fnmatch.fnmatchcase(name, args.spares)}
+              if "SCD" in pins and args.spares and fnmatch.fnmatchcase(name, args.spares) and name not in used}
     scan_flops = sum(1 for name, (cell, pins) in cells.items() if "SCD" in pins and name not in spares)
     print(f"scan flops in the netlist: {scan_flops}, on chains: {sum(lengths)}")
     if args.spares:
         print(f"spare scan flops left off the chains: {len(spares)}")
+    if used:
+        print(f"used spare scan flops, counted as ordinary: {len(used)}")
+        for name in sorted(used):
+            if name not in cells or "SCD" not in cells[name][1]:
+                print(f"FAIL used spare {name}: no such scan flop in the netlist")
+                failures += 1
+            elif name not in chained:
+                print(f"FAIL used spare {name}: on no chain")
+                failures += 1
     if scan_flops != sum(lengths):
         print(f"FAIL {scan_flops - sum(lengths)} scan flops are on no chain")
         failures += 1

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Trim a routed build's files to the spare check's case: rows, registers, spares, tie nets, clock and reset nets."""
+"""Trim a routed build's files to the spare check's case: rows, registers, spares, tie nets, clock and reset nets.
+
+With --used, the cells and nets that a metal ECO's list names are kept as well, and the list is copied.
+"""
 
 import argparse
 import os
@@ -14,14 +17,25 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", metavar="CONNECTIONS", help="a metal ECO's list of pin moves")
     args = parser.parse_args()
+
+    listed_cells = set()
+    listed_nets = set()
+    if args.used:
+        for line in open(args.used):
+            words = line.split()
+            if len(words) == 4 and not line.lstrip().startswith("#"):
+                listed_cells.add(words[0])
+                listed_nets.add(words[3])
 
     text = open(args.def_file).read()
     header = [line for line in text[:text.index("\nCOMPONENTS")].splitlines()
               if re.match(r"(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA|ROW) ", line)]
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")].split(";")[1:]
     kept = [c.strip() for c in components
-            if re.match(r"\s*- spare_g", c) or re.match(r"\s*- \S+ sg13g2_(sdfrbpq|dfrbp)", c)]
+            if re.match(r"\s*- spare_g", c) or re.match(r"\s*- \S+ sg13g2_(sdfrbpq|dfrbp)", c)
+            or re.match(r"\s*- (\S+)", c) and re.match(r"\s*- (\S+)", c).group(1).replace("\\", "") in listed_cells]
     nets = text[text.index("\nNETS"):text.index("END NETS")]
     net_pins = {}
     for chunk in re.split(r"^\s*- ", nets, flags=re.M)[1:]:
@@ -59,6 +73,12 @@ def main():
             for upstream in (input_of.get((inst, "A")), input_of.get((inst, "CLK"))):
                 if upstream:
                     pending.append(upstream)
+    # The ECO's nets with all their pins, but not the logic behind them
+    chosen |= {name for name in net_pins if name.replace("\\", "") in listed_nets}
+    missing = listed_nets - {name.replace("\\", "") for name in chosen}
+    missing |= listed_cells - {name.replace("\\", "") for name in kept_names}
+    if missing:
+        raise SystemExit(f"make_case: listed cells or nets not in the DEF: {' '.join(sorted(missing))}")
     tie_nets = []
     for name in sorted(chosen):
         pins = " ".join(f"( {inst} {pin} )" for inst, pin in net_pins[name])
@@ -66,7 +86,8 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "good.def"), "w") as out:
-        out.write("# Spare check case, written by make_case.py from a routed build: registers, spares, tie nets and clock and reset nets\n")
+        out.write("# Spare check case, written by make_case.py from a routed build: registers, spares, tie nets and clock and reset nets"
+                  + (", and the cells and nets of a metal ECO's list\n" if args.used else "\n"))
         out.write("\n".join(header) + "\n")
         out.write(f"COMPONENTS {len(kept)} ;\n")
         out.write("".join(f"    {c} ;\n" for c in kept))
@@ -77,14 +98,22 @@ def main():
 
     netlist = open(args.netlist).read()
     spares = re.findall(r"^\s*sg13g2_\w+\s+spare_g\S+\s*\(.*?\);", netlist, re.M | re.S)
+    listed = []
+    if listed_cells:
+        listed = [statement for statement, name in
+                  re.findall(r"^(\s*sg13g2_\w+\s+\\?(\S+)\s*\(.*?\);)", netlist, re.M | re.S)
+                  if name in listed_cells and not name.startswith("spare_g")]
     with open(os.path.join(args.out, "good.v"), "w") as out:
         out.write("// Spare check case, written by make_case.py from a routed build's netlist\n")
         out.write("module tdi_corrector;\n")
-        out.write("\n".join(spares) + "\nendmodule\n")
+        out.write("\n".join(spares + listed) + "\nendmodule\n")
 
     shutil.copy(args.plan, os.path.join(args.out, "plan.json"))
     shutil.copy(args.placed, os.path.join(args.out, "placed.txt"))
-    print(f"case: {len(kept)} components, {len(tie_nets)} nets, {len(spares)} spares in the netlist")
+    if args.used:
+        shutil.copy(args.used, os.path.join(args.out, "connections.txt"))
+    print(f"case: {len(kept)} components, {len(tie_nets)} nets, {len(spares)} spares in the netlist"
+          + (f" and {len(listed)} of the design's cells from the list" if args.used else ""))
 
 
 if __name__ == "__main__":
