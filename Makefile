@@ -55,6 +55,7 @@ include tools/equiv_reference.mk
 include lp/formal.mk
 include spares/spares.mk
 include lp/past_sampling.mk
+include metal/metal.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \
@@ -103,8 +104,9 @@ checks-sim-final: $(FINAL_DB)
 		RESET_X_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(LAYOUT_DIR)/final.v"
 
 # Release 1.0, the ECO of release 1.1 (eco/eco.mk), the 135 MHz grade (grade135/grade.mk), the
-# low-power build (lp/lp.mk) and its spare build (spares/spares.mk), one run at a time
-signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares
+# low-power build (lp/lp.mk), its spare build (spares/spares.mk) and the metal-only ECO of that
+# (metal/metal.mk), one run at a time
+signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares signoff-metal
 
 # A full sign-off from an empty build folder needs this much free space (GiB) on the folder's disk
 # (README, section Building); it stops at once with less, rather than partway through

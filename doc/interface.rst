@@ -542,9 +542,31 @@ event leaves such a counter at 65,535 and still sets its ``EVENTS`` bit, and a s
 as 65,535. Release 1.0 wraps all seven counters at 65,536. Software reads the counters from the
 snapshot registers, which hold the values of the last ``SNAPSHOT`` and have no reset, so they are
 read only after a snapshot. The ``EVENTS`` bits are sticky in the ``clk`` domain, set by the
-events of the matching counter (``PARTIAL`` with ``CNT_PARTIAL``), and cleared by a snapshot and
-by ``rst_n``. The ``hclk`` side shows them through synchronizers. ``irq`` is a register on
-``hclk`` that follows ``EVENTS & IRQ_ENABLE``.
+events of the matching counter, and cleared by a snapshot and by ``rst_n``. The ``hclk`` side
+shows them through synchronizers. ``irq`` is a register on ``hclk`` that follows
+``EVENTS & IRQ_ENABLE``, and from release 1.4 it is held low while a snapshot clears ``EVENTS``
+(section Snapshot against events).
+
+``PARTIAL`` differs from ``CNT_PARTIAL`` from release 1.4. Every partial line counts in
+``CNT_PARTIAL`` and leaves with ``line_partial``, but a partial line sets ``EVENTS.PARTIAL`` only
+if a line with all eight contributions has left since the ``clk`` side last started running. The
+seven warm-up lines after every start therefore leave ``PARTIAL`` clear, and so does any other
+partial line that leaves before the first full line of the run. For example, after a start with
+a malformed first frame, lines f0 to f7 are partial and f8 is the first full line, so ``PARTIAL``
+is set by the first partial line after f8 and not before, while ``EVENTS.MALFORMED`` shows the
+malformed frame at once. A stop keeps what the run has seen, so a line that still leaves after the
+stop (up to 14 ``clk`` cycles after the ``clk`` side takes the stop) sets ``PARTIAL`` as it
+would have in the run. ``rst_n`` and every new start clear it. Releases 1.3 and earlier set
+``PARTIAL`` with every partial line, so ``PARTIAL`` was set, and ``irq`` raised where enabled,
+after every start.
+
+A line that leaves after a new start is counted for the new run. With ``clk`` at 120 MHz or
+faster and ``hclk`` at 50 MHz or slower, a ``CTRL`` write that stops the block followed at once
+by one that starts it takes at least 15 ``clk`` cycles from the ``clk`` side's stop to its start,
+one more than the drain, so no line of the old run leaves after the start. With a slower ``clk`` a full line of
+the old run can leave after the start and count as the new run's first full line, so that a
+warm-up line then sets ``PARTIAL``. Software that runs ``clk`` slower should leave the block
+stopped for at least 16 ``clk`` cycles before it starts it again.
 
 ``TABLE_VALID`` is held at 0 while ``STATUS.CLK_RESET`` or ``STATUS.BIST`` reads 1. A write of 1
 to it then completes with OKAY but leaves it 0, so the block cannot run on a table that a reset or
@@ -703,6 +725,19 @@ clears ``EVENTS`` in the same cycle. An increment in that cycle stays in the cou
 the snapshot, and an event in that cycle leaves its ``EVENTS`` bit set. Because the bits cross
 through synchronizers, ``EVENTS`` can still show a cleared bit as 1 for about one ``hclk`` cycle
 after the ``SNAPSHOT`` write completes.
+
+From release 1.4, ``irq`` does not. From the last data-phase cycle of a ``SNAPSHOT`` write that
+ends with OKAY (the cycle in which ``hreadyout`` is 1) it is low, and it stays low until the
+snapshot's acknowledge has fallen, even for an event that is new. An enabled event set in or
+after the snapshot cycle then raises ``irq`` by cycle 5 after the write completes, or by cycle 5
+after the ``clk`` edge that sets the bit if that is later. An event in the snapshot cycle itself,
+which stays set, therefore shows in ``EVENTS`` before ``irq`` rises again, for up to about six
+``hclk`` cycles. These counts are those of section AHB responses and wait states, with ``clk`` at
+120 MHz or faster and one cycle more at each synchronizer. A ``SNAPSHOT`` write that gets ERROR at
+once (``STATUS.CLK_RESET`` or ``STATUS.BIST`` at 1) starts no handshake and leaves ``irq`` as it
+is. In releases 1.3 and earlier ``irq`` follows the synchronized ``EVENTS`` alone, so with a
+synchronizer that resolves late it can still show a cleared event in the last data-phase cycle of
+the write, and an event in the snapshot cycle raises it again by cycle 4 after the event.
 
 BIST
 ----

@@ -1608,6 +1608,171 @@ What the spares keep
   harmless because ``Q`` is open.
 * IR drop. The spares draw no switching current, and the grid and feed points are release 1.2's.
 
+Release 1.4: metal-only ECO
+---------------------------
+
+Release 1.4 is release 1.3 with two functional changes made in Metal1 to Metal5 and Via1 to Via4
+alone, with release 1.3's spares. The base layers are taken as made, so no cell is added, removed,
+moved or resized, fill included, and the spares keep their names. Ports, addresses, reset values,
+the line output and every other behaviour stay as in release 1.3. The interface specification
+gives the new behaviour of ``EVENTS.PARTIAL`` and ``irq`` and what releases 1.3 and earlier do.
+
+The changes
+~~~~~~~~~~~
+
+* ``EVENTS.PARTIAL`` after warm-up. After the ``clk`` side starts running, the first seven lines
+  leave with fewer than eight contributions by design, so in release 1.3 ``EVENTS.PARTIAL`` is set
+  at every start. Release 1.4 adds one register on ``clk``, ``u_sequencer.full_seen_q``, which a
+  line that leaves with all eight contributions sets, and which is cleared by ``rst_n`` and in the
+  cycle in which running starts (``run_ok`` high with ``running_q`` low). It holds while the block
+  is stopped. A partial line sets ``EVENTS.PARTIAL`` only while it is set. ``CNT_PARTIAL`` and
+  ``line_partial`` still count and flag every partial line.
+* ``irq`` through a snapshot. ``EVENTS`` reaches ``hclk`` through synchronizers, so ``irq`` can
+  stay high for a cycle or two after the ``SNAPSHOT`` write that cleared the events completes.
+  Release 1.4 holds the next state of ``u_ahb_regs.irq_q`` at 0 while the synchronized snapshot
+  acknowledge is high. The acknowledge rises in the ``clk`` cycle that clears ``EVENTS`` and falls
+  only after the request has fallen, which is after the write has completed, so by the time it
+  falls ``EVENTS`` on the ``hclk`` side shows the cleared bits.
+
+We clear ``full_seen_q`` at the start rather than while the block is stopped, because up to one
+line can still leave after ``RUNNING`` falls (the tokens already in the datapath drain), and that
+line belongs to the run that has just ended. Cleared while stopped, a partial line that drains
+after a stop would leave ``EVENTS.PARTIAL`` clear although a full line had left in that run.
+
+The patch ``metal/partial_irq.patch`` holds the RTL, model and testbench changes. It applies to a
+copy after the counter patch and the three power patches, as the earlier builds do, and synthesis
+of that copy gives the reference netlist that sign-off's equivalence check compares the ECO's
+netlist with.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3's netlist the next state of ``events_q[4]`` is one OAI cell,
+``_24550_`` = !((!events_q[4] | snap_act) & !(line_done & line_partial)), whose last input is the
+NAND ``_24088_`` of ``line_done_q`` and ``line_partial_q``. The ECO moves that input to
+!(line_done & line_partial & full_seen). The next state of ``irq_q`` is the NAND3 ``_23533_`` of
+the five event terms, and the ECO puts a multiplexer between it and the register's ``D``. The
+acknowledge synchronizer resets to 1 on a register that resets to 0, so its register holds the
+complement (net ``_00038_`` is high while the acknowledge is low), and the multiplexer passes the
+old next state while ``_00038_`` is high and its tied-low input otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Group
+     - Spares
+     - Function and nets
+   * - ``spare_g14``
+     - ``mux2_0``
+     - full line = ``line_partial ? 0 : line_done`` (``S`` on ``net6214``, ``line_partial_q``'s
+       output, ``A0`` on ``line_done_q``, ``A1`` left on its tie)
+   * - ``spare_g14``
+     - ``nor2_0``
+     - !(full_seen | full line)
+   * - ``spare_g14``
+     - ``a21oi_0``
+     - next full_seen = !((run_ok & !running_q) | !(full_seen | full line)), with ``A1`` on
+       ``_01218_`` (``run_ok``, the ``D`` of ``running_q``) and ``A2`` on ``_01116_`` (the
+       existing inverter of ``running_q``, an ``sg13g2_inv_1`` that now drives eight loads, the
+       fan-out limit)
+   * - ``spare_g14``
+     - ``sdfrbpq_0``
+     - ``full_seen_q``: ``CLK`` on ``clknet_leaf_167_clk``, ``RESET_B`` on
+       ``reset_tree_net_0_58``, ``SCE`` on ``net1081`` (``scan_en``), ``SCD`` from
+       ``u_datapath.ctl_acc_write_q[10]``
+   * - ``spare_g14``
+     - ``buf_2``
+     - drives ``full_seen`` over about 1.1 mm to group 1
+   * - ``spare_g01``
+     - ``inv_0``, ``nand2_1``
+     - !(line_done & line_partial & full_seen) from ``_01235_`` (``_24088_``'s output) and
+       ``full_seen``, into ``_24550_``'s ``B1``, which leaves ``_01235_``
+   * - ``spare_g16``
+     - ``mux2_0``
+     - ``irq_q``'s next state: ``S`` on ``_00038_``, ``A1`` on ``_23533_``, ``A0`` left on its
+       tie. ``irq_q``'s ``D`` leaves ``_23533_``
+
+Eight spares are used and 29 pins move (``metal/connections.txt`` lists each with the net it
+leaves, and the ECO stage stops if the database does not match). Three existing pins move:
+``_24550_/B1``, ``irq_q/D`` and ``u_datapath.ctl_acc_write_q[9]/SCD``. Group 1 is the register
+file's group, 47 um from ``events_q[4]``. Group 16 is the nearest group to ``irq_q`` (28 um, against
+142 um for group 1's multiplexer), and leaves
+group 1's multiplexer for a later change in the register file.
+
+Clock, reset and scan of the new register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``full_seen_q`` may change in any cycle, so it needs a free ``clk`` leaf. The sequencer's group
+(``spare_g00``) has none with room within 250 um: the nearest, ``clknet_leaf_167_clk`` with seven
+loads, is 346 um away. We weighed three choices:
+
+* A register of another group nearer a free leaf. Group 14's register stands 17 um from that
+  leaf's buffer (``sg13g2_buf_8``, seven registers within 60 um). The leaf takes its eighth load,
+  the fan-out limit, and no other tree net changes. Chosen.
+* A gated leaf whose enable covers every load. The nearest gated leaf to group 0,
+  ``clknet_leaf_1__00578_`` (21 um, two loads), is a slot counter's gate, open only when that
+  slot is written. Widening its enable to every cycle in which a line leaves or running starts
+  would need a hold multiplexer on each of its two registers, three more spares, and a changed
+  enable path, and would still clock those registers more often.
+* A new leaf buffer from group 0's ``buf_2``, hung from the net above ``clknet_leaf_155_clk``.
+  Its arrival would differ from its siblings' by the difference between a ``buf_2`` and the
+  tree's leaf buffers, which can be tens of picoseconds, against 17 ps of skew margin (r21).
+
+The register's logic sits in group 14 with it. Its inputs come from ``line_partial_q`` (76 um),
+``line_done_q`` (760 um), the inverter of ``running_q`` (450 um) and the ``run_ok`` net, whose
+driver stands beside the register file 1,190 um away and which already runs to ``running_q``,
+390 um from the AOI (distances along the axes, between cell origins). Every one of these paths
+has several nanoseconds of slack. ``RESET_B`` takes
+``reset_tree_net_0_58`` of the ``clk`` reset tree (six loads, its buffer 15 um away), the net of
+``u_datapath.ctl_acc_write_q[9]``.
+
+The register goes into chain 3 between ``u_datapath.ctl_acc_write_q[10]`` and
+``u_datapath.ctl_acc_write_q[9]``, which are on the same leaf and within 36 um, so the two new scan
+hops have the same clock arrival at both ends, like the hop they replace. No hold padding is
+needed: the ECO stage's fast-corner hold slack on paths through the used spares is at least
+0.19 ns (r23), and the scan hops are judged again at sign-off. Chain 3 grows from 484 to 485
+flops, and the new order is in the ECO's netlist.
+
+Expected slack and costs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+   * - Setup on the new paths (slow)
+     - at least 4.7 ns; the worst is ``line_done_q`` through ``_24088_`` and group 1's inverter
+       and NAND into ``events_q[4]``
+   * - Hold on the new paths (fast)
+     - at least 0.19 ns, no padding
+   * - Power
+     - about 6 uW, estimated from run r16's figures: one clock pin at about 4.3 uW and its share
+       of the leaf buffer; the gates switch once a line and the ``irq`` multiplexer once a
+       snapshot
+   * - Clock tree
+     - one load added to ``clknet_leaf_167_clk`` (seven to eight, the fan-out limit) and
+       rerouted tree nets, judged by the clock-tree check at every corner and mode against r21's
+       margins of 17 and 23 ps
+   * - Spares
+     - groups 14, 1 and 16 are no longer complete. Group 1 still holds every kind, group 14 has no
+       multiplexer, AOI or buffer left and group 16 no multiplexer (the spare check reports the
+       groups and the reach after the ECO)
+
+What the ECO keeps
+~~~~~~~~~~~~~~~~~~
+
+* Equivalence. The layout's register is named ``spare_g14_sdfrbpq_0``, the reference's
+  ``u_sequencer.full_seen_q``, and sign-off's equivalence check pairs them by function. Scan is
+  compared in function mode only, as before.
+* Scan. The floorplan check and the scan flush count ``spare_g14_sdfrbpq_0`` as a chain flop and
+  the other 63 spare registers apart (``CHECK_SPARES_USED`` and ``SCAN_SPARES_USED``).
+* Crossings. ``full_seen_q`` reads only ``clk`` registers, and the ``irq`` multiplexer reads the
+  acknowledge after its synchronizer, so no new crossing is made.
+* Masks. ``metal/compare_masks.py`` compares the ECO's GDS with release 1.3's layer by layer and
+  fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs.
+
 Measured figures
 ----------------
 

@@ -1,0 +1,215 @@
+# Release 1.4: metal-only ECO of release 1.3 with the spare cells
+# Included by the Makefile after spares/spares.mk. The sources are the low-power build's with
+# metal/partial_irq.patch applied, in a copy under build/metal/src. Synthesis of that copy gives
+# the reference netlist; the layout is release 1.3's routed database with spares connected.
+
+MT_BUILD := $(BUILD)/metal
+MT_SRC := $(MT_BUILD)/src
+MT_PATCHES := $(LP_PATCHES) metal/partial_irq.patch
+MT_DESIGN_JSON := metal/design.json
+MT_LAYOUT := $(MT_BUILD)/$(TOP)
+MT_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
+MT_CORES ?= $(ROUTE_CORES)
+
+.PHONY: metal-src metal-synth metal-bench metal-model-check
+
+# Patched copy
+$(MT_SRC)/applied.inputs: $(MT_PATCHES) $(ECO_SOURCES) FORCE
+	$(call update_stamp,$(ECO_COPIED) $(MT_PATCHES))
+
+$(MT_SRC)/applied: $(MT_SRC)/applied.inputs
+	rm -rf $(addprefix $(MT_SRC)/,$(ECO_COPIED) tests)
+	@mkdir -p $(MT_SRC)
+	cp -r $(ECO_COPIED) $(MT_SRC)/
+	rm -rf $(MT_SRC)/model/__pycache__
+	ln -sfn $(CURDIR)/tests $(MT_SRC)/tests
+	for patch in $(MT_PATCHES); do patch -p1 -s -d $(MT_SRC) < $$patch || exit 1; done
+	touch $@
+
+metal-src: $(MT_SRC)/applied
+
+# The low-power build's recipes on the patched copy
+MT_MAKE = $(LP_MAKE) MT_NESTED=1 SP_NESTED=1 BUILD=$(MT_BUILD) DESIGN_JSON=$(MT_DESIGN_JSON) \
+	SIGNOFF_CONFIG=$(MT_SIGNOFF_CONFIG) LAYOUT_NETLIST=$(MT_BUILD)/synth/$(TOP).v
+
+metal-synth: metal-src
+	$(MT_MAKE) synth
+
+metal-bench: metal-src
+	signoff run $(MT_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(MT_BUILD)/signoff_bench
+
+metal-model-check: metal-src
+	cd $(MT_SRC) && python3 -m unittest discover -s model
+
+# ECO stage on release 1.3's routed database
+MT_DB := $(MT_LAYOUT)/metal.odb
+MT_FINAL_DB := $(MT_LAYOUT)/final.odb
+MT_FINAL_GDS := $(MT_LAYOUT)/final.gds
+MT_CONNECTIONS := metal/connections.txt
+
+.PHONY: metal-layout metal-gds
+
+$(MT_DB).inputs: $(SP_FINAL_DB) $(MT_CONNECTIONS) metal/eco.tcl $(LP_SETTINGS) $(ROUTE_SETTINGS) FORCE
+	$(call update_stamp,$(PNR) $(LAYOUT_SDC) $(addprefix $(SP_LAYOUT)/final.,$(addsuffix .spef,slow fast)))
+
+$(MT_DB): $(MT_DB).inputs
+	@mkdir -p $(MT_LAYOUT)/logs
+	@echo "layout metal ECO"
+	METAL_RELEASE=$(SP_LAYOUT)/final METAL_CONNECTIONS=$(MT_CONNECTIONS) METAL_OUT=$(basename $@) \
+	  FLOW_SDC=$(LAYOUT_SDC) FLOW_SETTINGS_EXTRA=$(LP_SETTINGS) FLOW_THREADS=$(LAYOUT_THREADS) \
+	  taskset -c $(MT_CORES) $(PNR) metal/eco.tcl > $(MT_LAYOUT)/logs/metal.log 2>&1 \
+	  || { tail -40 $(MT_LAYOUT)/logs/metal.log; exit 1; }
+	@grep -h '^\(metal\|antenna\|worst\)' $(MT_LAYOUT)/logs/metal.log
+
+# The nested make below reads this folder as its layout, whose final files come from here
+ifndef MT_NESTED
+$(MT_FINAL_DB): $(MT_DB)
+	for ext in odb def v $(addsuffix .spef,$(CORNERS)); do \
+	  cp $(basename $<).$$ext $(MT_LAYOUT)/final.$$ext || exit 1; done
+	cp $(LP_LAYOUT)/01_floorplan.rpt $(MT_LAYOUT)/
+
+$(MT_FINAL_GDS).inputs: $(MT_FINAL_DB) flow/finish.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(call update_stamp,$(GDS_ARGS))
+
+$(MT_FINAL_GDS): $(MT_FINAL_GDS).inputs
+	$(PYTHON_EXE) flow/finish.py --def $(MT_LAYOUT)/final.def --gds $@ --picture $(MT_LAYOUT)/layout.png \
+	  $(GDS_ARGS) > $(MT_LAYOUT)/logs/finish.log 2>&1 || { tail -20 $(MT_LAYOUT)/logs/finish.log; exit 1; }
+endif
+
+metal-layout: metal-synth spares-layout $(MT_FINAL_DB)
+
+metal-gds: metal-layout $(MT_FINAL_GDS)
+
+# The low-power build's recipes on this build's files. The final database and GDS are made here,
+# so the nested make takes them as they are. One spare register is on a chain after the ECO.
+MT_USED_FLOPS := spare_g14_sdfrbpq_0
+MT_LAYOUT_MAKE = $(MT_MAKE) LAYOUT_DIR=$(MT_LAYOUT) SIM_CHECK_DIR=$(MT_BUILD)/simchecks \
+	CHECK_SPARES="spare_g*" SCAN_SPARES="spare_g*" CHECK_SPARES_USED="$(MT_USED_FLOPS)" \
+	SCAN_SPARES_USED="$(MT_USED_FLOPS)" -o $(MT_FINAL_DB) -o $(MT_FINAL_GDS)
+
+.PHONY: metal-views metal-checks metal-port-buffers metal-power metal-compare-lef signoff-metal
+
+metal-views: metal-gds
+	$(MT_LAYOUT_MAKE) views
+
+ifndef MT_NESTED
+ifndef SP_NESTED
+ifndef LP_NESTED
+ifndef GRADE_NESTED
+ifndef ECO_NESTED
+views: metal-views
+endif
+endif
+endif
+endif
+endif
+
+# Own checks on the build's layout and netlists
+metal-checks: metal-gds
+	$(MT_LAYOUT_MAKE) layout-checks checks-route checks-views LAYOUT_CHECK_DEF=$(MT_LAYOUT)/final.def
+	$(MT_LAYOUT_MAKE) checks-sim RESET_X_NETLISTS=$(MT_LAYOUT)/final.v SCAN_NETLIST=$(MT_LAYOUT)/final.v
+
+# Every cell on a port's net within reach of the port's pin
+metal-port-buffers: metal-layout
+	CHECK_DEF=$(MT_LAYOUT)/final.def $(LAYOUT_CHECK) checks/port_buffers.tcl
+
+# The build keeps release 1.0's grid, so its feed points must be the release's
+metal-power: metal-layout
+	python3 flow/feed_points.py $(MT_LAYOUT)/final.def $(MT_BUILD)/power.toml
+	cmp $(MT_BUILD)/power.toml signoff/$(TOP).power.toml
+	@echo "PASS: the ECO build's feed points equal signoff/$(TOP).power.toml"
+
+# The build's LEF must be release 1.3's byte for byte: pins, shapes and antenna figures
+metal-compare-lef: metal-views spares-views
+	sha256sum $(SP_LAYOUT)/views/$(TOP).lef $(MT_LAYOUT)/views/$(TOP).lef
+	cmp $(SP_LAYOUT)/views/$(TOP).lef $(MT_LAYOUT)/views/$(TOP).lef
+	@echo "PASS: the ECO build's LEF equals release 1.3's"
+
+# Masks: the ECO's GDS against release 1.3's, layer by layer; only Metal1 to Metal5 and Via1 to
+# Via4 may differ
+MT_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MT_MASK_CASES := $(MT_BUILD)/mask_cases
+
+.PHONY: metal-masks metal-masks-bad metal-masks-broken-copy
+
+metal-masks: metal-gds spares-gds
+	$(PYTHON_EXE) metal/compare_masks.py $(SP_FINAL_GDS) $(MT_FINAL_GDS) --layer-properties $(MT_LAYER_PROPERTIES) \
+	  | tee $(MT_BUILD)/masks.txt
+
+# It must pass a change of routing alone, and fail on one Activ shape changed in a library cell
+# and on one placed cell moved (generated cases)
+metal-masks-bad:
+	@rm -rf $(MT_MASK_CASES) && $(PYTHON_EXE) tests/cases/masks/make_case.py $(MT_MASK_CASES)
+	@$(PYTHON_EXE) metal/compare_masks.py $(MT_MASK_CASES)/base.gds $(MT_MASK_CASES)/metal.gds \
+	  --layer-properties $(MT_LAYER_PROPERTIES) > $(MT_MASK_CASES)/metal.txt \
+	  || { cat $(MT_MASK_CASES)/metal.txt; echo "mask comparison fails a routing change"; exit 1; }
+	@for case in base_changed placed_changed; do \
+	  if $(PYTHON_EXE) metal/compare_masks.py $(MT_MASK_CASES)/base.gds $(MT_MASK_CASES)/$$case.gds \
+	      --layer-properties $(MT_LAYER_PROPERTIES) > $(MT_MASK_CASES)/$$case.txt; then \
+	    cat $(MT_MASK_CASES)/$$case.txt; echo "mask comparison passes its broken case $$case"; exit 1; fi; \
+	  grep -q '^FAIL differs    1 Activ' $(MT_MASK_CASES)/$$case.txt \
+	    || { cat $(MT_MASK_CASES)/$$case.txt; echo "mask comparison fails $$case without naming Activ"; exit 1; }; \
+	  echo "$$case: $$(grep -m1 '^FAIL differs' $(MT_MASK_CASES)/$$case.txt)"; done
+	@echo "the mask comparison passed the routing change and failed both broken cases"
+
+# Once on the real layout: a copy of the ECO's GDS with one Activ shape added must fail
+metal-masks-broken-copy: metal-gds spares-gds
+	$(PYTHON_EXE) tests/cases/masks/break_gds.py $(MT_FINAL_GDS) $(MT_BUILD)/broken.gds
+	@if $(PYTHON_EXE) metal/compare_masks.py $(SP_FINAL_GDS) $(MT_BUILD)/broken.gds \
+	    --layer-properties $(MT_LAYER_PROPERTIES) > $(MT_BUILD)/masks_broken.txt; then \
+	  cat $(MT_BUILD)/masks_broken.txt; echo "mask comparison passes a changed Activ shape"; exit 1; fi
+	@grep '^FAIL' $(MT_BUILD)/masks_broken.txt
+	rm -f $(MT_BUILD)/broken.gds
+
+# Sign-off of the build, after release 1.3's layout, which its frozen table reads
+signoff-metal: metal-gds metal-spares-check metal-spares-check-bad metal-checks metal-port-buffers metal-power \
+		metal-compare-lef metal-masks metal-masks-bad metal-masks-broken-copy metal-model-check spares-gds
+	signoff run $(MT_SIGNOFF_CONFIG) --out $(MT_BUILD)/signoff
+
+# Spares after the ECO: the listed spares on their listed nets, every other spare as inserted,
+# and the groups and reach left for the next ECO
+MT_SPARE_CASES := tests/cases/metal_spares
+MT_SPARE_BROKEN := $(MT_BUILD)/spare_cases
+MT_SPARE_MISSES := unlisted_spare:'^FAIL spare_g01_inv_0: connected but not on the ECO' \
+	unlisted_pin:'^FAIL spare_g16_mux2_0 pin S: on _00038_, not on the ECO' \
+	stray_spare:'^FAIL spare_g14_xor2_0: connected but not on the ECO' \
+	wrong_net:'^FAIL spare_g14_buf_0 pin A: on eco_full_seen, listed onto eco_full_line' \
+	design_pin:'^FAIL _24550_ pin B1: on eco_partial_event_n in the DEF, listed onto eco_partial_line' \
+	wrong_tie:'^FAIL spare_g16_mux2_0 pin A1: listed from spare_g16_lo0, but the plan ties it to spare_g16_lo2'
+
+.PHONY: metal-spares-check metal-spares-check-bad metal-spares-case metal-image
+
+metal-spares-check: metal-gds
+	python3 spares/check.py --def $(MT_LAYOUT)/final.def --netlist $(MT_LAYOUT)/final.v \
+	  --plan $(SP_PLAN_JSON) --placed $(SP_LAYOUT)/placed.txt --lef $(UNIT_IMAGE_LEFS) \
+	  --floorplan-report $(MT_LAYOUT)/01_floorplan.rpt --used $(MT_CONNECTIONS)
+
+# It must pass the committed case and fail each broken copy for the reason it was broken for
+metal-spares-check-bad:
+	@output=$$(python3 spares/check.py --def $(MT_SPARE_CASES)/good.def --netlist $(MT_SPARE_CASES)/good.v \
+	  --plan $(MT_SPARE_CASES)/plan.json --placed $(MT_SPARE_CASES)/placed.txt --lef $(UNIT_IMAGE_LEFS) \
+	  --used $(MT_SPARE_CASES)/connections.txt 2>&1); status=$$?; \
+	  echo "$$output" | tail -1; test $$status -eq 0 || { echo "$$output" | grep '^FAIL'; \
+	    echo "spare check fails the ECO's sound case"; exit 1; }
+	@rm -rf $(MT_SPARE_BROKEN) && python3 $(MT_SPARE_CASES)/break.py $(MT_SPARE_CASES) $(MT_SPARE_BROKEN)
+	@for case in $(MT_SPARE_MISSES); do name=$${case%%:*}; miss=$${case#*:}; \
+	  output=$$(python3 spares/check.py --def $(MT_SPARE_BROKEN)/$$name.def --netlist $(MT_SPARE_BROKEN)/$$name.v \
+	    --plan $(MT_SPARE_CASES)/plan.json --placed $(MT_SPARE_CASES)/placed.txt --lef $(UNIT_IMAGE_LEFS) \
+	    --used $(MT_SPARE_BROKEN)/$$name.txt 2>&1); status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "spare check passes the ECO's broken case $$name"; exit 1; fi; \
+	  grep -q -- "$$miss" <<< "$$output" || { echo "$$output" | grep '^FAIL'; \
+	    echo "spare check fails $$name without $$miss"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 -- "$$miss" <<< "$$output")"; done
+	@echo "the spare check passed the ECO's case and failed every broken copy"
+
+# The committed case, trimmed from the ECO build's files with the cells and nets of the list
+metal-spares-case: metal-layout
+	python3 tests/cases/spares/make_case.py --def $(MT_LAYOUT)/final.def --netlist $(MT_LAYOUT)/final.v \
+	  --plan $(SP_PLAN_JSON) --placed $(SP_LAYOUT)/placed.txt --used $(MT_CONNECTIONS) --out $(MT_SPARE_CASES)
+
+# Picture of the three groups the ECO uses, with the spares used and the new nets marked
+metal-image: doc/images/metal_eco.png
+
+doc/images/metal_eco.png: $(MT_FINAL_GDS) metal/image.py flow/unit_image.py
+	$(PYTHON_EXE) metal/image.py --def $(MT_LAYOUT)/final.def --lef $(UNIT_IMAGE_LEFS) --plan $(SP_PLAN_JSON) \
+	  --used $(MT_CONNECTIONS) --output $@
