@@ -83,7 +83,8 @@ CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-si
 	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad \
 	lp-model-check lp-bench lp-equiv-patches prove-window-file-bad \
 	spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case past-sampling-case-bad \
-	eco-compare-views-missing
+	eco-compare-views-missing metal-model-check metal-bench metal-mutants metal-bench-release13 metal-drain \
+	metal-spares-check-bad metal-masks-bad
 
 model-check:
 	python3 -m unittest discover -s model

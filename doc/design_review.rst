@@ -527,3 +527,122 @@ from random starts, the slices, hold, IR and power, and the plan's figures. It f
        table holds them against release 1.2. The Metal5 stripes are judged by the feed-point
        comparison.
      - Sign-off ``frozen`` on release 1.3 (r21) and make spares-power.
+
+A review of the metal-only ECO of release 1.4 by a reviewer who had no part in its plan, given
+the statement of work, the specification and the release records, worked through a partial line
+at and after a stop and a restart during the drain, a full line in a snapshot cycle, BIST entry
+and ``rst_n`` during warm-up, a ``SNAPSHOT`` write that ends in ERROR, resets and new events during
+the snapshot handshake, the new register's clock, reset and scan hookup and hold on its scan hops,
+the leaf's fan-out and the skew margin, the polarity of every tapped net, and equivalence. It
+found the cases R53 to R59 and no fault in the netlist edit itself (polarity, logic and chain
+order checked). R60 to R62 were found while building. The ECO's runs are r23 and r24.
+
+.. list-table:: Findings on the metal-only ECO
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R53
+     - The patch first changed the RTL alone. The bench's model still set ``EVENTS.PARTIAL`` with
+       every partial line, so every bench run of the release 1.4 RTL failed (``BENCH FAIL
+       workload: EVENTS = 08, expected 18``), and coverage, mutants, power and IR could not run.
+     - serious
+     - The patch carries the model (``EVENTS`` with the first-full-line rule) and the bench (the
+       same rule in its scoreboard, an ``irq`` monitor around every ``SNAPSHOT`` write, and
+       directed cases in ``ahb_regs``).
+     - make metal-bench (sign-off bench on the patched RTL), make metal-model-check,
+       make metal-mutants, make metal-bench-release13 (the bench fails on release 1.3's RTL for
+       both changes), sign-off r24.
+   * - R54
+     - The first layout was signed off only in part, and its ``irq`` multiplexer took ``_00038_``
+       as the acknowledge. That net is the complement, because the synchronizer resets to 1 on a
+       register that resets to 0, so ``irq`` was held low outside snapshots (sign-off ``equiv``
+       and ``rtl``: ``u_ahb_regs.irq_q`` differs; gate-level ``framing_errors``: ``irq = 0 with
+       EVENTS 17 and IRQ_ENABLE 02``).
+     - serious
+     - The old next state goes to the multiplexer's ``A1``, which ``_00038_`` high selects, and
+       ``A0`` stays tied low. Every tapped net was checked for a complement register.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` (r23 second layout, r24).
+   * - R55
+     - The interface specification still said that ``PARTIAL`` is set with ``CNT_PARTIAL`` and
+       that ``irq`` follows ``EVENTS & IRQ_ENABLE``. Under release 1.4 an event in the snapshot
+       cycle shows in ``EVENTS`` for up to about six ``hclk`` cycles before ``irq`` rises again
+       (by cycle 5 after the write completes against cycle 4 after the event in release 1.3), and
+       every partial line before a run's first full line, not only the seven warm-up lines,
+       leaves ``PARTIAL`` clear.
+     - moderate
+     - The interface specification states both rules, the bound and what releases 1.3 and
+       earlier do (sections Registers and Snapshot against events).
+     - The bench's ``irq`` checks in ``ahb_regs`` and ``framing_errors`` (bound after an event and
+       after a snapshot).
+   * - R56
+     - A restart while the old run's last line still drains counts that line for the new run. At
+       120 MHz with ``hclk`` at 50 MHz a stop at once followed by a start takes at least 15
+       ``clk`` cycles and the drain at most 14, so it cannot happen, but at ``clk`` = 60 MHz a full
+       line of the old run left two cycles after the start, set ``full_seen_q``, and the first
+       warm-up line then set ``PARTIAL``.
+     - minor
+     - The interface specification states the margin and asks software that runs ``clk`` slower
+       to leave the block stopped for 16 ``clk`` cycles. Clearing the register only once the
+       datapath is empty would need a wide OR of the pipeline's valid bits, more than a spare
+       group holds.
+     - make metal-drain: a directed testbench sweeps the stop over 8 ``hclk`` phases and 12
+       offsets, finds no old-run line at or after the restart at 120 MHz (gap at least 15, drain
+       at most 14) and finds the fault at 60 MHz. The sign-off bench's clocks keep the margin.
+       Open at slower clocks.
+   * - R57
+     - The integration notes gave 478 and 479 flops for the ``clk`` chains, those of release
+       1.0, while release 1.3's netlist traces to 483 and 484, and release 1.4 puts the new
+       register into chain 3 (485). Test patterns follow these lengths.
+     - moderate
+     - The integration notes give the chain lengths of every build from the trace of its netlist,
+       and the order change of chain 3.
+     - The scan tracer and the scan flush on the ECO's netlist (make metal-checks).
+   * - R58
+     - The ECO stage reported only function-mode paths through the spares' outputs, so the hop
+       from ``ctl_acc_write_q[10]`` into the new register's ``SCD`` never appeared, and the plan's
+       hold figure named a run that had no record yet.
+     - minor
+     - A check of its own times the register's ``D``, ``SCD`` and ``Q`` in both modes at every
+       corner (0.19 ns of hold at the fast corner in shift mode on both hops), and is seen to fail
+       with a 1 ns hold margin.
+     - make metal-scan-hops and metal-scan-hops-bad, r24.
+   * - R59
+     - Figures of the plan did not follow: the ``run_ok`` driver stands 1,190 um from the AOI, not
+       about 400 um; the worst new path runs through ``_24088_`` and group 1 alone; the power was
+       an estimate; the insertion margin is now 22 ps (2.978 ns), not 23; the inverter
+       ``_01116_`` and the leaf are both at the fan-out limit of 8.
+     - minor
+     - The specification gives the measured figures and the run that made them.
+     - Sign-off r24 (power, electrical fan-out) and the clock-tree check (make metal-checks).
+   * - R60
+     - Release 1.3's spare check listed ``net445`` as the nearest reset net with room for group 14.
+       It is a buffered tie-high net that holds the reset pins of registers without a reset; a
+       register hung on it would never reset. Counted right, 7 of the 32 groups (10, 15, 17, 22,
+       23, 26, 27) have no reset net with room within 250 um, against the record of release 1.3,
+       which said every group had one within 103 um.
+     - moderate
+     - The ECO took ``reset_tree_net_0_58``, traced to the reset synchronizer's multiplexer. The
+       spare check after an ECO (``--used``) traces reset nets past buffers and inverters and
+       leaves out those that end at a tie cell; release 1.3's own listing is kept as released.
+       A register that needs no reset can take its group's tie-high cell.
+     - make metal-spares-check (the room listing after the ECO). Listed as open for release 1.3.
+   * - R61
+     - After the ECO, groups 14 and 16 hold no multiplexer, and group 14 no AOI or buffer, so 93
+       registers lie beyond 250 um of a group that still has one spare of every kind (the worst
+       358 um).
+     - minor
+     - Reported by the spare check after the ECO and in the integration notes. A later ECO near
+       group 14 or 16 can use the next group's cells over a longer wire.
+     - make metal-spares-check.
+   * - R62
+     - The view comparison of release 1.1 piped its result into ``tee`` under make's plain shell,
+       so a comparison that failed ended with status 0; the same pattern hid the spare check's
+       sound case at the release 1.3 commit.
+     - moderate
+     - Every recipe runs in bash with ``pipefail``.
+     - make eco-compare-views-missing (the recipe on a folder without views must fail), in CI.

@@ -187,16 +187,44 @@ Each instance has eight chains: ``scan_in[i]`` feeds chain i and ``scan_out[i]``
 
    * - Chains
      - Clock
-     - Flops
-   * - 0 to 5
+     - Flops in releases 1.0 and 1.1
+     - Flops in releases 1.2 and 1.3
+     - Flops in release 1.4
+   * - 0
+     - ``clk``
+     - 478
+     - 483
+     - 483
+   * - 1, 2
      - ``clk``
      - 478 each
+     - 484 each
+     - 484 each
+   * - 3
+     - ``clk``
+     - 478
+     - 484
+     - 485
+   * - 4, 5
+     - ``clk``
+     - 478 each
+     - 484 each
+     - 484 each
    * - 6
      - ``clk``
      - 479
+     - 484
+     - 484
    * - 7
      - ``hclk``
      - 278
+     - 278
+     - 278
+
+The lengths are traced from each release's routed netlist (``checks/sim/scan_chains.py``, which
+the scan flush runs). The low-power build's clock gates changed the register count and the
+stitching by location changed the order, and release 1.4 adds one register to chain 3
+(section Release 1.4). Each release's routed netlist gives its exact order for pattern generation.
 
 Shift needs ``scan_en`` = 1 and ``scan_mode`` = 1, both resets inactive, and both clocks at 25 MHz
 or slower. Every flop of the block is clocked on the rising edge, and no chain has a lockup
@@ -783,3 +811,139 @@ clock (specification, section Spare cells). Such an ECO changes the masks of Met
 Via1 to Via4 only. The base layers, the contacts, TopVia1, TopMetal1 and above stay, and so do the
 pins, the LEF's pin shapes and the grid. A chip that takes release 1.3 should read its own
 views: its LEF is release 1.2's, but its Liberty and SDC carry the small changes above.
+
+Release 1.4: metal-only ECO
+---------------------------
+
+Release 1.4 is release 1.3 with two changes to the register file's behaviour, made in Metal1 to
+Metal5 and Via1 to Via4 with release 1.3's spares (interface specification, ``EVENTS.PARTIAL``
+and section Snapshot against events; specification, section Release 1.4). Its figures come from
+run r24. Wafers whose base layers were made for release 1.3 take release 1.4 with new masks for
+Metal1 to Metal5 and Via1 to Via4 only. ``make metal-masks`` compares the two GDS files layer by
+layer: those nine layers differ, and Activ, GatPoly, Cont, the implants, NWell, TopVia1 and
+TopMetal1 are the same.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The outline, pins, pin order, supply stripes and feed points are release 1.3's. Sign-off's
+``[frozen]`` table against release 1.3's routed DEF keeps ``base_layers`` (every cell and fill
+cell in its place), ports, pins, pin order and outline and the layers TopVia1 and TopMetal1, with
+0 cells added, removed, moved or resized. The views compare with release 1.3's as follows
+(``eco/compare_views.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3
+     - Release 1.4
+   * - LEF
+     - ``2648c828...``
+     - ``2648c828...``, the same byte for byte
+   * - Liberty, slow
+     - ``93c7c950...``
+     - ``dbfa7441...``
+   * - Liberty, fast
+     - ``c8a50ca8...``
+     - ``ef9680e2...``
+   * - GDS
+     - ``d4afc136...``
+     - ``1caeacc7...``
+   * - Netlist
+     - ``497ad124...``
+     - ``c529f2b7...``
+
+The rerouting moved 37 nets' wires, 7 of them in the ``clk`` tree. The Liberty models keep every
+arc, and the values move by a few picoseconds except at ``line_partial``. Its register's output
+net now also runs to group 14, so its clock-to-output grew by 177 ps at the slow corner and 61 ps
+at the fast one. The worst port slack of each group in function mode (``checks/port_slack.tcl``,
+r24, release 1.3's in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, fast
+   * - ``pix_*`` in
+     - +3.059 (+3.060) ns
+     - +0.182 (+0.182) ns
+   * - ``enc_*`` in
+     - +1.507 (+1.507) ns
+     - +0.177 (+0.177) ns
+   * - ``line_*`` out
+     - +2.410 (+2.595) ns, at ``line_partial``
+     - +0.120 (+0.120) ns
+   * - ``bist_*``
+     - +1.246 (+1.246) ns
+     - +0.178 (+0.178) ns
+   * - ``scan_in``, ``scan_out``
+     - +1.054 (+1.054) ns
+     - +0.187 (+0.187) ns
+   * - AHB and ``irq`` (``hclk``)
+     - +6.285 (+6.285) ns
+     - +0.121 (+0.120) ns
+
+Power at the sign-off workload is 61.581 mW (release 1.3: 61.572 mW), of which the new register
+draws about 4 uW. The IR drop with every strap plan of section Power is that of release 1.3
+within 0.01 mV (r24).
+
+Netlist changes
+~~~~~~~~~~~~~~~
+
+``metal/connections.txt`` lists the 29 pin moves, each with the net the pin left. Eight spares
+are used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs from
+   * - ``spare_g14_mux2_0``
+     - a line that leaves full
+     - ``line_done_q``, ``line_partial_q``
+   * - ``spare_g14_nor2_0``, ``spare_g14_a21oi_0``
+     - next state of the new register
+     - ``run_ok`` (``_01218_``), the inverse of ``running_q`` (``_01116_``)
+   * - ``spare_g14_sdfrbpq_0``
+     - the new register (``full_seen_q`` of the RTL)
+     - ``clknet_leaf_167_clk``, ``reset_tree_net_0_58``, ``scan_en`` (``net1081``)
+   * - ``spare_g14_buf_0``
+     - drives the register's output to group 1
+     -
+   * - ``spare_g01_inv_0``, ``spare_g01_nand2_1``
+     - a partial line after a full one
+     - ``_01235_`` (NAND of ``line_done_q`` and ``line_partial_q``)
+   * - ``spare_g16_mux2_0``
+     - ``irq``'s next state, held at 0 during the acknowledge
+     - ``_23533_``, ``_00038_`` (the acknowledge synchronizer, inverted)
+
+Three existing pins moved: ``_24550_/B1`` (``events_q[4]``'s next state) from ``_01235_`` to
+``eco_partial_event_n``, ``u_ahb_regs.irq_q/D`` from ``_23533_`` to ``eco_irq_next``, and
+``u_datapath.ctl_acc_write_q[9]/SCD`` from ``ctl_acc_write_q[10]`` to ``eco_full_seen``. The
+new nets are named ``eco_*``. The layout's register is named ``spare_g14_sdfrbpq_0``, and a
+chip-level equivalence check pairs it with ``u_sequencer.full_seen_q`` by function, as sign-off's
+does.
+
+Scan
+~~~~
+
+The new register stands in chain 3 between ``u_datapath.ctl_acc_write_q[10]`` and
+``u_datapath.ctl_acc_write_q[9]``, so chain 3 has 485 flops and every later position in it
+moves by one. The other chains are release 1.3's. Test patterns must be generated again from
+release 1.4's routed netlist. The ports and shift rules are unchanged, and the scan flush passes
+on the ECO's netlist.
+
+Spares left
+~~~~~~~~~~~
+
+Groups 1, 14 and 16 are no longer complete. Group 1 still holds one spare of every kind, group 14
+has no multiplexer, AOI or buffer left, and group 16 no multiplexer. The other 29 groups are as
+in release 1.3. With groups 14 and 16 left out, 93 registers lie beyond 250 um of a group that
+holds every kind (the worst 358 um), so a later ECO there uses a neighbouring group over a longer
+wire. Counted without the tie-high nets of registers that have no reset, seven groups (10, 15, 17,
+22, 23, 26 and 27) have no reset net with room within 250 um; a new register there that needs a
+reset needs a reset buffer of its own, and one that needs none takes its group's tie-high cell
+(``make metal-spares-check`` lists the room left at each group).

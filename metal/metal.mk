@@ -162,7 +162,7 @@ metal-masks-broken-copy: metal-gds spares-gds
 	rm -f $(MT_BUILD)/broken.gds
 
 # Sign-off of the build, after release 1.3's layout, which its frozen table reads
-signoff-metal: metal-gds metal-spares-check metal-spares-check-bad metal-checks metal-port-buffers metal-power \
+signoff-metal: metal-gds metal-spares-check metal-spares-check-bad metal-checks metal-eco-paths metal-eco-paths-bad metal-drain metal-port-buffers metal-power \
 		metal-compare-lef metal-masks metal-masks-bad metal-masks-broken-copy metal-model-check spares-gds
 	signoff run $(MT_SIGNOFF_CONFIG) --out $(MT_BUILD)/signoff
 
@@ -213,3 +213,78 @@ metal-image: doc/images/metal_eco.png
 doc/images/metal_eco.png: $(MT_FINAL_GDS) metal/image.py flow/unit_image.py
 	$(PYTHON_EXE) metal/image.py --def $(MT_LAYOUT)/final.def --lef $(UNIT_IMAGE_LEFS) --plan $(SP_PLAN_JSON) \
 	  --used $(MT_CONNECTIONS) --output $@
+
+# Slack at the ECO's pins in both modes at every corner: the new register's inputs (its scan hop
+# among them) and output, the used spares' outputs and the three design pins that moved
+MT_ECO_PINS := spare_g14_sdfrbpq_0/D spare_g14_sdfrbpq_0/SCD spare_g14_sdfrbpq_0/Q spare_g14_mux2_0/X \
+	spare_g14_nor2_0/Y spare_g14_a21oi_0/Y spare_g14_buf_0/X spare_g01_inv_0/Y spare_g01_nand2_1/Y \
+	spare_g16_mux2_0/X _24550_/B1 u_ahb_regs.irq_q$$_DFF_PN0_/D u_datapath.ctl_acc_write_q[9]$$_DFF_PP0_/SCD
+MT_PATHS_LOG := $(MT_LAYOUT)/logs/eco_paths.txt
+
+.PHONY: metal-eco-paths
+metal-eco-paths: metal-layout
+	@mkdir -p $(MT_LAYOUT)/logs && rm -f $(MT_PATHS_LOG) $(MT_LAYOUT)/logs/eco_paths.rpt
+	@for sdc in $(LAYOUT_SDC) $(SHIFT_SDC); do for corner in $(CORNERS); do \
+	  CHECK_DB=$(MT_FINAL_DB) CHECK_SPEF=$(MT_LAYOUT)/final.$$corner.spef CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
+	    CHECK_PINS='$(MT_ECO_PINS)' CHECK_REPORT=$(MT_LAYOUT)/logs/eco_paths.rpt \
+	    $(PNR) metal/eco_paths.tcl > $(MT_LAYOUT)/logs/eco_paths_$$corner.log 2>&1; status=$$?; \
+	  grep "^\(func \|shift \|PASS\|FAIL\)" $(MT_LAYOUT)/logs/eco_paths_$$corner.log | tee -a $(MT_PATHS_LOG); \
+	  test $$status -eq 0 || exit 1; done; done
+
+# It must fail where a hold margin of 1 ns is asked of the same paths
+.PHONY: metal-eco-paths-bad
+metal-eco-paths-bad: metal-layout
+	@rm -rf $(MT_BUILD)/eco_paths_bad && mkdir -p $(MT_BUILD)/eco_paths_bad
+	@cp $(dir $(SHIFT_SDC))*.sdc $(MT_BUILD)/eco_paths_bad/
+	@echo 'set_clock_uncertainty -hold 1.0 [all_clocks]' >> $(MT_BUILD)/eco_paths_bad/$(notdir $(SHIFT_SDC))
+	@if CHECK_DB=$(MT_FINAL_DB) CHECK_SPEF=$(MT_LAYOUT)/final.fast.spef CHECK_SDC=$(MT_BUILD)/eco_paths_bad/shift.sdc \
+	    CHECK_CORNER=fast CHECK_PINS='$(MT_ECO_PINS)' CHECK_REPORT=$(MT_BUILD)/eco_paths_bad/paths.rpt \
+	    $(PNR) metal/eco_paths.tcl > $(MT_BUILD)/eco_paths_bad/log.txt 2>&1; then \
+	  echo "the ECO path check passes with a 1 ns hold margin"; exit 1; fi
+	@grep -m2 '^FAIL' $(MT_BUILD)/eco_paths_bad/log.txt
+
+# Drain against restart: a CTRL stop write and a start write back to back, swept over hclk phases
+# and stop times around a sweep's last word. At 120 MHz no line of the old run may leave in or
+# after the restart cycle. At 60 MHz the check must see an old-run full line after the restart
+# that lets a warm-up line set EVENTS.PARTIAL, the case that the specification warns of.
+MT_DRAIN := $(MT_BUILD)/drain
+MT_DRAIN_RUN = taskset -c $(MT_CORES) python3 metal/drain.py --design $(MT_DESIGN_JSON) \
+	--models $(SIM_SRAM_MODELS) $(SIM_RTL_MODELS) --work $(MT_DRAIN) --build "$(VERILATOR_BINARY)" \
+	--binary $(VERILATOR_RUN) --jobs 2
+
+.PHONY: metal-drain
+metal-drain: metal-src
+	@mkdir -p $(MT_DRAIN)
+	$(MT_DRAIN_RUN) --clk-ns 8.333 | tee $(MT_DRAIN)/clk_120mhz.txt
+	$(MT_DRAIN_RUN) --clk-ns 16.667 --expect-fault | tee $(MT_DRAIN)/clk_60mhz.txt
+
+# Mutants of the changed lines, against the sign-off runs and two runs with a late events
+# synchronizer (metal/late_events_sync.sv, bound into the bench outside sign-off)
+MT_MUTANTS = python3 metal/mutants.py --late-sync metal/late_events_sync.sv --jobs $(THREADS)
+
+.PHONY: metal-mutants metal-bench-release13
+metal-mutants: metal-src
+	$(MT_MUTANTS) --rtl $(MT_SRC)/rtl --tb $(MT_SRC)/tb --work $(MT_BUILD)/mutants | tee $(MT_BUILD)/mutants.txt
+
+# The release 1.4 bench must fail on release 1.3's RTL for both changes: EVENTS.PARTIAL on release
+# 1.3's RTL, and irq on release 1.4's sequencer with release 1.3's register file, which shows only
+# with the late synchronizer
+MT_IRQ13_RTL := $(MT_BUILD)/release13_irq_rtl
+
+metal-bench-release13: metal-src lp-src
+	@rm -rf $(MT_IRQ13_RTL) && mkdir -p $(MT_IRQ13_RTL)
+	@cp $(MT_SRC)/rtl/*.sv $(MT_IRQ13_RTL)/ && cp $(LP_SRC)/rtl/ahb_regs.sv $(MT_IRQ13_RTL)/
+	@if $(MT_MUTANTS) --baseline --rtl $(LP_SRC)/rtl --tb $(MT_SRC)/tb --work $(MT_BUILD)/release13 \
+	    > $(MT_BUILD)/release13.txt 2>&1; then cat $(MT_BUILD)/release13.txt; \
+	  echo "the release 1.4 bench passes on release 1.3's RTL"; exit 1; fi
+	@grep -q 'EVENTS.PARTIAL set by the partial lines after a start' $(MT_BUILD)/release13.txt \
+	  || { cat $(MT_BUILD)/release13.txt; echo "release 1.3's RTL fails, but not on EVENTS.PARTIAL"; exit 1; }
+	@echo "release 1.3's RTL: $$(grep -c 'FAIL' $(MT_BUILD)/release13.txt) of 14 runs fail, for example"
+	@grep -m1 'EVENTS.PARTIAL set by the partial lines after a start' $(MT_BUILD)/release13.txt
+	@if $(MT_MUTANTS) --baseline --rtl $(MT_IRQ13_RTL) --tb $(MT_SRC)/tb --work $(MT_BUILD)/release13_irq \
+	    > $(MT_BUILD)/release13_irq.txt 2>&1; then cat $(MT_BUILD)/release13_irq.txt; \
+	  echo "the release 1.4 bench passes with release 1.3's register file"; exit 1; fi
+	@grep -q 'irq = 1 in cycle 0 from the last data-phase cycle of a SNAPSHOT write' $(MT_BUILD)/release13_irq.txt \
+	  || { cat $(MT_BUILD)/release13_irq.txt; echo "release 1.3's register file fails, but not on irq"; exit 1; }
+	@echo "release 1.3's register file: $$(grep -c 'FAIL' $(MT_BUILD)/release13_irq.txt) of 14 runs fail, for example"
+	@grep -m1 'irq = 1 in cycle 0' $(MT_BUILD)/release13_irq.txt
