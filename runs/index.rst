@@ -239,3 +239,23 @@ one. Area is standard-cell area without macros.
      - 0
      - 35,449
      - 549,934
+   * - `r23 <r23_metal_trials.rst>`_
+     - 8412263
+     - release 1.4 ECO trials: the first layout failed equivalence on ``irq_q``, the second passed all but the record
+     - +0.495
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 35,449
+     - 549,934
+   * - `r24 <r24_metal_signoff.rst>`_
+     - 8412263
+     - release 1.4 metal-only ECO, sign-off passed
+     - +0.495
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 35,449
+     - 549,934

@@ -64,6 +64,22 @@ tdi_corrector_lp,setup_slack_ns,0.49558
 tdi_corrector_lp,synth_cells,26728
 tdi_corrector_lp,timed_endpoints,19098
 tdi_corrector_lp,wire_length_um,3.34454e+06
+tdi_corrector_metal,bench_lanes,4
+tdi_corrector_metal,bench_line_cycles,1040
+tdi_corrector_metal,cell_area_um2,549934
+tdi_corrector_metal,core_area_um2,2.59226e+06
+tdi_corrector_metal,die_area_um2,2.84502e+06
+tdi_corrector_metal,excepted_endpoints,896
+tdi_corrector_metal,exceptions,12
+tdi_corrector_metal,hold_slack_ns,0.130979
+tdi_corrector_metal,line_cycles_at_four_lanes,1040
+tdi_corrector_metal,max_delays_ns,8.333
+tdi_corrector_metal,period_ns,8.333
+tdi_corrector_metal,power_mw,61.581
+tdi_corrector_metal,setup_slack_ns,0.49477
+tdi_corrector_metal,synth_cells,26766
+tdi_corrector_metal,timed_endpoints,19103
+tdi_corrector_metal,wire_length_um,3.35501e+06
 tdi_corrector_spares,bench_lanes,4
 tdi_corrector_spares,bench_line_cycles,1040
 tdi_corrector_spares,cell_area_um2,549934
