@@ -1731,7 +1731,8 @@ The register goes into chain 3 between ``u_datapath.ctl_acc_write_q[10]`` and
 ``u_datapath.ctl_acc_write_q[9]``, which are on the same leaf and within 36 um, so the two new scan
 hops have the same clock arrival at both ends, like the hop they replace. No hold padding is
 needed: the ECO stage's fast-corner hold slack on paths through the used spares is at least
-0.19 ns (r23), and the scan hops are judged again at sign-off. Chain 3 grows from 484 to 485
+0.19 ns (measured by the ECO stage in r23; +0.188 ns in shift mode at the fast
+corner in r24), and sign-off's slack check judges the scan hops too. Chain 3 grows from 484 to 485
 flops, and the new order is in the ECO's netlist.
 
 Expected slack and costs
@@ -1831,3 +1832,8 @@ without moving any of its cells. It draws 61.57 mW at the workload, with +0.495 
 (slow), +0.131 ns of hold slack (fast) and a ``clk`` skew of 0.233 ns and insertion of 2.98 ns at
 the slow corner. Its starting utilization is 54.39% for the design's own cells and 54.78% with the
 spares.
+
+Release 1.4 (r24) connects 8 of those spares in metal and changes no cell. It draws 61.58 mW at
+the workload, with +0.495 ns of setup slack (slow), +0.131 ns of hold slack (fast), at least
++4.78 ns of setup and +0.188 ns of hold on the paths through the ECO's cells, and a ``clk`` skew
+of 0.233 ns and insertion of 2.98 ns at the slow corner.

@@ -259,3 +259,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 35,449
      - 549,934
+   * - `r25 <r25_release.rst>`_
+     - 394e730
+     - release 1.4, metal-only ECO, two clean builds
+     - +0.495
+     - 0.000
+     - +0.403
+     - 0
+     - 0
+     - 35,449
+     - 549,934
