@@ -646,3 +646,130 @@ order checked). R60 to R62 were found while building. The ECO's runs are r23 and
      - moderate
      - Every recipe runs in bash with ``pipefail``.
      - make eco-compare-views-missing (the recipe on a folder without views must fail), in CI.
+
+A review of the compact derivative's plan (release 3.0) by a reviewer who had no part in it, given
+the statement of work, the specification and the release records, worked through congestion at
+the north pins and where the slices cross the lanes, the slices' fit in the band, the pocket beside
+the kernel table, pin density and port budgets on the 700 um edges, clock and reset spread in a
+flatter die, hold at the fast corner, IR with the new feed points, the power goal and the spare
+groups' clock and reset room. It found the cases R63 to R75, three of them serious, and no fault
+in fast-corner hold, the centre gap or the reset tree. R76 and R77 were found while building. The
+derivative's runs are r26 (floorplan trials) and r27.
+
+.. list-table:: Findings on the compact derivative
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R63
+     - The section took the low-power build's limits, whose floorplan rule is 4:1 at 54 +/- 0.5%.
+       The derivative starts at (459,473 + 951,104) / 2,116,385 = 66.65% at 4.82:1, so its own
+       floorplan check would fail.
+     - serious
+     - The derivative's check reads its own targets (``compact/targets.tcl``: the 700 um die, its
+       core, 4.819:1 and 62.2 +/- 0.5% with the final core margin). The specification states that
+       the statement of work's 4:1 rule holds for releases 1.0 to 1.4 and not for the chip's new
+       slot, and the pending list carries it.
+     - make compact-checks (floorplan targets on the routed layout) and make
+       compact-floorplan-check-bad (the same targets fail release 1.4's outline).
+   * - R64
+     - The band's routing capacity was not derived. It falls from about 900 to 558 horizontal
+       tracks a layer, and the long east-west buses (row and accumulator read data, the lanes'
+       window selects) nearly fill Metal3 and Metal5 at the centre. The first trial overflowed by
+       3,491 tracks, 2,890 of them horizontal, at x = 800 to 1,200 um.
+     - serious
+     - The core margin falls to 10.08 um, which gives the band 37.8 um (272.50 um), a partial
+       blockage keeps the west pocket's mouth at 40%, and the layers' share is set from the
+       detailed router's result. Every trial is judged at global route (r26).
+     - r26 (nine trials through global route) and the routed layout's global route in r27.
+   * - R65
+     - The plan's clock safeguard compared the tree builder's skew with a routed margin, so it
+       could never fire, and added about 64 sinks to a tree whose free leaves had no room. The first
+       trial also showed the tree at 2.98 to 3.08 ns of insertion, over the 3.0 ns target.
+     - serious
+     - Repeaters every 300 um (12 to 14 levels, 1.76 to 1.84 ns at the tree stage) and the skew
+       bound kept at 0.10 ns. The margins are judged on the routed layout at every corner and
+       mode, with the spare registers as sinks.
+     - make compact-checks (clock-tree check at every corner and mode) and sign-off ``clocks``
+       (r27).
+   * - R66
+     - The fallbacks were ordered wrongly: a higher density undoes the low-power build's cure,
+       three registers a row frees rows that are not the limit, and moving the kernel SRAM west
+       joins no pocket.
+     - moderate
+     - The core margin comes first. The kernel SRAM's move is to the east end, and the slice form
+       only where a lane's product registers crowd it.
+     - r26 (the margin was enough; no other fallback was needed).
+   * - R67
+     - Lanes 1 and 2 have no pocket beside them, and their band area falls by 38%.
+     - moderate
+     - Judged on the trials' congestion maps. The remaining overflow was at the west pocket's
+       mouth and under the row memories' inner corner, not over lanes 1 and 2.
+     - r26 (overflow by place in every trial).
+   * - R68
+     - The east pins were squeezed into the band by choice (233.5 um at a 0.84 um least pitch),
+       while the east edge is free of macros lower down.
+     - moderate
+     - With the smaller margin the east pins take the whole band, 212.10 to 483.42 um (1.29 um a
+       pin on average). The port cells stay within 50 um of their pins.
+     - make compact-port-buffers, sign-off ``frozen`` (pin order) and the port budgets in
+       sign-off ``timing`` (r27).
+   * - R69
+     - Spare registers fixed on ``clk`` cannot serve an ``hclk`` change.
+     - moderate
+     - The register file's group has one spare register on ``hclk``, ``hresetn`` and chain 7.
+     - make compact-spares-check.
+   * - R70
+     - The slice-row figures were wrong (the band holds 55 rows at the first margin, not 56) and
+       the 38 rows were not derived.
+     - minor
+     - Stated from the slice stage's own rule at the final margin: 65 rows, 38 used, 27 free.
+     - The slice stage's log (r26) and the slice check on the routed layout.
+   * - R71
+     - The power table's rows did not add up to its total, and the spare registers' pin power
+       was put under the clock network.
+     - minor
+     - Corrected: the spare registers' pins are under Registers.
+     - Power by class against r24 (r27).
+   * - R72
+     - The IR argument said the current per stripe falls with its length. It does not; the
+       stripes' resistance falls by about 18%.
+     - minor
+     - Corrected in the specification.
+     - IR with every strap plan (r27).
+   * - R73
+     - 26,773 cells was the count with the 7 macros; the standard cells are 26,766.
+     - minor
+     - Corrected.
+     - The synthesis report.
+   * - R74
+     - The encoder port registers were put in the west pocket, while their pins and the 20 um
+       kept for them lie in the band.
+     - minor
+     - Corrected: they stay by their pins on the band's west edge.
+     - The layout picture by unit (r27).
+   * - R75
+     - As written, the spares went in after the scan stitch, which follows global placement.
+     - minor
+     - The placement stage adds them before the stitch stage; the text says so.
+     - make compact-spares-check (every spare register on a chain).
+   * - R76
+     - The placement stage first marked every spare dont-touch, and the stitch could not connect
+       the spare registers' ``SCD`` (ODB-0370).
+     - moderate
+     - Spare registers are left free for the stitch and the reset tree; the other kinds stay
+       dont-touch. A repair could then resize a spare register, which the spare check would
+       report as a missing kind.
+     - make compact-spares-check (kinds per group on the routed layout).
+   * - R77
+     - Two gcell edges keep one track of global-route overflow whatever the placement: one on
+       Metal1 under the row memory ``u_row_mem_f1_p0``'s inner corner and one on Metal4 beside
+       the first accumulator's halo, where the line pins' wires climb.
+     - minor
+     - Detailed routing starts with them (the derivative's global route accepts 2 tracks) and ends
+       with no violation. Listed as open in the pending list.
+     - The route stage's logs (r26, r27) and sign-off ``drc``.

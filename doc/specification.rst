@@ -1774,6 +1774,214 @@ What the ECO keeps
 * Masks. ``metal/compare_masks.py`` compares the ECO's GDS with release 1.3's layer by layer and
   fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs.
 
+Compact derivative
+------------------
+
+Release 3.0 is release 1.4's function laid out again for the chip's next revision, where the gap
+between the tap receiver and the defect detector leaves the block 700.00 um of height. The width
+stays 3,373.44 um, the pitch at which the chip places its four instances, so the outline shrinks
+from 2,845,024 to 2,361,408 um2 (17%). The RTL is release 1.4's (release 1.0's sources with the
+counter patch, the three power patches and ``metal/partial_irq.patch``), synthesized, so the two
+changes of release 1.4 come from synthesis and not from spares. The constraints are the release's
+own files, read unchanged, and the limits are the low-power build's with the new outline. The
+base layers are new, the spare groups are placed with the design, and the pins keep their order on
+every edge and their x positions on the north and south edges.
+
+The derivative cannot meet the outline rule of the Floorplan section (4:1 at 54%). Its outline is
+the chip's, 4.82:1, and it starts at 62.17%. Its floorplan check holds its own targets instead
+(``compact/targets.tcl``: the die, the core, an aspect of 4.819 and a starting utilization of
+62.2 +/- 0.5%), and releases 1.0 to 1.4 keep theirs.
+
+Outline and bands
+~~~~~~~~~~~~~~~~~
+
+The macros keep their sizes, rows and orientations. The first trial kept release 1.4's core
+margin of 30.24 um, which leaves a middle band of only 234.70 um between the halos, and its
+global route overflowed by 3,491 tracks there (r26). No ring uses the margin, so the derivative's
+core margin is 10.08 um (about two rows) on every side, and the macro rows move out to the core's
+edges. The core is then 3,353.28 x 676.62 um (179 rows from y = 11.34 um), 2,268,896 um2, and the
+band is 272.50 um high, 72 rows, against 378.34 um in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Size (floorplan stage of the derivative)
+   * - Die and core
+     - 3,373.44 x 700.00 um; core 3,353.28 x 676.62 um at (10.08, 11.34)
+   * - Cells, flops counted as scan flops
+     - 459,473 um2 (26,766 cells and 7 macros, 3,666 registers), the netlist of release 1.4's
+       reference synthesis byte for byte
+   * - Starting utilization
+     - (459,473 + 951,104) / 2,268,896 = 62.17% (release 1.4: 54.39%)
+   * - Row memories, R0, pins south
+     - y = 495.18 um; x = 10.08, 814.56, 1,774.08 and 2,578.56 um
+   * - Accumulators and kernel SRAM, MX, pins north
+     - y = 11.34 um; x = 891.84 and 1,696.80 um, kernel 2,501.28 um (release 1.4's x)
+   * - Middle band
+     - y = 212.68 to 485.18 um, 3,353.28 x 272.50 = 913,770 um2
+   * - West pocket, south of the band
+     - x = 10.08 to 881.84 um, y = 11.34 to 212.68 um, 175,520 um2
+   * - Pocket over the kernel SRAM
+     - x = 2,491.28 to 3,295.76 um, y = 85.70 to 212.68 um, 102,150 um2
+   * - Strip east of the kernel SRAM
+     - x = 3,295.76 to 3,363.36 um, y = 11.34 to 212.68 um, 13,610 um2
+   * - Centre gap of the north row
+     - x = 1,609.04 to 1,764.08 um between the halos, y = 485.18 to 687.96 um, 31,440 um2
+   * - Rows left to cells
+     - about 1,236,500 um2, of which the scan netlist fills 37% and release 1.4's routed cells
+       (0.55 mm2 in r25) about 45%, against about 36% in release 1.4
+
+The data flow is release 1.4's, pressed into a lower band. Pixels enter at the north pins in the
+centre gap, where the writer sits, and go to the row memories' south-facing pins. The fetch,
+blend and interpolation stages of the four lanes fill the band under them, each lane 16 slice
+columns from west to east, and the accumulate rows sit at the band's foot, over the accumulators'
+north-facing pins. The line pins stay on the south edge west of the accumulators, so the west
+pocket takes the line output logic and part of lanes 0 and 1, the pocket over the kernel SRAM the
+kernel table's control, the sequencer and part of the register file, and the encoder port
+registers stay by their pins on the west edge of the band.
+
+The slices keep their columns and their order, fetch at the top of a column down to accumulate at
+its foot. The pitch is (3,353.28 - 20 - 250) / 64 = 48.18 um, with 20 um kept at the west end and
+250 um at the east end for the register file, the crossings and the BIST port. The slice groups
+need 38 rows (the fullest column of each group at two registers a row, of which the product
+registers take 22), and the slice band between the read-data rows (four rows under the row
+memories' halo, three over the accumulators') holds 65, so 27 rows are left between the groups.
+The read-data registers stay in their rows next to their macros' pins, so within 50 um as before.
+
+The west pocket's top corner next to the first accumulator is where its wires meet the band's,
+and the line pins' wires climb the pocket's east side there. A partial blockage over x = 740 to
+910 um, y = 150 to 320 um keeps the placer under 40% there (``pocket_mouth``). The partial
+blockage under the centre gap stays as in release 1.4. The placer reads the router's congestion
+map, and the global placement density and the routing layers' share are given with the trials in
+the run records (r26).
+
+Pins
+~~~~
+
+Every pin keeps its layer, shape and edge, and its order along the edge. ``compact/pins.py``
+writes the pin table from release 1.1's, which releases 1.1 to 1.4 share:
+
+* North (53 pins, ``clk``, ``rst_n`` and the pixel port): the same x positions, from 1,662.24 to
+  1,743.84 um on Metal2, in the centre gap, with the edge now at y = 700.00 um.
+* South (68 pins, the line port): unchanged, x = 817.44 to 881.76 um on Metal2.
+* West (18 pins, the encoder port): unchanged, y = 330.54 to 385.98 um on Metal3, inside the band.
+* East (211 pins, ``hclk``, ``hresetn``, AHB, ``irq``, BIST and scan): in release 1.4's order
+  from y = 212.10 to 483.42 um on Metal3, the whole band. The least pitch stays 0.84 um (two
+  tracks), and the gaps that release 1.4 left above it are scaled by 0.464 so that the column fits
+  the band. The east edge averages 1.29 um a pin against 1.80 um in release 1.4.
+
+A project check (``make compact-pins-check``) compares each north and south pin's x position with
+release 1.4's routed DEF and fails on a move that ``compact/pin_moves.txt`` does not give with a
+reason. Sign-off's frozen table keeps the ports and the pin order against release 1.4.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.4's: TopMetal1 stripes 4 um wide with one VDD and one VSS stripe every
+60 um, Metal5 stripes over each SRAM, Metal1 rails, and nothing on TopMetal2. The chip's TopMetal2
+strap pairs are redrawn for the 700 um height. With the release's pair pitch of 200 um, the main
+plan has three pairs centred at y = 150, 350 and 550 um, and the sparser plans that the chip may
+choose instead are two pairs (175 and 525 um), the two edges (50 and 650 um), the middle alone
+(350 um), and the south or north edge alone (50 or 650 um). ``flow/feed_points.py --outline
+compact`` writes each plan's feed points, and IR is judged with every plan. The current that a
+stripe carries is about the same as in release 1.4, and the stripes are 17% shorter, so the drop
+should stay near release 1.4's (0.08% with four pairs, 0.29% with one pair at one edge).
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree is built as in the low-power build, with clusters of at most eight sinks,
+``sg13g2_buf_2`` to ``sg13g2_buf_16``, a skew bound of 0.10 ns in the tree builder, and each SRAM
+clocked from its leaf buffer's input, one buffer delay early. Only the repeater distance differs.
+In the flatter core the builder made 24 to 26 levels with repeaters every 200 um, and the clock
+arrived at the registers 3.41 to 3.53 ns after the pin at the slow corner, over the 3.0 ns
+insertion target. With 300 um it made 12 to 14 levels and 1.76 to 1.84 ns at 86 ps of skew
+(r26). The targets stay 0.25 ns of skew, 3.0 ns of insertion and the SRAM clocks 0 to 0.3 ns
+early, judged on the routed layout at every corner and mode. Release 1.4 kept 17 ps of skew margin
+and 22 ps of insertion margin, and the derivative must keep more. The tree builder's figure is not
+that margin (routing adds 60 to 130 ps to it), so the bound is judged on the routed trials, where
+the check gives the margin. The ``hclk`` tree serves the register file at the east end. The reset
+tree is built by bisection from the bypass multiplexer as before, over a flatter spread of loads,
+and keeps its 0.3 ns bound on the insertion spread.
+
+The eight chains are stitched by location after placement as before, seven on ``clk`` and one on
+``hclk``, with no chain ending on a synchronizer's first stage. The spare registers are scan flops
+and join the chains (next section).
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares are release 1.3's kinds in groups of 16 with their tie cells, planned by
+``spares/plan.py`` with the same rules (a group beside the sequencer, the register file with its
+counters, the kernel table's control and each lane's control, then groups where registers are
+out of reach, every register within 250 um of a complete group, at least 1.5% of the synthesized
+cells). The placement stage (``compact/place.tcl``) runs the plan on its own placed cells, taking
+room from the rows' free sites, then adds the spares, legalizes them with the design's cells and
+writes the placed database. Scan stitching, the reset tree and the clock tree come in the stages
+after it, so they take the spares in.
+
+Release 1.4's ECO found that the trees left no room near some groups (design review, R45 and
+R60), so the derivative puts the two spare registers of every group on the trees from the start.
+Each spare register's ``CLK`` is on the free ``clk`` net and ``RESET_B`` on the synchronized reset
+before the trees are built, so the tree builder and the reset tree take them in as sinks, and
+``SCE`` is on ``scan_en``, so the stitch puts them on the chains and gives them ``SCD``. Only ``D``
+is tied. The register file's group puts one of its two on ``hclk`` and ``hresetn`` instead, so that
+an ECO in the ``hclk`` domain has a register too, on chain 7. An ECO register then needs only its
+``D``. A register that must load with a gated group takes a spare register and a spare
+multiplexer as a hold loop, or the spare clock gate, whose ``CLK`` is tied as in release 1.3 and
+must be moved to a leaf with room. The spare check reports, on the routed layout, each spare
+register's clock (free, from ``clk`` or ``hclk``), reset (not from a tie), scan enable and chain,
+and the room that the trees leave near each group, and fails a spare register that is not on them.
+
+The cost is the spare registers' clock power. With about 34 groups there are about 68 spare
+registers. A clock pin costs about 4.3 uW (run r16), so they draw about 0.29 mW at their pins and
+about 0.36 mW with their share of the leaf buffers, about 0.6% of the power goal.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Release 1.4 (r24)
+     - Expected
+   * - Clock network
+     - 9.785
+     - 9.2 to 9.8: a shorter tree (12 to 14 levels instead of 18 to 21) with about 70 more sinks
+   * - Registers
+     - 16.018
+     - 16.3: the spare registers' clock pins (+0.29)
+   * - Logic
+     - 12.488
+     - 12.2 to 12.5: shorter wires in y and the same gates
+   * - SRAM macros
+     - 23.290
+     - 23.290, the same macros and accesses
+   * - Total
+     - 61.581
+     - 61.0 to 61.9, against the goal of 63.0
+
+Expected worst paths
+~~~~~~~~~~~~~~~~~~~~
+
+The slices keep their order and nearly their pitch (48.18 against 47.55 um), so the paths that
+bind release 1.4 keep their horizontal length and lose about 100 um in y. We expect the same worst
+setup paths at about the same slack: a lane's tap multiply into ``product_q`` (+0.495 ns in r24),
+the row-memory reads into the fetch registers, and the accumulator loop through the accumulators'
+read and write data. The control broadcast from the sequencer to the lanes keeps its horizontal
+span. Hold at the fast corner (+0.131 ns in r24, the kernel table's request into the kernel SRAM's
+enable) may come down where wires shorten, and the repairs' hold margin covers it. A shorter clock
+tree takes less OCV, about 5% of 1.2 ns less insertion. The east edge's pins are 1.4 times denser,
+and the AHB and BIST port budgets (9 ns and 4 ns) are far from binding in release 1.4.
+
+If the band cannot hold the lanes, the floorplan changes and the outline does not. The core margin
+is the first change (above). Beyond it, the kernel SRAM can move to the east end of the south row,
+which joins the pocket over it to the strip beside it, and the slices can take three registers a
+row to shorten the columns where the product registers crowd a lane. Neither was needed (r26).
+
 Measured figures
 ----------------
 
