@@ -56,6 +56,7 @@ include lp/formal.mk
 include spares/spares.mk
 include lp/past_sampling.mk
 include metal/metal.mk
+include compact/compact.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \

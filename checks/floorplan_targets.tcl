@@ -39,6 +39,11 @@ set target_signal_top Metal5
 set target_supply_layer TopMetal1
 set chip_layer TopMetal2
 
+# A derivative in another outline gives its own targets in CHECK_TARGETS
+if {[setting CHECK_TARGETS ""] ne ""} {
+  source [setting CHECK_TARGETS ""]
+}
+
 # Settings
 if {$utilization != $target_utilization} { fail "settings: utilization $utilization" }
 if {$aspect != $target_aspect} { fail "settings: aspect $aspect" }

@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
 # that only the edited nets need new wires.
 remove_fillers
 global_route -start_incremental
+
+# A build may repair slew and capacitance here too, with a margin for sign-off's extraction
+if {[info exists eco_slew_margin]} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -19,8 +19,9 @@ LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) FLOW_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=
 LAYOUT_STAMP_SETTINGS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DIR)
 
 # $(call layout_stage,NUMBER_NAME,SCRIPT,INPUTS,EXTRA OUTPUTS)
+# A build may give a stage a script of its own in STAGE_SCRIPT_NUMBER_NAME.
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb.inputs: $(3) flow/$(2).tcl $(LAYOUT_SETTINGS) $(LAYOUT_KIT) FORCE
+$(LAYOUT_DIR)/$(1).odb.inputs: $(3) $(or $(STAGE_SCRIPT_$(1)),flow/$(2).tcl) $(LAYOUT_SETTINGS) $(LAYOUT_KIT) FORCE
 	$$(call update_stamp,$$(LAYOUT_STAMP_SETTINGS))
 
 $(LAYOUT_DIR)/$(1).odb $(4) &: $(LAYOUT_DIR)/$(1).odb.inputs
@@ -28,7 +29,7 @@ $(LAYOUT_DIR)/$(1).odb $(4) &: $(LAYOUT_DIR)/$(1).odb.inputs
 	@rm -f $(LAYOUT_DIR)/$(1).odb
 	@echo "layout $(1)"
 	@start=$$$$(date +%s%N); \
-	$(LAYOUT_ENV) taskset -c $(LAYOUT_CORES) $(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	$(LAYOUT_ENV) taskset -c $(LAYOUT_CORES) $(PNR) $(or $(STAGE_SCRIPT_$(1)),flow/$(2).tcl) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 		|| { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" >> $(LAYOUT_DIR)/logs/times.txt
 	@test -s $(LAYOUT_DIR)/$(1).odb

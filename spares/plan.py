@@ -117,7 +117,14 @@ def main():
     parser.add_argument("--step", type=float, default=10.0)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--free-space", action="store_true",
+                        help="take room from the rows' free sites, for a placed DEF without fill")
+    parser.add_argument("--clocked-registers", action="store_true",
+                        help="spare registers go on the clock, reset and scan nets; D alone is tied")
     args = parser.parse_args()
+    spare_inputs = dict(SPARE_INPUTS)
+    if args.clocked_registers:
+        spare_inputs["sg13g2_sdfrbpq_1"] = ["D"]
 
     sizes = read_lef_sizes(args.lef)
     synth_cells = count_cells(args.synth_netlist)
@@ -140,6 +147,23 @@ def main():
     for name, master, x, y, _ in cells:
         if FILL_MASTER.fullmatch(master):
             fill_by_row.setdefault(round(y, 3), []).append((x, x + sizes[master][0]))
+
+    # Without fill, the free sites of each row stand in for it
+    if args.free_space:
+        taken = {}
+        for name, master, x, y, _ in cells:
+            if master in sizes and sizes[master][1] <= row_height + 1e-6:
+                taken.setdefault(round(y, 3), []).append((x, x + sizes[master][0]))
+        for y, x0, length in rows:
+            edge = x0
+            for a, b in sorted(taken.get(round(y, 3), [])):
+                if b <= x0 or a >= x0 + length:
+                    continue
+                if a > edge + 1e-6:
+                    fill_by_row.setdefault(round(y, 3), []).append((edge, a))
+                edge = max(edge, b)
+            if x0 + length > edge + 1e-6:
+                fill_by_row.setdefault(round(y, 3), []).append((edge, x0 + length))
     runs = []
     for y, pieces in fill_by_row.items():
         pieces.sort()
@@ -155,7 +179,7 @@ def main():
     # A candidate centre needs room for its group within a small window: every flop in a run of
     # its own width, and the group's total width in runs nearby
     group_masters = [master for master, count in GROUP_KINDS for _ in range(count)]
-    tie_count = -(-sum(len(SPARE_INPUTS[m]) for m in group_masters) // TIE_FANOUT)
+    tie_count = -(-sum(len(spare_inputs[m]) for m in group_masters) // TIE_FANOUT)
     group_masters += [TIE_MASTER] * tie_count
     group_width = sum(sizes[m][0] for m in group_masters)
     widest = max(sizes[m][0] for m in group_masters)
@@ -251,7 +275,7 @@ def main():
                 spares.append({"name": f"{group['name']}_{kind}_{number}", "master": master})
         ties = [{"name": f"{group['name']}_tielo_{n}", "master": TIE_MASTER, "net": f"{group['name']}_lo{n}"}
                 for n in range(tie_count)]
-        loads = [(spare, pin) for spare in spares for pin in SPARE_INPUTS[spare["master"]]]
+        loads = [(spare, pin) for spare in spares for pin in spare_inputs[spare["master"]]]
         for number, (spare, pin) in enumerate(loads):
             spare.setdefault("ties", {})[pin] = ties[number // TIE_FANOUT]["net"]
         group["spares"] = spares
@@ -267,12 +291,15 @@ def main():
         "fanout_limit": TIE_FANOUT,
         "groups": groups,
     }
+    if args.clocked_registers:
+        plan["clocked_registers"] = True
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=1)
         out.write("\n")
 
     with open(args.tcl, "w") as out:
-        out.write("# Spare groups, written by spares/plan.py from release 1.2's routed DEF\n")
+        source = "a placed DEF" if args.free_space else "release 1.2's routed DEF"
+        out.write(f"# Spare groups, written by spares/plan.py from {source}\n")
         out.write("set spare_groups {\n")
         for group in groups:
             cells = [[t["name"], t["master"], {"L_LO": t["net"]}] for t in group["ties"]]
