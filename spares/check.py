@@ -8,6 +8,11 @@ their share of the synthesized cells. Prints FAIL lines and exits 1 on any miss.
 
 With --used, after a metal-only ECO, the spares that the ECO's list names may leave their ties
 for the listed nets, and the groups and reach that are left for the next ECO are reported.
+
+When the plan puts the spare registers on the trees (clocked_registers, or --clocked-registers),
+only their D is tied: CLK must come from clk with no clock gate, RESET_B from the reset tree,
+SCE from scan_en, and SCD and Q must lie on a scan chain. A group may then lack room on the
+trees nearby, which is noted, but a group whose spare registers are off the trees needs it.
 """
 
 import argparse
@@ -18,6 +23,9 @@ import sys
 REGISTER_MASTERS = re.compile(r"sg13g2_(sdfrbpq|dfrbp)")
 FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_\d+")
 TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
+TREE_PINS = ("CLK", "RESET_B", "SCE", "SCD", "Q")
+BUFFERS = re.compile(r"sg13g2_(buf|inv)_")
+DELAYS = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_")
 # The database's orientation names as the DEF writes them
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "MXR90": "FW", "MYR90": "FE", "R270": "E"}
 
@@ -178,18 +186,24 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--plan", required=True)
-    parser.add_argument("--placed", required=True, help="the spares as the insertion placed them")
+    parser.add_argument("--placed", help="the spares as the insertion placed them; needed unless the "
+                        "spare registers are clocked")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--floorplan-report", help="the floorplan stage's report, for the starting utilization")
     parser.add_argument("--anchor-distance", type=float, default=100.0,
                         help="largest distance from a control unit's registers to the centre of its group")
     parser.add_argument("--used", metavar="CONNECTIONS", help="the metal ECO's list of pin moves")
+    parser.add_argument("--clocked-registers", action="store_true",
+                        help="the spare registers are on the clock, reset and scan nets, as the plan may say")
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
+    clocked = args.clocked_registers or plan.get("clocked_registers", False)
+    if not args.placed and not clocked:
+        raise CheckError("no --placed: the insertion's list is needed unless the spare registers are clocked")
     sizes, directions = read_lef(args.lef)
     cells, connections, rows = read_def(args.def_file)
-    placed = read_placed(args.placed)
+    placed = read_placed(args.placed) if args.placed else None
     moves = read_moves(args.used) if args.used else {}
     failures = []
     notes = []
@@ -239,22 +253,32 @@ def main():
             master = cell["master"]
             have[master] = have.get(master, 0) + 1
             spare_area += sizes[master][0] * sizes[master][1]
-            if member["name"] not in placed:
+            if placed is None:
+                if master != member["master"]:
+                    failures.append(f"{member['name']}: {master}, planned as {member['master']}")
+                    group_ok = False
+                if cell["place"] is None:
+                    failures.append(f"{member['name']}: not placed")
+                    group_ok = False
+                    continue
+            elif member["name"] not in placed:
                 failures.append(f"{member['name']}: not in the insertion's list")
                 group_ok = False
                 continue
-            placed_master, placed_at, placed_orient = placed[member["name"]]
-            if master != placed_master:
-                failures.append(f"{member['name']}: {master}, inserted as {placed_master}")
-                group_ok = False
-            if cell["place"] is None or any(abs(a - b) > 1e-3 for a, b in zip(cell["place"], placed_at)) \
-                    or cell["orient"] != placed_orient:
-                failures.append(f"{member['name']}: at {cell['place']} {cell['orient']}, inserted at "
-                                f"{placed_at} {placed_orient}")
-                group_ok = False
-            if cell["status"] != "FIXED":
-                failures.append(f"{member['name']}: {cell['status']}, not FIXED")
-                group_ok = False
+            else:
+                placed_master, placed_at, placed_orient = placed[member["name"]]
+                if master != placed_master:
+                    failures.append(f"{member['name']}: {master}, inserted as {placed_master}")
+                    group_ok = False
+                if cell["place"] is None or any(abs(a - b) > 1e-3 for a, b in zip(cell["place"], placed_at)) \
+                        or cell["orient"] != placed_orient:
+                    failures.append(f"{member['name']}: at {cell['place']} {cell['orient']}, inserted at "
+                                    f"{placed_at} {placed_orient}")
+                    group_ok = False
+                if cell["status"] != "FIXED":
+                    failures.append(f"{member['name']}: {cell['status']}, not FIXED")
+                    group_ok = False
+            on_trees = clocked and member["name"] not in tie_names and REGISTER_MASTERS.match(member["master"])
 
             unlisted = []
             for pin, direction in directions[master].items():
@@ -266,6 +290,9 @@ def main():
                     if net != listed:
                         failures.append(f"{member['name']} pin {pin}: on {net or 'no net'}, listed onto {listed}")
                         group_ok = False
+                    continue
+                # Checked against the trees further down
+                if on_trees and pin in TREE_PINS:
                     continue
                 if direction == "INPUT":
                     drivers = [] if net is None else [
@@ -419,6 +446,133 @@ def main():
             return tied(net_of.get((inst, "A")), depth + 1)
         return False
 
+    # The port or cell behind a net, past buffers and inverters (and clock gates, for a clock)
+    def source(net, through, gates=False):
+        inversions = 0
+        gate = None
+        for _ in range(100):
+            if net not in driver_of:
+                ports = [pin for inst, pin in connections.get(net, []) if inst == "PIN"]
+                return ("port", ports[0]) if ports else (None, None), inversions, gate
+            inst, pin = driver_of[net]
+            master = cells[inst]["master"]
+            if gates and re.match(r"sg13g2_s?lgcp", master):
+                gate = gate or inst
+                net = net_of.get((inst, "CLK"))
+            elif through.match(master):
+                inversions += master.startswith("sg13g2_inv_")
+                net = net_of.get((inst, "A"))
+            else:
+                return ("cell", inst, pin), inversions, gate
+        return (None, None), inversions, gate
+
+    def describe(found):
+        if found[0] == "port":
+            return f"the port {found[1]}"
+        if found[0] is None:
+            return "nothing"
+        master = cells[found[1]]["master"]
+        if master in TIE_MASTERS:
+            return f"the tie cell {found[1]}"
+        return f"{found[1]} {found[2]} ({master})"
+
+    # The pins that a net reaches past buffers, inverters and delay cells, antenna diodes aside
+    def sinks(net, depth=0):
+        reached = []
+        for inst, pin in connections.get(net, []):
+            if inst == "PIN":
+                reached.append((inst, pin))
+            elif is_output(inst, pin) or inst in cells and cells[inst]["master"] == "sg13g2_antennanp":
+                continue
+            elif inst in cells and DELAYS.match(cells[inst]["master"]) and pin == "A" and depth < 100:
+                outputs = [other for other, way in directions[cells[inst]["master"]].items() if way == "OUTPUT"]
+                reached += sinks(net_of.get((inst, outputs[0])), depth + 1)
+            else:
+                reached.append((inst, pin))
+        return reached
+
+    def reset_source(net):
+        found, inversions, _ = source(net, DELAYS)
+        if found[0] is None:
+            return False, "not driven"
+        if found[0] == "port":
+            return False, f"from the port {found[1]}, not synchronized"
+        if cells[found[1]]["master"] in TIE_MASTERS:
+            return False, f"held by {describe(found)}, not on the reset tree"
+        if inversions % 2:
+            return False, f"inverted on the way from {describe(found)}"
+        return True, f"from {describe(found)}"
+
+    def tree_pins(name):
+        """Each tree pin of a spare register: whether it is sound, and what it is on."""
+        result = {}
+        found, inversions, gate = source(net_of.get((name, "CLK")), BUFFERS, gates=True)
+        if found == ("port", "clk") and gate:
+            result["CLK"] = False, f"on a gated leaf of clk (clock gate {gate})"
+        elif found == ("port", "clk"):
+            result["CLK"] = (False, "inverted on the way from clk") if inversions % 2 else (True, "from clk, free")
+        elif found[0] is None:
+            result["CLK"] = False, "not driven"
+        elif found[0] == "cell" and cells[found[1]]["master"] in TIE_MASTERS:
+            result["CLK"] = False, f"held by {describe(found)}, not on the clk tree"
+        else:
+            result["CLK"] = False, f"from {describe(found)}, not the clk port"
+
+        result["RESET_B"] = reset_source(net_of.get((name, "RESET_B")))
+
+        found, inversions, _ = source(net_of.get((name, "SCE")), DELAYS)
+        if found != ("port", "scan_en"):
+            result["SCE"] = False, f"from {describe(found)}, not scan_en"
+        else:
+            result["SCE"] = (False, "inverted on the way from scan_en") if inversions % 2 else (True, "from scan_en")
+
+        found, _, _ = source(net_of.get((name, "SCD")), DELAYS)
+        if found[0] == "port" and found[1].startswith("scan_in") or \
+                found[0] == "cell" and found[2] == "Q" and re.match(r"sg13g2_s?df", cells[found[1]]["master"]):
+            result["SCD"] = True, f"from {describe(found)}"
+        elif found[0] is None:
+            result["SCD"] = False, "not driven, so not on a chain"
+        else:
+            result["SCD"] = False, f"from {describe(found)}, not a register's Q or a scan input"
+
+        reached = sinks(net_of.get((name, "Q")))
+        strays = [(inst, pin) for inst, pin in reached
+                  if not (inst == "PIN" and pin.startswith("scan_out") or inst != "PIN" and pin == "SCD")]
+        if name in used:
+            result["Q"] = True, "used by the ECO"
+        elif not reached:
+            result["Q"] = False, "drives nothing, so not on a chain"
+        elif strays:
+            result["Q"] = False, f"drives {strays[0][0]} {strays[0][1]}, not a scan input"
+        else:
+            result["Q"] = True, "to " + ", ".join(f"{'the port' if inst == 'PIN' else inst} {pin}"
+                                                  for inst, pin in reached)
+        return result
+
+    # Spare registers on the trees
+    off_trees = set()
+    if clocked:
+        print("spare registers: CLK, RESET_B and SCE back to their sources, SCD and Q on a scan chain, D tied")
+        count = 0
+        for group in plan["groups"]:
+            for spare in group["spares"]:
+                if not REGISTER_MASTERS.match(spare["master"]) or spare["name"] not in cells:
+                    continue
+                count += 1
+                result = tree_pins(spare["name"])
+                for pin, (sound, text) in result.items():
+                    if not sound:
+                        failures.append(f"{spare['name']} pin {pin}: {text}")
+                if not (result["CLK"][0] and result["RESET_B"][0]):
+                    off_trees.add(group["name"])
+                print(f"  {spare['name']}: " + "; ".join(f"{pin} {text}" for pin, (_, text) in result.items())
+                      + f"; D on {net_of.get((spare['name'], 'D'), 'no net')}")
+        if count == 0:
+            failures.append("spare registers: none in the DEF")
+        if placed is None:
+            print("as inserted: not checked, because the spares are placed and legalized with the design's cells "
+                  "and no insertion list exists")
+
     limit = plan["fanout_limit"]
     leaves = []
     resets = []
@@ -431,6 +585,8 @@ def main():
             if root:
                 leaves.append((f"{root}, {'gated' if gated else 'free'}", net, len(loads), where))
         if any(pin == "RESET_B" and not inst.startswith("spare_g") for inst, pin in loads):
+            if clocked and not reset_source(net)[0]:
+                continue
             if not (args.used and tied(net)):
                 resets.append(("reset", net, len(loads), where))
 
@@ -452,10 +608,23 @@ def main():
         near = {kind for kind, (distance, _, _) in found.items() if distance <= plan["reach"]}
         # After an ECO the room left is reported for the next one, not judged
         misses = notes if args.used else failures
-        if not near & {"clk, free", "clk, gated", "hclk, free", "hclk, gated"}:
-            misses.append(f"group {group['name']}: no clock leaf with room within {plan['reach']:.0f} um")
-        if "reset" not in near:
-            misses.append(f"group {group['name']}: no reset net with room within {plan['reach']:.0f} um")
+        if clocked:
+            # An ECO register of the group needs a free clk leaf and a reset net nearby only when
+            # the group's own spare registers are off the trees
+            lacking = [what for kind, what in (("clk, free", "free clk leaf"), ("reset", "reset net"))
+                       if kind not in near]
+            if lacking and (args.used or group["name"] not in off_trees):
+                notes.append(f"group {group['name']}: no {' or '.join(lacking)} with room within "
+                             f"{plan['reach']:.0f} um, and its spare registers are "
+                             f"{'off' if group['name'] in off_trees else 'on'} the trees")
+            elif lacking:
+                failures.append(f"group {group['name']}: crowded, no {' or '.join(lacking)} with room within "
+                                f"{plan['reach']:.0f} um, and its spare registers are off the trees")
+        else:
+            if not near & {"clk, free", "clk, gated", "hclk, free", "hclk, gated"}:
+                misses.append(f"group {group['name']}: no clock leaf with room within {plan['reach']:.0f} um")
+            if "reset" not in near:
+                misses.append(f"group {group['name']}: no reset net with room within {plan['reach']:.0f} um")
         if "register file" in group.get("label", "") and "hclk, free" not in near:
             misses.append(f"group {group['name']}: no free hclk leaf with room within {plan['reach']:.0f} um")
 
@@ -491,6 +660,9 @@ def main():
         report_after_eco(plan, complete, used, cells, centre)
         for note in notes:
             print(f"after the ECO: {note}")
+    elif notes:
+        for note in notes:
+            print(f"note {note}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
