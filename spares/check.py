@@ -491,10 +491,13 @@ def main():
                 reached.append((inst, pin))
         return reached
 
-    def reset_source(net):
+    # An hclk register resets from hresetn, which the register file takes without a synchronizer
+    def reset_source(net, clock="clk"):
         found, inversions, _ = source(net, DELAYS)
         if found[0] is None:
             return False, "not driven"
+        if found == ("port", "hresetn") and clock == "hclk":
+            return (False, "inverted on the way from hresetn") if inversions % 2 else (True, "from hresetn")
         if found[0] == "port":
             return False, f"from the port {found[1]}, not synchronized"
         if cells[found[1]]["master"] in TIE_MASTERS:
@@ -507,18 +510,19 @@ def main():
         """Each tree pin of a spare register: whether it is sound, and what it is on."""
         result = {}
         found, inversions, gate = source(net_of.get((name, "CLK")), BUFFERS, gates=True)
-        if found == ("port", "clk") and gate:
-            result["CLK"] = False, f"on a gated leaf of clk (clock gate {gate})"
-        elif found == ("port", "clk"):
-            result["CLK"] = (False, "inverted on the way from clk") if inversions % 2 else (True, "from clk, free")
+        clock = found[1] if found in (("port", "clk"), ("port", "hclk")) else None
+        if clock and gate:
+            result["CLK"] = False, f"on a gated leaf of {clock} (clock gate {gate})"
+        elif clock:
+            result["CLK"] = (False, f"inverted on the way from {clock}") if inversions % 2 else (True, f"from {clock}, free")
         elif found[0] is None:
             result["CLK"] = False, "not driven"
         elif found[0] == "cell" and cells[found[1]]["master"] in TIE_MASTERS:
             result["CLK"] = False, f"held by {describe(found)}, not on the clk tree"
         else:
-            result["CLK"] = False, f"from {describe(found)}, not the clk port"
+            result["CLK"] = False, f"from {describe(found)}, not the clk or hclk port"
 
-        result["RESET_B"] = reset_source(net_of.get((name, "RESET_B")))
+        result["RESET_B"] = reset_source(net_of.get((name, "RESET_B")), clock or "clk")
 
         found, inversions, _ = source(net_of.get((name, "SCE")), DELAYS)
         if found != ("port", "scan_en"):
@@ -551,6 +555,7 @@ def main():
 
     # Spare registers on the trees
     off_trees = set()
+    hclk_groups = set()
     if clocked:
         print("spare registers: CLK, RESET_B and SCE back to their sources, SCD and Q on a scan chain, D tied")
         count = 0
@@ -565,6 +570,8 @@ def main():
                         failures.append(f"{spare['name']} pin {pin}: {text}")
                 if not (result["CLK"][0] and result["RESET_B"][0]):
                     off_trees.add(group["name"])
+                elif result["CLK"][1] == "from hclk, free":
+                    hclk_groups.add(group["name"])
                 print(f"  {spare['name']}: " + "; ".join(f"{pin} {text}" for pin, (_, text) in result.items())
                       + f"; D on {net_of.get((spare['name'], 'D'), 'no net')}")
         if count == 0:
@@ -625,7 +632,8 @@ def main():
                 misses.append(f"group {group['name']}: no clock leaf with room within {plan['reach']:.0f} um")
             if "reset" not in near:
                 misses.append(f"group {group['name']}: no reset net with room within {plan['reach']:.0f} um")
-        if "register file" in group.get("label", "") and "hclk, free" not in near:
+        if "register file" in group.get("label", "") and "hclk, free" not in near \
+                and group["name"] not in hclk_groups:
             misses.append(f"group {group['name']}: no free hclk leaf with room within {plan['reach']:.0f} um")
 
     needed = plan["share"] * plan["synth_cells"]
