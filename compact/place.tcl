@@ -8,7 +8,7 @@ set spare_dir $results/spares
 file mkdir $spare_dir
 write_def $spare_dir/placed_for_plan.def
 exec python3 spares/plan.py --def $spare_dir/placed_for_plan.def --lef $cell_lef {*}$macro_lefs \
-  --synth-netlist $netlist --free-space --clocked-registers \
+  --synth-netlist $netlist --free-space --clocked-registers --plan-reach $spare_plan_reach \
   --tcl $spare_dir/plan.tcl --json $spare_dir/plan.json >@ stdout
 file delete $spare_dir/placed_for_plan.def
 source $spare_dir/plan.tcl

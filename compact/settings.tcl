@@ -49,3 +49,9 @@ set route_adjustments {Metal1 0.20 Metal2 0.45 Metal3 0.05 Metal4 0.10 Metal5 0.
 # accumulator input behind a hold delay cell). The ECO repairs slew and capacitance to 60% of
 # each limit.
 set eco_slew_margin 40
+
+# Spares
+# Planned with 220 um of reach from a group's centre, one register ended 251.8 um from its group
+# once the spares were legalized and the design repaired (r27's first layout), so the plan keeps
+# 40 um for the spread and the moves.
+set spare_plan_reach 210

@@ -47,7 +47,11 @@ global_route -start_incremental
 
 # A build may repair slew and capacitance here too, with a margin for sign-off's extraction
 if {[info exists eco_slew_margin]} {
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  set wire_limit {}
+  if {[info exists eco_max_wire_length]} {
+    set wire_limit [list -max_wire_length $eco_max_wire_length]
+  }
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin {*}$wire_limit
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
