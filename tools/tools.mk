@@ -49,3 +49,6 @@ CTS_ARGS = -max_skew 0.15
 # The low-power build's gated branches spread the routed skew to 0.296 ns under that bound, over
 # the 0.25 ns target; bounded at 0.10 ns it came to 0.232 ns (r17).
 LP_CTS_ARGS = -max_skew 0.10
+# The compact derivative's flatter core: bounded at 0.10 ns (and at 0.08 ns) the routed clk tree
+# spread 0.291 (0.314) ns, over the 0.25 ns target; at 0.06 ns it came to 0.196 ns (r26).
+CP_CTS_ARGS = -max_skew 0.06
