@@ -143,5 +143,4 @@ signoff-compact: compact-synth compact-equiv compact-checks compact-floorplan-ch
 		compact-power compact-pins-check compact-pins-check-bad compact-spares-check compact-spares-check-bad \
 		compact-model-check metal-layout
 	signoff run $(CP_SIGNOFF_CONFIG) --out $(CP_BUILD)/signoff
-CP_CTS_ARGS ?= $(LP_CTS_ARGS)
 include compact/checks.mk

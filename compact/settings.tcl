@@ -30,7 +30,7 @@ set pocket_mouth_density 40
 # In the 700 um outline the tree builder took the clk tree to 24 to 26 levels and 3.41 to 3.53 ns
 # of latency with repeaters every 200 um, over the 3.0 ns insertion target (r26). With 300 um it
 # built 14 to 16 levels and 2.16 to 2.27 ns at the same skew (111.5 against 104.7 ps, on the first
-# trial's placement).
+# trial's placement). The tree builder's skew bound is in CP_CTS_ARGS (tools/tools.mk).
 set cts_buffer_distance 300
 
 # Layers' share

@@ -691,9 +691,9 @@ derivative's runs are r26 (floorplan trials) and r27.
        could never fire, and added about 64 sinks to a tree whose free leaves had no room. The first
        trial also showed the tree at 2.98 to 3.08 ns of insertion, over the 3.0 ns target.
      - serious
-     - Repeaters every 300 um (12 to 14 levels, 1.76 to 1.84 ns at the tree stage) and the skew
-       bound kept at 0.10 ns. The margins are judged on the routed layout at every corner and
-       mode, with the spare registers as sinks.
+     - Repeaters every 300 um (12 to 14 levels, 1.76 to 1.84 ns at the tree stage). Judged on
+       routed trials with the spare registers as sinks, the bound of 0.10 ns gave 0.291 ns of
+       skew, over the target, and 0.06 ns gave 0.196 ns, 54 ps of margin, so the bound is 0.06 ns.
      - make compact-checks (clock-tree check at every corner and mode) and sign-off ``clocks``
        (r27).
    * - R66

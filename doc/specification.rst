@@ -1893,16 +1893,19 @@ Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The ``clk`` tree is built as in the low-power build, with clusters of at most eight sinks,
-``sg13g2_buf_2`` to ``sg13g2_buf_16``, a skew bound of 0.10 ns in the tree builder, and each SRAM
-clocked from its leaf buffer's input, one buffer delay early. Only the repeater distance differs.
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` and each SRAM clocked from its leaf buffer's input, one
+buffer delay early. The repeater distance and the tree builder's skew bound differ.
 In the flatter core the builder made 24 to 26 levels with repeaters every 200 um, and the clock
 arrived at the registers 3.41 to 3.53 ns after the pin at the slow corner, over the 3.0 ns
 insertion target. With 300 um it made 12 to 14 levels and 1.76 to 1.84 ns at 86 ps of skew
 (r26). The targets stay 0.25 ns of skew, 3.0 ns of insertion and the SRAM clocks 0 to 0.3 ns
 early, judged on the routed layout at every corner and mode. Release 1.4 kept 17 ps of skew margin
 and 22 ps of insertion margin, and the derivative must keep more. The tree builder's figure is not
-that margin (routing adds 60 to 130 ps to it), so the bound is judged on the routed trials, where
-the check gives the margin. The ``hclk`` tree serves the register file at the east end. The reset
+that margin, so the bound was judged on routed trials. With the low-power build's bound of
+0.10 ns the routed tree spread 0.291 ns at the slow corner, the free registers by the kernel table
+at 2.418 ns and the BIST port's gated read-data registers at 2.709 ns, and at 0.08 ns it spread
+0.314 ns. At 0.06 ns it spread 0.196 ns with 1.82 to 2.02 ns of insertion, which keeps 54 ps of
+skew margin and about 1 ns of insertion margin (r26), so the derivative's bound is 0.06 ns. The ``hclk`` tree serves the register file at the east end. The reset
 tree is built by bisection from the bypass multiplexer as before, over a flatter spread of loads,
 and keeps its 0.3 ns bound on the insertion spread.
 
