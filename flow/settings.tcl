@@ -141,7 +141,8 @@ proc reset_tree_root {} {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set inst [$pin instance]
       set output [get_pins -of_objects $inst -filter "direction == output"]
-      if {[get_property $inst is_buffer]} {
+      # Inverters are followed too: repair may split the last stage's scan hop with a pair of them
+      if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
         lappend nets [get_nets -of_objects $output]
       } elseif {![get_property $inst is_sequential]} {
         return [get_nets -of_objects $output]
