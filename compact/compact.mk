@@ -90,8 +90,10 @@ endif
 endif
 endif
 
-# Own checks on the derivative's layout and netlists, with its own floorplan targets
-CP_CHECK_ENV = CHECK_TARGETS=compact/targets.tcl FLOW_SETTINGS_EXTRA=$(CP_SETTINGS)
+# Own checks on the derivative's layout and netlists, with its own floorplan targets, and its
+# routed utilization bound by the release's rule from its own start (specification, section
+# Compact derivative)
+CP_CHECK_ENV = CHECK_TARGETS=compact/targets.tcl FLOW_SETTINGS_EXTRA=$(CP_SETTINGS) MAX_UTILIZATION_PCT=68
 
 compact-checks: compact-layout
 	$(CP_CHECK_ENV) $(CP_MAKE) layout-checks checks-route checks-views checks-sim checks-sim-final

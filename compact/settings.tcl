@@ -55,3 +55,10 @@ set eco_slew_margin 40
 # once the spares were legalized and the design repaired (r27's first layout), so the plan keeps
 # 40 um for the spread and the moves.
 set spare_plan_reach 210
+
+# Reset tree
+# Over the flatter spread of loads, with the spare registers among them, leaves of eight loads
+# stretched across the band and the routed tree's insertion spread 0.398 ns at the slow corner
+# (0.329 ns with sg13g2_buf_8 leaves), over the 0.3 ns bound. Leaves of four loads halve each
+# leaf's span, and the spread came to 0.234 to 0.242 ns (r26).
+set reset_tree_fanout 4

@@ -1790,7 +1790,10 @@ every edge and their x positions on the north and south edges.
 The derivative cannot meet the outline rule of the Floorplan section (4:1 at 54%). Its outline is
 the chip's, 4.82:1, and it starts at 62.17%. Its floorplan check holds its own targets instead
 (``compact/targets.tcl``: the die, the core, an aspect of 4.819 and a starting utilization of
-62.2 +/- 0.5%), and releases 1.0 to 1.4 keep theirs.
+62.2 +/- 0.5%), and releases 1.0 to 1.4 keep theirs. The routed utilization check follows the
+release's rule from the derivative's start: the tree, the repairs and the diodes add 15 to 20% of
+the cell area, about 4 to 5 points here, and the spares 0.5, so the derivative is held at 68%
+where the release is held at 65%.
 
 Outline and bands
 ~~~~~~~~~~~~~~~~~
