@@ -78,26 +78,29 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# Landing checks, each run even when an earlier one fails, with a closing count
-CI_STEPS := model-check bench early equiv layout-checks check-selftest checks-sim check-sim-selftest \
-	eco-model-check eco-bench prove-counter-hold prove-counter-hold-bad \
-	grade-model-check grade-bench grade-early grade-equiv grade-port-buffers-bad grade-sdc-match grade-sdc-match-bad \
-	lp-model-check lp-bench lp-equiv-patches prove-window-file-bad \
-	spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case past-sampling-case-bad \
-	eco-compare-views-missing metal-model-check metal-bench metal-mutants metal-bench-release13 metal-drain \
-	metal-spares-check-bad metal-masks-bad
+# Landing checks, each run even when an earlier one fails, with each step's time and a closing count
+# The frozen releases' benches and mutants run in their own sign-off runs under make signoff, and their
+# early runs and proofs as its prerequisites. CI keeps every check's broken case and selftest.
+CI_STEPS := check-selftest check-sim-selftest prove-counter-hold-bad grade-port-buffers-bad grade-sdc-match-bad \
+	prove-window-file-bad spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case \
+	past-sampling-case-bad eco-compare-views-missing metal-bench-release13 metal-drain metal-spares-check-bad \
+	metal-masks-bad compact-model-check compact-bench compact-early compact-pins-check-bad \
+	compact-spares-check-bad compact-floorplan-check-bad
 
 model-check:
 	python3 -m unittest discover -s model
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; times=""; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
+	  echo "== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	  seconds=$$(( $$(date +%s) - start )); echo "== $$step: $$seconds s"; \
+	  times+="$$step $$seconds"$$'\n'; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	printf '%s' "$$times" | awk '{ printf "%-28s %5d s\n", $$1, $$2 }'; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - ci_start )) s"; \
 	test $$failed -eq 0
 
 # The reset X and scan flush simulations on the final, routed netlist as well
@@ -129,7 +132,7 @@ signoff-space-bad:
 	@output=$$($(MAKE) --no-print-directory signoff-space SIGNOFF_FREE_GB=1000000 2>&1); status=$$?; \
 	  echo "$$output"; test $$status -ne 0 && grep -q '^make signoff needs 1000000 GB free' <<< "$$output"
 
-signoff-release: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final
+signoff-release: synth equiv $(SIGNOFF_PREREQUISITES) checks-sim checks-sim-final model-check early
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 FORCE:

@@ -117,7 +117,7 @@ grade-model-check: grade-src
 
 # Sign-off of the grade, after release 1.1's layout, which its frozen table reads
 signoff-135: grade-synth grade-equiv grade-checks grade-port-buffers grade-port-buffers-bad grade-pins-check grade-power \
-		grade-compare-lef grade-model-check eco-layout
+		grade-compare-lef grade-model-check grade-early grade-sdc-match eco-layout
 	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_BUILD)/signoff
 
 # The grade's constraints are copies of the release's that differ only in titles and the period
