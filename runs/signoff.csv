@@ -48,6 +48,22 @@ tdi_corrector_135,setup_slack_ns,0.215086
 tdi_corrector_135,synth_cells,26025
 tdi_corrector_135,timed_endpoints,18728
 tdi_corrector_135,wire_length_um,3.18164e+06
+tdi_corrector_compact,bench_lanes,4
+tdi_corrector_compact,bench_line_cycles,1040
+tdi_corrector_compact,cell_area_um2,569114
+tdi_corrector_compact,core_area_um2,2.2689e+06
+tdi_corrector_compact,die_area_um2,2.36141e+06
+tdi_corrector_compact,excepted_endpoints,896
+tdi_corrector_compact,exceptions,12
+tdi_corrector_compact,hold_slack_ns,0.130055
+tdi_corrector_compact,line_cycles_at_four_lanes,1040
+tdi_corrector_compact,max_delays_ns,8.333
+tdi_corrector_compact,period_ns,8.333
+tdi_corrector_compact,power_mw,64.9741
+tdi_corrector_compact,setup_slack_ns,0.117732
+tdi_corrector_compact,synth_cells,26766
+tdi_corrector_compact,timed_endpoints,19301
+tdi_corrector_compact,wire_length_um,3.88934e+06
 tdi_corrector_lp,bench_lanes,4
 tdi_corrector_lp,bench_line_cycles,1040
 tdi_corrector_lp,cell_area_um2,539773
