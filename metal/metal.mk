@@ -163,7 +163,8 @@ metal-masks-broken-copy: metal-gds spares-gds
 
 # Sign-off of the build, after release 1.3's layout, which its frozen table reads
 signoff-metal: metal-gds metal-spares-check metal-spares-check-bad metal-checks metal-eco-paths metal-eco-paths-bad metal-drain metal-port-buffers metal-power \
-		metal-compare-lef metal-masks metal-masks-bad metal-masks-broken-copy metal-model-check spares-gds
+		metal-compare-lef metal-masks metal-masks-bad metal-masks-broken-copy metal-model-check \
+		metal-mutants spares-gds
 	signoff run $(MT_SIGNOFF_CONFIG) --out $(MT_BUILD)/signoff
 
 # Spares after the ECO: the listed spares on their listed nets, every other spare as inserted,
