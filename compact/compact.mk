@@ -64,7 +64,7 @@ compact-layout: compact-synth
 # Pin table from release 1.1's, which releases 1.1 to 1.4 share
 compact-pins:
 	python3 compact/pins.py --release $(GRADE_PINS) --release-height 843.36 --height 700 \
-	  --east-span 212.10 483.42 --out $(CP_PINS)
+	  --east-span 212.10 483.42 --out $(CP_PINS) --table doc/compact_pins.rst
 
 # Bench, coverage and mutants on the derivative's RTL, and its model
 compact-bench: compact-src
