@@ -947,3 +947,161 @@ wire. Counted without the tie-high nets of registers that have no reset, seven g
 22, 23, 26 and 27) have no reset net with room within 250 um; a new register there that needs a
 reset needs a reset buffer of its own, and one that needs none takes its group's tie-high cell
 (``make metal-spares-check`` lists the room left at each group).
+
+Release 3.0: compact derivative
+-------------------------------
+
+Release 3.0 is release 1.4's function laid out again for the chip's next revision, where the block
+sits in a slot 700.00 um high between the tap receiver and the defect detector, with the same
+3,373.44 um width and pitch of four instances (specification, section Compact derivative). Its
+registers, addresses, reset values, scan ports and shift rules are release 1.4's, its constraints
+are the release's files, and its base layers are new, so it is not a mask change of release 1.4.
+Its figures come from run r27.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 3,373.44 x 700.00 um (2,361,408 um2). The core is inset by 10.08 um on every side,
+against 30.24 um in the earlier releases, so the macros stand closer to the edges. Every signal pin
+keeps its layer, shape and edge and its order along the edge (sign-off ``[frozen]`` against release
+1.4: ports and pin order). The generated table "Pins of the compact derivative" gives every pin's
+origin in both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.4
+     - Release 3.0
+   * - North (Metal2)
+     - 53: ``clk``, ``rst_n``, ``pix_*``
+     - x = 1,662.24 to 1,743.84 um at y = 843.00 um
+     - the same x at y = 699.64 um
+   * - South (Metal2)
+     - 68: ``line_*``
+     - x = 817.44 to 881.76 um
+     - unchanged
+   * - West (Metal3)
+     - 18: ``enc_*``
+     - y = 330.54 to 385.98 um
+     - unchanged
+   * - East (Metal3)
+     - 211: ``hclk``, ``hresetn``, AHB, ``irq``, ``bist_*``, ``scan_*``
+     - y = 232.26 to 609.42 um, least pitch 0.84 um
+     - y = 212.10 to 483.42 um, least pitch 0.84 um, the same order
+
+The supply pins are the TopMetal1 stripes, 4 um wide, one VDD and one VSS stripe every 60 um as
+before, now 676 um long.
+
+Views
+~~~~~
+
+The LEF differs from release 1.4's in its size, pin places, obstructions and antenna figures, and
+the Liberty models in their values, so the chip takes the derivative's own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4
+     - Release 3.0
+   * - LEF
+     - ``2648c828...``
+     - ``c80a6a6f...``
+   * - Liberty, slow
+     - ``dbfa7441...``
+     - ``5255493d...``
+   * - Liberty, fast
+     - ``ef9680e2...``
+     - ``6692a617...``
+
+The worst port slack of each group in function mode against the same budgets
+(``checks/port_slack.tcl``, r27, release 1.4's in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, fast
+   * - ``pix_*`` in
+     - +3.109 (+3.059) ns, at ``pix_valid``
+     - +0.157 (+0.182) ns
+   * - ``enc_*`` in
+     - +0.872 (+1.506) ns, at ``enc_x[5]``
+     - +0.154 (+0.177) ns
+   * - ``line_*`` out
+     - +1.672 (+2.410) ns, at ``line_partial``
+     - +0.120 (+0.120) ns
+   * - ``bist_*``
+     - +1.135 (+1.246) ns, at ``bist_rdata[4]``
+     - +0.156 (+0.178) ns
+   * - ``scan_in``, ``scan_out``
+     - +0.771 (+1.054) ns, at ``scan_in[1]``
+     - +0.179 (+0.187) ns
+   * - AHB and ``irq`` (``hclk``)
+     - +5.766 (+6.285) ns, at ``haddr[0]``
+     - +0.147 (+0.120) ns
+
+The clock reaches the registers earlier than in release 1.4: ``clk`` 2.01 to 2.22 ns after the pin
+at the slow corner (release 1.4: up to 2.98 ns), and ``hclk`` up to 0.93 ns. A chip that balances
+its clocks to the block's must read the derivative's SDC views or Liberty.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the sign-off workload the derivative draws 64.97 mW at the typical corner, against release
+1.4's 61.58 mW and the goal of 63.0 mW, which it misses (README, section Status). The chip's
+TopMetal2 strap plans are redrawn for the 700 um height with the same 200 um pair pitch, and the
+IR check ran with each of them (``make compact-ir``; r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan (pair centres)
+     - VDD drop
+     - VSS drop
+   * - three (150, 350, 550 um)
+     - 0.71 mV (0.06%)
+     - 0.92 mV (0.08%)
+   * - two (175, 525 um)
+     - 0.82 mV (0.07%)
+     - 0.97 mV (0.08%)
+   * - edges (50, 650 um)
+     - 1.11 mV (0.09%)
+     - 1.33 mV (0.11%)
+   * - mid (350 um)
+     - 1.48 mV (0.12%)
+     - 1.86 mV (0.15%)
+   * - south (50 um)
+     - 2.98 mV (0.25%)
+     - 3.35 mV (0.28%)
+   * - north (650 um)
+     - 2.26 mV (0.19%)
+     - 2.23 mV (0.19%)
+
+The chip should provide three pairs or any of the sparser plans; the worst single pair leaves the
+drop far below the 3% limit.
+
+Scan
+~~~~
+
+Chains 0 to 6 on ``clk`` hold 493, 493, 493, 494, 493, 493 and 494 flops and chain 7 on ``hclk``
+279, 3,732 in all, 66 of them spare registers. The chains are stitched by location in the new
+layout, so their order differs from release 1.4's, and test patterns must be generated from the
+derivative's routed netlist.
+
+Spare groups
+~~~~~~~~~~~~
+
+33 groups of release 1.3's 16 kinds (528 spares, 1.97% of the synthesized cells) and 132 tie cells
+stand among the design's cells, every register within 242.4 um of a complete group, with groups
+beside the sequencer, the register file and its counters, the kernel table's control and each
+lane's control. They are named as in release 1.3 (``spare_gNN_KIND_N``, ties ``spare_gNN_tielo_N``
+on nets ``spare_gNN_loN``). Unlike release 1.3's, each group's two spare registers are already on
+the trees and chains: ``CLK`` on the free ``clk`` tree, ``RESET_B`` on the synchronized reset,
+``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in a chain, with ``D`` tied low; ``spare_g01_sdfrbpq_0``
+in the register file's group is on ``hclk``, ``hresetn`` and chain 7 instead. A metal-only ECO
+then uses a spare register by moving its ``D`` alone. ``make compact-spares-check`` lists, for each
+group, the free clock leaves and reset nets nearby with room for more loads.

@@ -1907,10 +1907,15 @@ and 22 ps of insertion margin, and the derivative must keep more. The tree build
 that margin, so the bound was judged on routed trials. With the low-power build's bound of
 0.10 ns the routed tree spread 0.291 ns at the slow corner, the free registers by the kernel table
 at 2.418 ns and the BIST port's gated read-data registers at 2.709 ns, and at 0.08 ns it spread
-0.314 ns. At 0.06 ns it spread 0.196 ns with 1.82 to 2.02 ns of insertion, which keeps 54 ps of
-skew margin and about 1 ns of insertion margin (r26), so the derivative's bound is 0.06 ns. The ``hclk`` tree serves the register file at the east end. The reset
-tree is built by bisection from the bypass multiplexer as before, over a flatter spread of loads,
-and keeps its 0.3 ns bound on the insertion spread.
+0.314 ns. At 0.06 ns it spread 0.196 ns with 1.82 to 2.02 ns of insertion (r26), so the
+derivative's bound is 0.06 ns. The released layout keeps 0.211 ns of skew and 2.22 ns of insertion
+at the slow corner, 39 ps and 784 ps of margin (r27). The ``hclk`` tree serves the register file
+at the east end.
+
+The reset tree is built by bisection from the bypass multiplexer as before, over a flatter spread
+of loads. With eight loads a leaf, leaves stretched across the band and the routed spread came to
+0.398 ns at the slow corner, over its 0.3 ns bound, so the derivative's leaves take four loads
+(five levels, 341 buffers), and the spread is 0.221 ns (r27).
 
 The eight chains are stitched by location after placement as before, seven on ``clk`` and one on
 ``hclk``, with no chain ending on a synchronizer's first stage. The spare registers are scan flops
@@ -1969,6 +1974,11 @@ Power
    * - Total
      - 61.581
      - 61.0 to 61.9, against the goal of 63.0
+
+The derivative measured 64.97 mW (r27): clock network 10.18, registers 16.58, logic 14.92 and
+SRAMs 23.29 mW. The logic came out 2.4 mW over the estimate because the lower band lengthens the
+wires by 15% (4.67 m of global-route wire against 4.07 m) and the repairs buffer them, which the
+estimate above did not foresee, so the goal is missed (README, section Status).
 
 Expected worst paths
 ~~~~~~~~~~~~~~~~~~~~
@@ -2051,3 +2061,9 @@ Release 1.4 (r24) connects 8 of those spares in metal and changes no cell. It dr
 the workload, with +0.495 ns of setup slack (slow), +0.131 ns of hold slack (fast), at least
 +4.78 ns of setup and +0.188 ns of hold on the paths through the ECO's cells, and a ``clk`` skew
 of 0.233 ns and insertion of 2.98 ns at the slow corner.
+
+Release 3.0 (r27) lays release 1.4's function out again in the 3,373.44 x 700.00 um outline. It
+draws 64.97 mW at the workload, over its goal of 63.0 mW, with +0.118 ns of setup slack (slow),
++0.130 ns of hold slack (fast), and a ``clk`` skew of 0.211 ns and insertion of 2.22 ns at the slow
+corner. Its starting utilization is 62.17% (62.62% with the spares) and its routed utilization
+67.0%.
