@@ -84,7 +84,7 @@ early: $(PLACED_DEF)
 CI_STEPS := check-selftest check-sim-selftest prove-counter-hold-bad grade-port-buffers-bad grade-sdc-match-bad \
 	prove-window-file-bad spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case \
 	past-sampling-case-bad eco-compare-views-missing metal-bench-release13 metal-drain metal-spares-check-bad \
-	metal-masks-bad compact-model-check compact-bench compact-early compact-pins-check-bad \
+	metal-masks-bad prove-full-seen-bad compact-model-check compact-bench compact-early compact-pins-check-bad \
 	compact-spares-check-bad compact-floorplan-check-bad
 
 model-check:

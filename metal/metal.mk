@@ -164,7 +164,7 @@ metal-masks-broken-copy: metal-gds spares-gds
 # Sign-off of the build, after release 1.3's layout, which its frozen table reads
 signoff-metal: metal-gds metal-spares-check metal-spares-check-bad metal-checks metal-eco-paths metal-eco-paths-bad metal-drain metal-port-buffers metal-power \
 		metal-compare-lef metal-masks metal-masks-bad metal-masks-broken-copy metal-model-check \
-		metal-mutants spares-gds
+		metal-mutants prove-full-seen spares-gds
 	signoff run $(MT_SIGNOFF_CONFIG) --out $(MT_BUILD)/signoff
 
 # Spares after the ECO: the listed spares on their listed nets, every other spare as inserted,
@@ -247,7 +247,9 @@ metal-eco-paths-bad: metal-layout
 # Drain against restart: a CTRL stop write and a start write back to back, swept over hclk phases
 # and stop times around a sweep's last word. At 120 MHz no line of the old run may leave in or
 # after the restart cycle. At 60 MHz the check must see an old-run full line after the restart
-# that lets a warm-up line set EVENTS.PARTIAL, the case that the specification warns of.
+# that lets a warm-up line set EVENTS.PARTIAL, the case that the specification warns of. Both
+# sweeps run again from random start states, the calibration run from seed 1001 or 2001 and case n
+# from that seed plus n, and every case must give the row it gives from the zero start state.
 MT_DRAIN := $(MT_BUILD)/drain
 MT_DRAIN_RUN = taskset -c $(MT_CORES) python3 metal/drain.py --design $(MT_DESIGN_JSON) \
 	--models $(SIM_SRAM_MODELS) $(SIM_RTL_MODELS) --work $(MT_DRAIN) --build "$(VERILATOR_BINARY)" \
@@ -258,6 +260,33 @@ metal-drain: metal-src
 	@mkdir -p $(MT_DRAIN)
 	$(MT_DRAIN_RUN) --clk-ns 8.333 | tee $(MT_DRAIN)/clk_120mhz.txt
 	$(MT_DRAIN_RUN) --clk-ns 16.667 --expect-fault | tee $(MT_DRAIN)/clk_60mhz.txt
+	$(MT_DRAIN_RUN) --clk-ns 8.333 --random-start 1001 | tee $(MT_DRAIN)/clk_120mhz_random.txt
+	$(MT_DRAIN_RUN) --clk-ns 16.667 --expect-fault --random-start 2001 | tee $(MT_DRAIN)/clk_60mhz_random.txt
+	@for clk in 8.333 16.667; do \
+	  diff <(grep -v '^#' $(MT_DRAIN)/runs_$${clk}ns.txt) <(grep -v '^#' $(MT_DRAIN)/runs_$${clk}ns_random.txt) \
+	    || { echo "FAIL clk $$clk ns: the random start states change the table"; exit 1; }; done
+	@echo "PASS: both tables are the same from the zero start state and from random ones"
+
+# Formal proof that mutant m20 of the changed lines (full_seen_q without its reset) gives the same
+# outputs as release 1.4's sequencer, each with its own datapath closing the line_done loop
+FULL_SEEN_RUN := checks/formal/full_seen.sh
+FULL_SEEN_DIR := $(FORMAL_DIR)/full_seen
+FULL_SEEN_INPUTS := $(FULL_SEEN_RUN) checks/formal/full_seen.sby checks/formal/full_seen_miter.sv \
+	checks/formal/first_step.v checks/formal/gating_cell.sv $(MT_SRC)/applied
+
+.PHONY: prove-full-seen prove-full-seen-bad
+
+prove-full-seen: $(FULL_SEEN_INPUTS)
+	@mkdir -p $(FULL_SEEN_DIR)
+	taskset -c $(FORMAL_CORES) $(FULL_SEEN_RUN) prove $(FULL_SEEN_DIR) $(MT_SRC)/rtl
+
+# Bad variants, each of which must end in a counterexample: the mutant also without the clear at the
+# run start (the proof's relation fails), and the mutant with free line events in place of its
+# datapath's (an output difference)
+prove-full-seen-bad: $(FULL_SEEN_INPUTS)
+	@mkdir -p $(FULL_SEEN_DIR)
+	taskset -c $(FORMAL_CORES) $(FULL_SEEN_RUN) bad_no_clear $(FULL_SEEN_DIR) $(MT_SRC)/rtl
+	taskset -c $(FORMAL_CORES) $(FULL_SEEN_RUN) bad_open_loop $(FULL_SEEN_DIR) $(MT_SRC)/rtl
 
 # Mutants of the changed lines, against the sign-off runs and two runs with a late events
 # synchronizer (metal/late_events_sync.sv, bound into the bench outside sign-off)

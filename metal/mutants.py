@@ -50,7 +50,8 @@ MUTANTS = [
 
 # Survivors that need no test, with the reason
 ACCEPTED = {
-    "m20": "equivalent at the ports: full_seen_q is read only through partial_event, which line_done gates. "
+    "m20": "equivalent at the ports, proved by make prove-full-seen (the sequencer with its datapath against "
+           "the mutant, by k-induction): full_seen_q is read only through partial_event, which line_done gates. "
            "rst_n clears tok_q.valid and the datapath's ctl_valid_q chain, so line_done stays 0 until 14 "
            "cycles after the first token, and the first token needs running_q, which first rises in the "
            "cycle after a run_start. The run_start edge loads full_seen_q with 0 in both, and from then on "
