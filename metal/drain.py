@@ -13,6 +13,7 @@ import sys
 import time
 
 PATTERNS = {
+    "start": re.compile(r"^start ([0-9a-f]+)$"),
     "target_sweep": re.compile(r"^target_sweep (\d+) last_word_due (\d+)$"),
     "write": re.compile(r"^write (\d+)$"),
     "stop": re.compile(r"^stop (\d+)$"),
@@ -60,9 +61,11 @@ def build(args, work):
     return binary
 
 
-def simulate(binary, clk_ns, phase_ns, offset, seed, timeout):
+def simulate(binary, clk_ns, phase_ns, offset, seed, timeout, random_start):
     command = [binary, f"+clk_ns={clk_ns}", f"+hclk_phase_ns={phase_ns}", f"+write_offset={offset}",
                f"+verilator+seed+{seed}"]
+    if random_start:
+        command.append("+verilator+rand+reset+2")
     try:
         result = subprocess.run(command, cwd=os.path.dirname(binary), capture_output=True, text=True,
                                 timeout=timeout)
@@ -88,11 +91,17 @@ def parse(text):
     return events
 
 
-def judge(text):
+def judge(text, random_start):
     events = parse(text)
-    for name in ("target_sweep", "write", "stop", "end"):
+    for name in ("start", "target_sweep", "write", "stop", "end"):
         if len(events[name]) != 1:
             raise RunError(f"{len(events[name])} '{name}' lines, expected one")
+    # The sequencer's counters before the reset show which start state the simulator gave
+    start_zero = int(events["start"][0][0], 16) == 0
+    if random_start and start_zero:
+        raise RunError("the start state is all zeros, so the random start did not take")
+    if not random_start and not start_zero:
+        raise RunError("the start state is not all zeros")
     _, marks, _, made, seen = events["end"][0]
     if made != seen:
         raise RunError(f"simulator lost clk edges: {made} made, {seen} seen")
@@ -138,6 +147,8 @@ def main():
     parser.add_argument("--phases", type=int, default=8, help="hclk phases over its 20 ns period")
     parser.add_argument("--offsets", type=int, default=12, help="stop offsets, from 3 cycles before the last word")
     parser.add_argument("--expect-fault", action="store_true")
+    parser.add_argument("--random-start", type=int, metavar="SEED",
+                        help="start every run from a random state, the calibration run from SEED and case n from SEED + n")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=60.0)
     args = parser.parse_args()
@@ -146,11 +157,14 @@ def main():
     os.makedirs(work, exist_ok=True)
     binary = build(args, work)
     start = time.time()
-    label = f"clk {args.clk_ns} ns"
+    random_start = args.random_start is not None
+    first_seed = args.random_start if random_start else 1
+    label = f"clk {args.clk_ns} ns" + (", random start" if random_start else "")
 
     # Calibration: the handshake's latency sets where a write lands, so one early write is timed
     try:
-        calibration = judge(simulate(binary, args.clk_ns, 0.0, -30, 1, args.timeout))
+        calibration = judge(simulate(binary, args.clk_ns, 0.0, -30, first_seed, args.timeout, random_start),
+                            random_start)
     except RunError as error:
         print(f"FAIL {label}: calibration run: {error}")
         return 1
@@ -165,18 +179,21 @@ def main():
     def run(numbered):
         seed, (phase, offset) = numbered
         try:
-            return (phase, offset), judge(simulate(binary, args.clk_ns, phase, offset, seed, args.timeout)), None
+            return (phase, offset), judge(simulate(binary, args.clk_ns, phase, offset, seed, args.timeout,
+                                                   random_start), random_start), None
         except RunError as error:
             return (phase, offset), None, str(error)
 
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(run, enumerate(cases, start=2)))
+        results = list(pool.map(run, enumerate(cases, start=first_seed + 1)))
 
-    table = os.path.join(work, f"runs_{args.clk_ns:g}ns.txt")
+    table = os.path.join(work, f"runs_{args.clk_ns:g}ns{'_random' if random_start else ''}.txt")
     broken = []
     with open(table, "w") as out:
         out.write(f"# Written by metal/drain.py, {label}. write and stop count from the sweep's last word. gap is\n"
                   f"# restart minus stop, drain the old run's last line minus stop, margin restart minus that line\n")
+        if random_start:
+            out.write(f"# Seeds {first_seed} (calibration) to {first_seed + len(cases)}, in the order of the rows\n")
         out.write("phase_ns  write  stop  gap  drain  margin  late_lines  partial_event\n")
         for (phase, offset), result, error in results:
             if error:

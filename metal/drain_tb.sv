@@ -9,8 +9,8 @@ module drain_tb;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
   int   clk_rises_made = 0;
   int   clk_rises_seen = 0;
 
@@ -79,6 +79,7 @@ module drain_tb;
   localparam int OLD_FRAMES = 9;
 
   int cyc = 0;
+  bit traced = 1'b0;
   int sweeps = 0;
   int target_sweep = -1;
   bit stopped = 1'b0;
@@ -92,7 +93,7 @@ module drain_tb;
   end
 
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (traced) begin
       if (dut.u_sequencer.run_start) begin
         $display("run_start %0d", cyc);
         if (stopped && !restarted) begin
@@ -152,6 +153,24 @@ module drain_tb;
     end
   endtask
 
+  // Reset from any start state
+  // The simulator applies an asynchronous reset only on a falling edge, and the reset
+  // synchronizer's output starts as the start state has it. Both pins therefore start high, and
+  // fall once two clk edges have raised that output, so that the fall reaches every register with
+  // a reset, those behind a closed clock gate too. Assertions stay off until the reset has held
+  // for three edges, because the cycles before it run from the start state.
+  initial begin
+    $assertoff;
+    #0;
+    $display("start %h", dut.u_sequencer.counter_q);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (3) @(negedge clk);
+    $asserton;
+  end
+
   // Old run, stop and restart, new run
   initial begin
     #0;
@@ -159,6 +178,7 @@ module drain_tb;
     hresetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    traced = 1'b1;
     repeat (20) @(negedge hclk);
 
     ahb_writes('{32'h3});
