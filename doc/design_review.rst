@@ -773,3 +773,44 @@ derivative's runs are r26 (floorplan trials) and r27.
      - Detailed routing starts with them (the derivative's global route accepts 2 tracks) and ends
        with no violation. Listed as open in the pending list.
      - The route stage's logs (r26, r27) and sign-off ``drc``.
+
+Three findings of the review of release 1.4 are answered with release 3.0.
+
+.. list-table:: Findings of the review of release 1.4, answered with release 3.0
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R78
+     - CI took 2,381 s on one core at release 1.4, twice its 20-minute aim, and grew with every
+       release, because it ran the frozen releases' benches with mutants again.
+     - moderate
+     - The frozen releases' benches run in their own sign-off runs under make signoff, their
+       early runs and proofs become its prerequisites, and CI keeps every check's broken case
+       and release 3.0's own steps; each step's time is printed.
+     - make ci on one core (802 s at b4c5757, r28).
+   * - R79
+     - Mutant m20 of release 1.4 (the new register without its reset) was argued equivalent,
+       not proved. The sequencer alone is not equivalent: with ``line_done`` free, the lost
+       reset shows in ``events`` two steps after reset.
+     - minor
+     - A k-induction proof on the sequencer with its own datapath (every output compared but the
+       two data buses, which read only the proved-equal token pipeline, argued), with two
+       variants that must end in counterexamples.
+     - make prove-full-seen (under make signoff-metal) and make prove-full-seen-bad (in CI).
+   * - R80
+     - The drain check's bench fired ``a_bist_en_idle_before`` and the accumulator bank check from
+       random start states (9 of 60 calibration seeds, 13 of 96 sweep seeds). Both resets were
+       low from time 0, so no falling edge ever applied them and registers kept random values
+       until the first clock edge. The RTL is not at fault.
+     - minor
+     - Both resets start high and fall after two clk edges, the assertions start three edges
+       after, and the check also sweeps from random start states and needs the same tables.
+       The locked sign-off bench drives its resets the same way (low from time 0), which is
+       listed, not changed.
+     - make metal-drain (four sweeps, in CI).
+
