@@ -110,8 +110,8 @@ checks-sim-final: $(FINAL_DB)
 
 # Release 1.0, the ECO of release 1.1 (eco/eco.mk), the 135 MHz grade (grade135/grade.mk), the
 # low-power build (lp/lp.mk), its spare build (spares/spares.mk) and the metal-only ECO of that
-# (metal/metal.mk), one run at a time
-signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares signoff-metal
+# (metal/metal.mk), and the compact derivative (compact/compact.mk), one run at a time
+signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares signoff-metal signoff-compact
 
 # A full sign-off from an empty build folder needs this much free space (GiB) on the folder's disk
 # (README, section Building); it stops at once with less, rather than partway through
