@@ -165,11 +165,68 @@ kernel table (2.418 ns) and the latest the BIST port's gated read-data registers
        within the targets; 1 track of global-route overflow; +0.075 ns setup and +0.132 ns hold
        after the ECO
 
-T11a's settings are the release's, and r27 signs off its layout.
+T11a's tree settings are the release's.
+
+Reset tree, power and the repeater distance
+-------------------------------------------
+
+T11a's full sign-off passed every check but the power goal (64.724 mW), and the project's
+reset-tree check then failed on it: with eight loads a leaf the routed insertion spread 0.398 ns
+at the slow corner against the 0.3 ns bound, the latest leaves holding spare registers and control
+registers up to 314 um apart. The trials below each changed one thing from T11a, and power was
+measured with ``signoff run signoff/tdi_corrector_compact.toml --only power -D layout=...``
+(77 s a run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - R8
+     - reset tree leaves of ``sg13g2_buf_8``
+     - reset spread 0.329 ns, over the bound
+   * - R4
+     - reset tree leaves of four loads
+     - the check first took an inverter pair that repair had put on the synchronizer's scan hop
+       for the tree's root and found one load; with the root walk following inverters (a fix in
+       the shared settings, which leaves the earlier builds' trees as they were) the spread came
+       to 0.221 to 0.242 ns
+   * - S1
+     - the spare registers' resets hung on the nearest reset leaf with room after the tree was
+       built, instead of among the bisection's loads
+     - a spare register 604.8 um from its leaf, spread 0.529 ns; dropped
+   * - P1, P2
+     - placement density 0.65 and 0.60, ECO margin 20% with wires bounded at 500 um
+     - 13 and 9 tracks of global-route overflow; global-route wire 4.64 and 4.69 m, about T11a's
+   * - P3, P4
+     - ECO margin 20 to 30% with wires bounded at 500 or 1,000 um
+     - 460 to 2,843 buffers added by the ECO and setup -0.343 to +0.018 ns after it; not better
+       than the 40% margin without a bound
+   * - E1
+     - repeaters every 250 um
+     - 66.2 mW
+   * - E3
+     - tree buffers without ``sg13g2_buf_16``
+     - 3 tracks of global-route overflow; stopped
+   * - E5
+     - repeaters every 400 um
+     - 64.1 mW, setup +0.235 ns, but routed ``clk`` skew 0.262 ns, over the target
+   * - E7
+     - E5 with a skew bound of 0.04 ns
+     - the same layout as E5
+   * - E6
+     - repeaters every 500 um
+     - 64.7 mW
+
+T11a with leaves of four loads (R4) is the layout signed off in r27, at 64.97 mW. No trial brought
+the power under 63.0 mW while meeting the clock-tree targets. The global route of every trial
+holds 4.64 to 4.69 m of wire against 4.07 m in release 1.4, and the repairs that those wires need
+stay in the logic's power.
 
 What was not done
 -----------------
 
 No trial moved the kernel SRAM or changed the slices' form. The density by region and by lane was
-judged from the congestion reports and the pictures by unit, not measured. Power was measured on
-T9 and r27 only, so T10a's and T10b's power is not known.
+judged from the congestion reports and the pictures by unit, not measured. Power was not measured
+on T1 to T8, T10 or T11b, nor on P1 to P4.
