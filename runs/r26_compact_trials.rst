@@ -183,43 +183,43 @@ measured with ``signoff run signoff/tdi_corrector_compact.toml --only power -D l
    * - Trial
      - Change
      - Result
-   * - R8
+   * - T12
      - reset tree leaves of ``sg13g2_buf_8``
      - reset spread 0.329 ns, over the bound
-   * - R4
+   * - T13
      - reset tree leaves of four loads
      - the check first took an inverter pair that repair had put on the synchronizer's scan hop
        for the tree's root and found one load; with the root walk following inverters (a fix in
        the shared settings, which leaves the earlier builds' trees as they were) the spread came
        to 0.221 to 0.242 ns
-   * - S1
+   * - T14
      - the spare registers' resets hung on the nearest reset leaf with room after the tree was
        built, instead of among the bisection's loads
      - a spare register 604.8 um from its leaf, spread 0.529 ns; dropped
-   * - P1, P2
+   * - T15, T16
      - placement density 0.65 and 0.60, ECO margin 20% with wires bounded at 500 um
      - 13 and 9 tracks of global-route overflow; global-route wire 4.64 and 4.69 m, about T11a's
-   * - P3, P4
+   * - T17 to T20
      - ECO margin 20 to 30% with wires bounded at 500 or 1,000 um
      - 460 to 2,843 buffers added by the ECO and setup -0.343 to +0.018 ns after it; not better
        than the 40% margin without a bound
-   * - E1
+   * - T21
      - repeaters every 250 um
      - 66.2 mW
-   * - E3
+   * - T22
      - tree buffers without ``sg13g2_buf_16``
      - 3 tracks of global-route overflow; stopped
-   * - E5
+   * - T23
      - repeaters every 400 um
      - 64.1 mW, setup +0.235 ns, but routed ``clk`` skew 0.262 ns, over the target
-   * - E7
-     - E5 with a skew bound of 0.04 ns
-     - the same layout as E5
-   * - E6
+   * - T24
+     - T23 with a skew bound of 0.04 ns
+     - the same layout as T23
+   * - T25
      - repeaters every 500 um
      - 64.7 mW
 
-T11a with leaves of four loads (R4) is the layout signed off in r27, at 64.97 mW. No trial brought
+T11a with leaves of four loads (T13) is the layout signed off in r27, at 64.97 mW. No trial brought
 the power under 63.0 mW while meeting the clock-tree targets. The global route of every trial
 holds 4.64 to 4.69 m of wire against 4.07 m in release 1.4, and the repairs that those wires need
 stay in the logic's power.
@@ -229,4 +229,4 @@ What was not done
 
 No trial moved the kernel SRAM or changed the slices' form. The density by region and by lane was
 judged from the congestion reports and the pictures by unit, not measured. Power was not measured
-on T1 to T8, T10 or T11b, nor on P1 to P4.
+on T1 to T8, T10 or T11b, nor on T15 to T20.
