@@ -792,7 +792,7 @@ Three findings of the review of release 1.4 are answered with release 3.0.
      - The frozen releases' benches run in their own sign-off runs under make signoff, their
        early runs and proofs become its prerequisites, and CI keeps every check's broken case
        and release 3.0's own steps; each step's time is printed.
-     - make ci on one core (802 s at b4c5757, r28).
+     - make ci on one core (887 s at ec018a1, r28).
    * - R79
      - Mutant m20 of release 1.4 (the new register without its reset) was argued equivalent,
        not proved. The sequencer alone is not equivalent: with ``line_done`` free, the lost
