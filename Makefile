@@ -57,6 +57,7 @@ include spares/spares.mk
 include lp/past_sampling.mk
 include metal/metal.mk
 include compact/compact.mk
+include flow/power_split.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \
@@ -85,7 +86,7 @@ CI_STEPS := check-selftest check-sim-selftest prove-counter-hold-bad grade-port-
 	prove-window-file-bad spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case \
 	past-sampling-case-bad eco-compare-views-missing metal-bench-release13 metal-drain metal-spares-check-bad \
 	metal-masks-bad prove-full-seen-bad compact-model-check compact-bench compact-early compact-pins-check-bad \
-	compact-spares-check-bad compact-floorplan-check-bad
+	compact-spares-check-bad compact-floorplan-check-bad power-split-bad
 
 model-check:
 	python3 -m unittest discover -s model
