@@ -13,6 +13,15 @@ When the plan puts the spare registers on the trees (clocked_registers, or --clo
 only their D is tied: CLK must come from clk with no clock gate, RESET_B from the reset tree,
 SCE from scan_en, and SCD and Q must lie on a scan chain. A group may then lack room on the
 trees nearby, which is noted, but a group whose spare registers are off the trees needs it.
+
+With --gated-registers the clk registers of a group take their clock from the group's own spare
+clock gate instead, through clock buffers at most. The gate's CLK must be on a free clk leaf and
+its SCE on scan_en. Its GATE must hang straight on the Q of the group's sdfrbpq_1, which sits
+behind the same gate with D on a tie-low of the group and RESET_B on the reset tree, so that
+reset closes the gate and the first clock after a scan load closes it again. A tied GATE is a
+miss, because the timer then takes the group's registers for unclocked. Besides GATE that Q may
+only drive the next scan input. An ECO opens the gate by moving GATE onto a tie-high of the
+group, which must be there.
 """
 
 import argparse
@@ -25,6 +34,8 @@ FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_\d+")
 TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
 TREE_PINS = ("CLK", "RESET_B", "SCE", "SCD", "Q")
 BUFFERS = re.compile(r"sg13g2_(buf|inv)_")
+CLOCK_GATES = re.compile(r"sg13g2_s?lgcp")
+GATE_PINS = ("CLK", "SCE", "GATE", "GCLK")
 DELAYS = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_")
 # The database's orientation names as the DEF writes them
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "MXR90": "FW", "MYR90": "FE", "R270": "E"}
@@ -195,10 +206,24 @@ def main():
     parser.add_argument("--used", metavar="CONNECTIONS", help="the metal ECO's list of pin moves")
     parser.add_argument("--clocked-registers", action="store_true",
                         help="the spare registers are on the clock, reset and scan nets, as the plan may say")
+    parser.add_argument("--gated-registers", action="store_true",
+                        help="as --clocked-registers, but the clk registers of a group are clocked through "
+                        "the group's spare clock gate, whose GATE follows the group's second spare register")
+    parser.add_argument("--clock-leaf-loads", type=int, metavar="LOADS",
+                        help="loads a clock leaf takes at most, as the clock tree was built (default: the "
+                        "plan's fanout limit)")
+    parser.add_argument("--reset-leaf-loads", type=int, metavar="LOADS",
+                        help="loads a reset net takes at most, as the reset tree was built (default: the "
+                        "plan's fanout limit)")
     args = parser.parse_args()
+    for option, value in (("--clock-leaf-loads", args.clock_leaf_loads),
+                          ("--reset-leaf-loads", args.reset_leaf_loads)):
+        if value is not None and value < 1:
+            parser.error(f"{option} {value}: a leaf takes at least one load")
 
     plan = json.load(open(args.plan))
-    clocked = args.clocked_registers or plan.get("clocked_registers", False)
+    clocked = args.clocked_registers or args.gated_registers or plan.get("clocked_registers", False)
+    gated_spares = args.gated_registers
     if not args.placed and not clocked:
         raise CheckError("no --placed: the insertion's list is needed unless the spare registers are clocked")
     sizes, directions = read_lef(args.lef)
@@ -210,15 +235,17 @@ def main():
 
     # Spares that the ECO's list names
     spare_plan = {spare["name"]: spare for group in plan["groups"] for spare in group["spares"]}
+    group_of = {member["name"]: group["name"] for group in plan["groups"]
+                for member in group["spares"] + group["ties"]}
     used = {inst for inst, _ in moves if inst in spare_plan}
     for (inst, pin), (old, new) in sorted(moves.items()):
         if inst.startswith("spare_g") and inst not in spare_plan:
             failures.append(f"{inst}: on the ECO's list but not a spare of the plan")
         elif inst in spare_plan and pin not in directions[spare_plan[inst]["master"]]:
             failures.append(f"{inst} pin {pin}: on the ECO's list, but {spare_plan[inst]['master']} has no such pin")
-        elif inst in spare_plan and spare_plan[inst]["ties"].get(pin, "-") != old:
+        elif inst in spare_plan and spare_plan[inst].get("ties", {}).get(pin, "-") != old:
             failures.append(f"{inst} pin {pin}: listed from {old}, but the plan ties it to "
-                            f"{spare_plan[inst]['ties'].get(pin, 'nothing')}")
+                            f"{spare_plan[inst].get('ties', {}).get(pin, 'nothing')}")
 
     # Pins of each cell, from the DEF's nets
     net_of = {}
@@ -279,6 +306,7 @@ def main():
                     failures.append(f"{member['name']}: {cell['status']}, not FIXED")
                     group_ok = False
             on_trees = clocked and member["name"] not in tie_names and REGISTER_MASTERS.match(member["master"])
+            own_gate = gated_spares and member["name"] not in tie_names and CLOCK_GATES.match(member["master"])
 
             unlisted = []
             for pin, direction in directions[master].items():
@@ -292,7 +320,7 @@ def main():
                         group_ok = False
                     continue
                 # Checked against the trees further down
-                if on_trees and pin in TREE_PINS:
+                if on_trees and pin in TREE_PINS or own_gate and pin in GATE_PINS:
                     continue
                 if direction == "INPUT":
                     drivers = [] if net is None else [
@@ -506,29 +534,53 @@ def main():
             return False, f"inverted on the way from {describe(found)}"
         return True, f"from {describe(found)}"
 
-    def tree_pins(name):
-        """Each tree pin of a spare register: whether it is sound, and what it is on."""
-        result = {}
+    # A clock pin back to its port: whether it is free, and the port
+    def clock_pin(name):
         found, inversions, gate = source(net_of.get((name, "CLK")), BUFFERS, gates=True)
         clock = found[1] if found in (("port", "clk"), ("port", "hclk")) else None
         if clock and gate:
-            result["CLK"] = False, f"on a gated leaf of {clock} (clock gate {gate})"
-        elif clock:
-            result["CLK"] = (False, f"inverted on the way from {clock}") if inversions % 2 else (True, f"from {clock}, free")
-        elif found[0] is None:
-            result["CLK"] = False, "not driven"
-        elif found[0] == "cell" and cells[found[1]]["master"] in TIE_MASTERS:
-            result["CLK"] = False, f"held by {describe(found)}, not on the clk tree"
+            return False, f"on a gated leaf of {clock} (clock gate {gate})", clock
+        if clock:
+            return (False, f"inverted on the way from {clock}", clock) if inversions % 2 else \
+                (True, f"from {clock}, free", clock)
+        if found[0] is None:
+            return False, "not driven", None
+        if found[0] == "cell" and cells[found[1]]["master"] in TIE_MASTERS:
+            return False, f"held by {describe(found)}, not on the clk tree", None
+        return False, f"from {describe(found)}, not the clk or hclk port", None
+
+    def enable_pin(name):
+        found, inversions, _ = source(net_of.get((name, "SCE")), DELAYS)
+        if found != ("port", "scan_en"):
+            return False, f"from {describe(found)}, not scan_en"
+        return (False, "inverted on the way from scan_en") if inversions % 2 else (True, "from scan_en")
+
+    # A gated register's clock, through buffers alone to the GCLK of its group's spare clock gate
+    def gated_clock(name, gate):
+        found, inversions, _ = source(net_of.get((name, "CLK")), BUFFERS)
+        if found[0] == "cell" and found[1] == gate and found[2] == "GCLK":
+            return (False, f"inverted on the way from {gate}", "clk") if inversions % 2 else \
+                (True, f"behind {gate}", "clk")
+        sound, text, clock = clock_pin(name)
+        if sound and clock == "hclk":
+            return sound, text, clock
+        own = f"its group's clock gate {gate}" if gate else "a clock gate of its group, which has none"
+        if found[0] == "cell" and found[1] in spare_plan and CLOCK_GATES.match(cells[found[1]]["master"]):
+            return False, f"behind {found[1]}, the clock gate of {group_of[found[1]]}, not {own}", clock
+        return False, f"{text}, not behind {own}", clock
+
+    def tree_pins(name, gate=None):
+        """Each tree pin of a spare register: whether it is sound, and what it is on."""
+        result = {}
+        if gated_spares:
+            sound, text, clock = gated_clock(name, gate)
         else:
-            result["CLK"] = False, f"from {describe(found)}, not the clk or hclk port"
+            sound, text, clock = clock_pin(name)
+        result["CLK"] = sound, text
 
         result["RESET_B"] = reset_source(net_of.get((name, "RESET_B")), clock or "clk")
 
-        found, inversions, _ = source(net_of.get((name, "SCE")), DELAYS)
-        if found != ("port", "scan_en"):
-            result["SCE"] = False, f"from {describe(found)}, not scan_en"
-        else:
-            result["SCE"] = (False, "inverted on the way from scan_en") if inversions % 2 else (True, "from scan_en")
+        result["SCE"] = enable_pin(name)
 
         found, _, _ = source(net_of.get((name, "SCD")), DELAYS)
         if found[0] == "port" and found[1].startswith("scan_in") or \
@@ -541,7 +593,8 @@ def main():
 
         reached = sinks(net_of.get((name, "Q")))
         strays = [(inst, pin) for inst, pin in reached
-                  if not (inst == "PIN" and pin.startswith("scan_out") or inst != "PIN" and pin == "SCD")]
+                  if not (inst == "PIN" and pin.startswith("scan_out") or inst != "PIN" and pin == "SCD"
+                          or gated_spares and (inst, pin) == (gate, "GATE") and name == holder_of(gate))]
         if name in used:
             result["Q"] = True, "used by the ECO"
         elif not reached:
@@ -553,18 +606,106 @@ def main():
                                                   for inst, pin in reached)
         return result
 
+    # The register whose Q holds a gate's GATE
+    def holder_of(gate):
+        return gate and gate.rsplit("_", 2)[0] + "_sdfrbpq_1"
+
+    # Why the holding register would not keep its gate closed, if it would not
+    def holder_misses(holder, gate, members):
+        misses = []
+        net = net_of.get((holder, "D"))
+        tie = driver_of.get(net, (None, None))[0]
+        if not (tie in members and cells[tie]["master"] == "sg13g2_tielo"):
+            misses.append(f"its D is on {net or 'no net'}, not a tie-low of the group, so a clock in function "
+                          f"mode can open the gate")
+        if gated_clock(holder, gate)[:2] != (True, f"behind {gate}"):
+            misses.append(f"its CLK is {clock_pin(holder)[1]}, not behind {gate}, so it is clocked in function mode")
+        sound, text = reset_source(net_of.get((holder, "RESET_B")))
+        if not sound:
+            misses.append(f"its RESET_B is {text}, so reset does not close the gate")
+        strays = [(inst, pin) for inst, pin in sinks(net_of.get((holder, "Q")))
+                  if not ((inst, pin) == (gate, "GATE") or inst == "PIN" and pin.startswith("scan_out")
+                          or inst != "PIN" and pin == "SCD")]
+        if strays:
+            misses.append(f"its Q also drives {strays[0][0]} {strays[0][1]}")
+        return misses
+
+    # A group's spare clock gate: free clk on CLK, scan_en on SCE, the holding register's Q on
+    # GATE, and the group's registers alone below GCLK
+    def gate_pins(gate, group):
+        members = {member["name"] for member in group["spares"] + group["ties"]}
+        result = {}
+        sound, text, clock = clock_pin(gate)
+        leaf = net_of.get((gate, "CLK"))
+        if sound and clock != "clk":
+            result["CLK"] = False, f"{text}, not clk"
+        else:
+            result["CLK"] = sound, f"{text} ({leaf})" if sound else text
+
+        sound, text = enable_pin(gate)
+        result["SCE"] = sound, text if sound else f"{text}, so shift cannot open the gate"
+
+        net = net_of.get((gate, "GATE"))
+        driver = driver_of.get(net)
+        holder = holder_of(gate)
+        master = cells[driver[0]]["master"] if driver else None
+        if (gate, "GATE") in moves:
+            result["GATE"] = True, f"on {net}, moved by the ECO"
+        elif master == "sg13g2_tiehi":
+            result["GATE"] = False, f"held high by the tie cell {driver[0]}, so the gate is open in function mode"
+        elif master == "sg13g2_tielo":
+            result["GATE"] = False, f"tied low by {driver[0]}, so the timer takes the registers behind the gate " \
+                f"for unclocked and leaves the scan hops after them untimed"
+        elif driver is None:
+            found = source(net, DELAYS)[0]
+            result["GATE"] = False, f"from {describe(found)}, not {holder} Q"
+        elif driver != (holder, "Q"):
+            result["GATE"] = False, f"from {describe(('cell',) + driver)}, not straight from {holder} Q, so " \
+                f"nothing holds the gate closed in function mode"
+        else:
+            misses = holder_misses(holder, gate, members)
+            result["GATE"] = (False, f"held by {holder}, but " + "; ".join(misses)) if misses else \
+                (True, f"held by {holder} (D tied low, reset closes it)")
+
+        reached = sinks(net_of.get((gate, "GCLK")))
+        strays = [(inst, pin) for inst, pin in reached
+                  if not (pin == "CLK" and inst in members and inst in cells
+                          and REGISTER_MASTERS.match(cells[inst]["master"]))]
+        if not reached:
+            result["GCLK"] = False, "drives nothing, so no register of the group is behind the gate"
+        elif strays:
+            result["GCLK"] = False, f"drives {strays[0][0]} {strays[0][1]}, not a register of its group"
+        else:
+            result["GCLK"] = True, "to " + ", ".join(inst for inst, _ in reached)
+        return result
+
     # Spare registers on the trees
     off_trees = set()
     hclk_groups = set()
+    hclk_registers = []
+    behind = 0
+    gates = {}
+    if gated_spares:
+        for group in plan["groups"]:
+            found = [spare["name"] for spare in group["spares"]
+                     if CLOCK_GATES.match(spare["master"]) and spare["name"] in cells]
+            if found:
+                gates[group["name"]] = found[0]
+            else:
+                failures.append(f"group {group['name']}: no spare clock gate")
     if clocked:
-        print("spare registers: CLK, RESET_B and SCE back to their sources, SCD and Q on a scan chain, D tied")
+        if gated_spares:
+            print("spare registers: CLK through buffers to their group's clock gate (or from hclk, free), RESET_B "
+                  "and SCE back to their sources, SCD and Q on a scan chain, D tied")
+        else:
+            print("spare registers: CLK, RESET_B and SCE back to their sources, SCD and Q on a scan chain, D tied")
         count = 0
         for group in plan["groups"]:
             for spare in group["spares"]:
                 if not REGISTER_MASTERS.match(spare["master"]) or spare["name"] not in cells:
                     continue
                 count += 1
-                result = tree_pins(spare["name"])
+                result = tree_pins(spare["name"], gates.get(group["name"]))
                 for pin, (sound, text) in result.items():
                     if not sound:
                         failures.append(f"{spare['name']} pin {pin}: {text}")
@@ -572,33 +713,81 @@ def main():
                     off_trees.add(group["name"])
                 elif result["CLK"][1] == "from hclk, free":
                     hclk_groups.add(group["name"])
+                if result["CLK"][1] == "from hclk, free":
+                    hclk_registers.append(spare["name"])
+                behind += result["CLK"] == (True, f"behind {gates.get(group['name'])}")
                 print(f"  {spare['name']}: " + "; ".join(f"{pin} {text}" for pin, (_, text) in result.items())
                       + f"; D on {net_of.get((spare['name'], 'D'), 'no net')}")
         if count == 0:
             failures.append("spare registers: none in the DEF")
+
+    # Spare clock gates, and the tie-high an ECO moves GATE onto
+    if gated_spares:
+        print("spare clock gates: CLK on a free clk leaf, SCE from scan_en, GATE straight from the Q of the "
+              "group's sdfrbpq_1 (behind the gate, D tied low, reset from the tree), GCLK to the group's registers "
+              "alone; how an ECO register of the group is clocked")
+        sound_gates = 0
+        for group in plan["groups"]:
+            gate = gates.get(group["name"])
+            if gate is None:
+                continue
+            result = gate_pins(gate, group)
+            for pin, (sound, text) in result.items():
+                if not sound:
+                    failures.append(f"{gate} pin {pin}: {text}")
+            sound_gates += all(sound for sound, _ in result.values())
+            highs = [member["name"] for member in group["spares"] + group["ties"]
+                     if member["name"] in cells and cells[member["name"]]["master"] == "sg13g2_tiehi"]
+            free = [name for name in highs
+                    if not [pin for pin in connections.get(net_of.get((name, "L_HI")), []) if pin != (name, "L_HI")]]
+            net = net_of.get((gate, "GATE"), "no net")
+            if (gate, "GATE") in moves:
+                eco = f"GATE moved by the ECO from {moves[(gate, 'GATE')][0]} to {moves[(gate, 'GATE')][1]}"
+            elif highs:
+                eco = f"an ECO register: GATE from {net} to {(free or highs)[0]}"
+            else:
+                eco = "no tie-high for an ECO register"
+                failures.append(f"group {group['name']}: no tie-high for an ECO to open {gate}")
+            print(f"  {gate}: " + "; ".join(f"{pin} {text}" for pin, (_, text) in result.items()) + f"; {eco}")
+        print(f"spare clock gates: {sound_gates} of {len(plan['groups'])} sound; of {count} spare registers "
+              f"{behind} behind their group's gate and {len(hclk_registers)} on hclk")
+
+    if clocked:
         if placed is None:
             print("as inserted: not checked, because the spares are placed and legalized with the design's cells "
                   "and no insertion list exists")
 
-    limit = plan["fanout_limit"]
+    # Each tree by its own leaf limit
+    clock_limit = args.clock_leaf_loads or plan["fanout_limit"]
+    reset_limit = args.reset_leaf_loads or plan["fanout_limit"]
     leaves = []
     resets = []
     for net, loads in loads_of.items():
-        if net not in driver_of or net.startswith("spare_g") or len(loads) >= limit:
+        if net not in driver_of or net.startswith("spare_g"):
             continue
-        where = centre(driver_of[net][0])
-        if any(pin == "CLK" and REGISTER_MASTERS.match(cells[inst]["master"]) for inst, pin in loads):
+        if len(loads) < clock_limit and \
+                any(pin == "CLK" and REGISTER_MASTERS.match(cells[inst]["master"]) for inst, pin in loads):
             root, gated = clock_root(net)
             if root:
-                leaves.append((f"{root}, {'gated' if gated else 'free'}", net, len(loads), where))
-        if any(pin == "RESET_B" and not inst.startswith("spare_g") for inst, pin in loads):
+                leaves.append((f"{root}, {'gated' if gated else 'free'}", net, len(loads),
+                               centre(driver_of[net][0])))
+        if len(loads) < reset_limit and \
+                any(pin == "RESET_B" and not inst.startswith("spare_g") for inst, pin in loads):
             if clocked and not reset_source(net)[0]:
                 continue
             if not (args.used and tied(net)):
-                resets.append(("reset", net, len(loads), where))
+                resets.append(("reset", net, len(loads), centre(driver_of[net][0])))
 
-    print(f"ECO room: clock leaves and reset nets with fewer than {limit} loads, nearest to each group "
-          f"(um from the group's centre to the net's driver)")
+    if gated_spares:
+        print(f"ECO room: reset nets with fewer than {reset_limit} loads and hclk leaves with fewer than "
+              f"{clock_limit}, nearest to each group (um from the group's centre to the net's driver); the gated "
+              f"registers need no clock leaf")
+    elif clock_limit == reset_limit:
+        print(f"ECO room: clock leaves and reset nets with fewer than {clock_limit} loads, nearest to each group "
+              f"(um from the group's centre to the net's driver)")
+    else:
+        print(f"ECO room: clock leaves with fewer than {clock_limit} loads and reset nets with fewer than "
+              f"{reset_limit}, nearest to each group (um from the group's centre to the net's driver)")
     for group in plan["groups"]:
         if group["name"] not in group_centres:
             continue
@@ -608,9 +797,10 @@ def main():
             distance = abs(where[0] - middle[0]) + abs(where[1] - middle[1])
             if kind not in found or distance < found[kind][0]:
                 found[kind] = (distance, net, count)
+        shown = ("hclk, free", "reset") if gated_spares else \
+            ("clk, free", "clk, gated", "hclk, free", "hclk, gated", "reset")
         listed = "; ".join(f"{kind} {found[kind][1]} ({found[kind][2]} loads) {found[kind][0]:.0f}"
-                           for kind in ("clk, free", "clk, gated", "hclk, free", "hclk, gated", "reset")
-                           if kind in found)
+                           for kind in shown if kind in found)
         print(f"  {group['name']}: {listed}")
         near = {kind for kind, (distance, _, _) in found.items() if distance <= plan["reach"]}
         # After an ECO the room left is reported for the next one, not judged
@@ -618,8 +808,9 @@ def main():
         if clocked:
             # An ECO register of the group needs a free clk leaf and a reset net nearby only when
             # the group's own spare registers are off the trees
-            lacking = [what for kind, what in (("clk, free", "free clk leaf"), ("reset", "reset net"))
-                       if kind not in near]
+            needed = (("reset", "reset net"),) if gated_spares else \
+                (("clk, free", "free clk leaf"), ("reset", "reset net"))
+            lacking = [what for kind, what in needed if kind not in near]
             if lacking and (args.used or group["name"] not in off_trees):
                 notes.append(f"group {group['name']}: no {' or '.join(lacking)} with room within "
                              f"{plan['reach']:.0f} um, and its spare registers are "
