@@ -52,3 +52,14 @@ LP_CTS_ARGS = -max_skew 0.10
 # The compact derivative's flatter core: bounded at 0.10 ns (and at 0.08 ns) the routed clk tree
 # spread 0.291 (0.314) ns, over the 0.25 ns target; at 0.06 ns it came to 0.196 ns (r26).
 CP_CTS_ARGS = -max_skew 0.06
+# Release 3.1 keeps that bound, aims the clock slew at the register pins at 0.14 ns at the slow
+# corner instead of the library's figure, which takes smaller leaf buffers, and lets a leaf span
+# 400 um, so that it takes eight sliced registers (48 um apart) where the default span split them
+# into leaves of one to five (r30)
+C31_CTS_ARGS = -max_skew 0.06 -max_slew 0.14 -sink_clustering_max_diameter 400
+
+# Setup repair at placement
+# The tool's setup repair sizes every cell of the design together for slack and area unless told
+# to change the cells of failing paths alone. Release 3.0's sized 2,713 cells for 17 failing
+# endpoints (r27); release 3.1 repairs the failing paths alone (r30).
+C31_REPAIR_ARGS = -few_cells
