@@ -10,8 +10,10 @@ read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters { read_liberty -corner fast $kit_srams/lib/${master}_fast_1p32V_m55C.lib }
 read_db $results/07_repair.odb
 read_constraints
-# Clock wires are estimated as routed, on the upper layers
-set_wire_rc -clock -layer Metal4
+# Clock wires are estimated as routed, on the upper layers, unless a build leaves the layer empty
+if {$cts_wire_layer ne ""} {
+  set_wire_rc -clock -layer $cts_wire_layer
+}
 
 # Tree
 # The kit's fanout limit of 8 holds for clock nets too, so leaf clusters stay

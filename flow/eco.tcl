@@ -46,15 +46,27 @@ remove_fillers
 global_route -start_incremental
 
 # A build may repair slew and capacitance here too, with a margin for sign-off's extraction
-if {[info exists eco_slew_margin]} {
+proc eco_repair_design {} {
+  if {![info exists ::eco_slew_margin]} return
   set wire_limit {}
-  if {[info exists eco_max_wire_length]} {
-    set wire_limit [list -max_wire_length $eco_max_wire_length]
+  if {[info exists ::eco_max_wire_length]} {
+    set wire_limit [list -max_wire_length $::eco_max_wire_length]
   }
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin {*}$wire_limit
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin {*}$wire_limit
 }
+eco_repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A build may give setup slack beyond a margin back for power. The recovery sizes cells down
+# without regard to their load limits, and hold repair may put a weak delay cell on a long net,
+# so slew and capacitance are repaired after each.
+if {[info exists eco_recover_power]} {
+  repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+  eco_repair_design
+  repair_timing -hold -hold_margin $hold_margin
+  eco_repair_design
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -111,6 +123,7 @@ check_placement
 
 write_routed $out
 puts "after the ECO:"
+report_check_types -max_slew -max_capacitance -violators
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 5 > $reports/${stage}_setup_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 5 > $reports/${stage}_hold_$corner.rpt

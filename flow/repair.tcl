@@ -71,7 +71,8 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 set_case_analysis 0 [get_ports $scan_mode_port]
 
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# REPAIR_ARGS carries the layout tool's own options of the setup repair
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}[setting REPAIR_ARGS {}]
 detailed_placement
 check_placement
 global_connect

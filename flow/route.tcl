@@ -87,17 +87,45 @@ if {[catch {global_route -congestion_report_file $reports/${stage}_congestion.rp
 # Overflow
 # The router accepts edges over their adjusted capacity while real tracks are
 # free, so the markers of the congestion report are summed and judged here.
+# A build may accept a bounded overflow inside named regions, each {x0 y0 x1 y1 tracks}, which
+# is then reported apart and not counted.
 set overflow 0
 set edges 0
+set accepted {}
+set regions [expr {[info exists route_overflow_regions] ? $route_overflow_regions : {}}]
 if {[file exists $reports/${stage}_congestion.rpt]} {
   set report [open $reports/${stage}_congestion.rpt]
+  set tracks 0
   foreach line [split [read $report] \n] {
     if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
       incr overflow $tracks
       incr edges
+      continue
+    }
+    if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+    set index 0
+    set inside -1
+    foreach region $regions {
+      lassign $region rx0 ry0 rx1 ry1 limit
+      if {$x0 >= $rx0 && $y0 >= $ry0 && $x1 <= $rx1 && $y1 <= $ry1} { set inside $index }
+      incr index
+    }
+    if {$inside >= 0} {
+      dict incr accepted $inside $tracks
+      incr overflow -$tracks
+      incr edges -1
+      puts [format "global route overflow of %d tracks at (%.1f, %.1f) - (%.1f, %.1f), in accepted region %d" \
+        $tracks $x0 $y0 $x1 $y1 $inside]
     }
   }
   close $report
+}
+dict for {index tracks} $accepted {
+  if {$tracks > [lindex $regions $index 4]} {
+    puts "ERROR: $tracks tracks of overflow in accepted region $index, which accepts [lindex $regions $index 4]"
+    write_db ${out}_congested.odb
+    exit 1
+  }
 }
 puts "global route overflow: $overflow tracks at $edges places"
 estimate_parasitics -global_routing

@@ -178,8 +178,42 @@ proc read_views {} {
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
+  # A build may take the kit's via resistance and have the estimates follow the extraction rules
+  if {$::kit_via_resistance} {
+    use_kit_via_resistance
+  }
+  if {[info exists ::estimate_hook]} {
+    source $::estimate_hook
+  }
   set_dont_use $::dont_use
 }
+
+# Via resistance
+# The platform's figures give a via 2 ohms, where the technology LEF gives 20 (Via1 to Via4),
+# and sign-off extracts with the LEF's. A build that sets kit_via_resistance estimates and
+# extracts with the LEF's figures too.
+set kit_via_resistance 0
+proc use_kit_via_resistance {} {
+  set lef [open $::tech_lef]
+  set layer ""
+  set cut 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      set cut 0
+    }
+  }
+  close $lef
+}
+
+# Layer whose resistance and capacitance the tree builder takes for clock wires
+set cts_wire_layer Metal4
 
 # Clock tree: repeater distance along the strip, in um, and the buffers that the builder may use
 set cts_buffer_distance 160
