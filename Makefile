@@ -57,6 +57,7 @@ include spares/spares.mk
 include lp/past_sampling.mk
 include metal/metal.mk
 include compact/compact.mk
+include compact31/compact31.mk
 include flow/power_split.mk
 
 # Synthesis
@@ -86,7 +87,7 @@ CI_STEPS := check-selftest check-sim-selftest prove-counter-hold-bad grade-port-
 	prove-window-file-bad spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case \
 	past-sampling-case-bad eco-compare-views-missing metal-bench-release13 metal-drain metal-spares-check-bad \
 	metal-masks-bad prove-full-seen-bad compact-model-check compact-bench compact-early compact-pins-check-bad \
-	compact-spares-check-bad compact-floorplan-check-bad power-split-bad
+	compact-spares-check-bad compact-floorplan-check-bad power-split-bad compact31-spares-check-bad compact31-early
 
 model-check:
 	python3 -m unittest discover -s model
@@ -112,7 +113,8 @@ checks-sim-final: $(FINAL_DB)
 # Release 1.0, the ECO of release 1.1 (eco/eco.mk), the 135 MHz grade (grade135/grade.mk), the
 # low-power build (lp/lp.mk), its spare build (spares/spares.mk) and the metal-only ECO of that
 # (metal/metal.mk), and the compact derivative (compact/compact.mk), one run at a time
-signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares signoff-metal signoff-compact
+signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares signoff-metal signoff-compact \
+	signoff-compact31
 
 # A full sign-off from an empty build folder needs this much free space (GiB) on the folder's disk
 # (README, section Building); it stops at once with less, rather than partway through
