@@ -814,3 +814,113 @@ Three findings of the review of release 1.4 are answered with release 3.0.
        listed, not changed.
      - make metal-drain (four sweeps, in CI).
 
+
+A review of release 3.1's plan (specification, section Release 3.1), by a reviewer who had no
+part in it and was given only the statement of work, the specification and the records r24 to
+r28, worked through slow-corner setup after each measure, skew and fast-corner hold, scan shift
+through the spare clock gates, a metal-only ECO on a spare register, congestion with R77's two
+edges, IR and equivalence. It found R81 to R86 and no fault in skew and hold, the spare gates in
+shift, capture and reset, the metal-only ECO, IR or equivalence. R87 to R92 were found on the
+trials of r30.
+
+.. list-table:: Findings on release 3.1
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R81
+     - The plan's expected total (62.8 to 63.3 mW) did not match its class rows, whose upper ends
+       add up to 63.7 mW, over the goal. The only trial with every measure drew 62.84 mW, 0.17 mW
+       under the goal, against a 0.3 mW spread between equal trials, and no fallback was named.
+     - serious
+     - Class rows and total corrected. The release must show the goal met with margin on its own
+       layout and on a twin that differs in nothing that should matter, and the plan names its
+       fallbacks in order.
+     - Sign-off ``goals`` on release 3.1, and the twin trial in r30.
+   * - R82
+     - The spare-register measure claimed 0.3 to 0.9 mW, more than the spare registers draw with
+       their share of the tree (at most about 0.36 mW, less 0.09 mW for the gate clock pins).
+     - moderate
+     - Claimed at about 0.3 mW; the registers' expected row follows.
+     - r31's split against r27, measure by measure.
+   * - R83
+     - Figures disagreed with the records: the 400 um saving (0.62 mW against the trial it
+       changed, not 0.87 mW against r27's layout), the band height (105.84 um lower, not 40 um),
+       the setup repair count (rebuffer and fanout cells together), and the claim that every
+       saving was measured on top of the measures above it.
+     - minor
+     - Corrected, each saving naming its pair of trials in r30.
+     - r29, r30.
+   * - R84
+     - Without the ECO's 40% margin, power recovery sizes cells down and the last hold repair can
+       put a weak delay cell on a long net after the last slew and capacitance repair (r26's T8
+       failed at an accumulator input behind one).
+     - moderate
+     - The ECO repairs slew and capacitance after the recovery and after its last hold repair,
+       and reports any violation left after routing.
+     - Sign-off ``electrical`` on release 3.1; the ECO's violation report.
+   * - R85
+     - The plan named no acceptance for R77's edges and no cure, and the write-data gates at the
+       centre gap add two macros' buses on each side of it, beside R77's other edge.
+     - moderate
+     - The route stage accepts overflow only at R77's two places, up to three tracks each, and
+       fails any elsewhere. The changes aimed at the two places moved the overflow without
+       clearing it, and detailed routing cleared three tracks in either with no violation (r30).
+     - The route stage's overflow report on release 3.1 (r31) and the twins (r30).
+   * - R86
+     - The plan expected the worst setup paths closer to zero because of the recovery, but the
+       trial with it kept +0.121 ns, and the recovery margin had no stated link to sign-off.
+     - minor
+     - The flow's and sign-off's slack on the same layout are set side by side (+0.017 against
+       +0.121 ns on the trial), and the margin is stated in the flow's terms.
+     - r31 (worst paths, and the ECO's log against sign-off).
+   * - R87
+     - With the spare clock gate's ``GATE`` tied low, the timer takes the registers behind it for
+       unclocked in both modes, so the 62 scan hops after spare registers were untimed and
+       sign-off's ``constrained`` check failed (P4 to P9).
+     - serious
+     - ``GATE`` follows the group's second spare register, whose ``D`` is tied low, so reset
+       closes the gate and the timer still sees a clock through it.
+     - Sign-off ``constrained`` on release 3.1; the spare check's ``gate_tied_low`` case
+       (make compact31-spares-check-bad, in CI).
+   * - R88
+     - Marked ``dont_touch`` like the other spares, the spare clock gates kept ``scan_en`` from
+       its port buffer, and 75 to 80 ``SCE`` pins saw up to 10.8 ns of slew (P4 to P6).
+     - serious
+     - The spare clock gates stay free, like the spare registers.
+     - Sign-off ``electrical`` on release 3.1.
+   * - R89
+     - The ECO's power recovery sized ``load_slew9990`` from ``sg13g2_buf_4`` to
+       ``sg13g2_buf_1`` under a 0.321 pF load, over its 0.300 pF limit (P17).
+     - moderate
+     - As R84: slew and capacitance are repaired after the recovery and after the last hold
+       repair.
+     - Sign-off ``electrical`` on release 3.1; the ECO's report of violations.
+   * - R90
+     - The flow extracted vias at 2 ohms where the LEF and sign-off take 20, so long nets' slews
+       read half of sign-off's (1.51 against 3.21 ns on a 2.3 mm kernel-tap net). Release 3.0
+       covered the gap with a 40% margin on every net.
+     - moderate
+     - Release 3.1 estimates and extracts with the LEF's via resistance, and the ECO keeps 5%.
+       The earlier builds keep their figures and their margins.
+     - Sign-off ``electrical`` on release 3.1.
+   * - R91
+     - The tree builder estimated clock wires as Metal4 while the later steps time them with the
+       platform's clock figures. A tree balanced to 0.096 ns read 0.242 ns as soon as the stage
+       read its constraints again, which is why repeaters every 400 um missed the skew target in
+       release 3.0's trials.
+     - moderate
+     - Release 3.1's builder takes the same figures as the timer, with estimates from the
+       extraction rules; the earlier builds keep their model.
+     - ``checks/clock_tree.tcl`` on release 3.1 at every corner and mode (make compact31-checks).
+   * - R92
+     - Attempt 1's twin drew 0.70 mW more than attempt 1 and missed the goal: the tree builder's
+       default leaf span split the sliced registers' leaves, 262 of 580 leaves driving five
+       registers or fewer against 94 of 481.
+     - serious
+     - Leaves may span 400 um, enough for eight sliced registers at 48 um.
+     - The twins of r30 and sign-off ``goals`` on release 3.1.

@@ -1998,6 +1998,243 @@ is the first change (above). Beyond it, the kernel SRAM can move to the east end
 which joins the pocket over it to the strip beside it, and the slices can take three registers a
 row to shorten the columns where the product registers crowd a lane. Neither was needed (r26).
 
+Release 3.1: the compact derivative at its power goal
+-----------------------------------------------------
+
+Release 3.0 fits the chip's slot and passes every check but its power goal, 64.97 mW at the
+workload against at most 63.0 mW (r27). Release 3.1 lays the same netlist out again for the same
+slot and keeps release 3.0's abstract: the outline, the pins and their order, the ports, and a LEF
+that differs only in antenna figures. The RTL is release 3.0's, so the layout starts from release
+3.0's synthesis, and the constraints are the release's files, read unchanged. Its settings are in
+``compact31/`` and build in ``build/compact31``, and its sign-off configuration includes the
+compact derivative's limits, as release 1.4's includes the low-power build's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run r29 splits release 3.0's routed layout against release 1.4's (``flow/power_split.py``, on each
+power check's table of instances and each routed DEF). The instance tables add up to sign-off's
+power figure in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (r29)
+     - Release 1.4 (mW)
+     - Release 3.0 (mW)
+     - Change
+   * - Setup repair buffers (rebuffer and fanout)
+     - 3.145
+     - 4.523
+     - +1.378, 1,281 more rebuffer and 203 more fanout cells
+   * - Slew and capacitance buffers
+     - 0.313
+     - 0.897
+     - +0.584, 438 more cells
+   * - Hold buffers and delay cells
+     - 0.493
+     - 0.457
+     - -0.036
+   * - ``clk`` free tree, gated branches, clock gates
+     - 4.683, 4.267, 0.680
+     - 4.274, 4.910, 0.689
+     - -0.409, +0.643, +0.009
+   * - ``hclk`` tree
+     - 0.153
+     - 0.307
+     - +0.154
+   * - Spare registers (64 and 66)
+     - 0.004
+     - 0.366
+     - +0.362
+   * - Other logic
+     - 8.402
+     - 8.953
+     - +0.551
+
+The routed wire grew from 3.36 m to 3.89 m in the smaller die, and nearly all of it (+0.53 m) is
+on nets that the repairs split: the repair buffers of release 3.0 drive 2.03 m of wire against
+1.50 m. By class, the window nets that cross the lanes grew by 142 mm, lane 1's own nets by
+127 mm, lanes 2 and 3 by 48 and 44 mm, and the scan-enable tree by 52 mm, while the SRAM data and
+address nets shrank by 19 mm. The band between the two macro rows' halos is 272.50 um high
+against 378.34 um, so the lanes spread along it and their nets run longer, and the repairs buffer
+those nets to the margins below.
+
+Three causes stand behind the repair figures, found on release 3.0's layout and on trials of its
+netlist (r30).
+
+- The platform's settings give a via 2 ohms, where the technology LEF gives 20 (Via1 to Via4)
+  and sign-off extracts with the LEF's figure. A 2.3 mm kernel-tap net extracts at 1,692 ohms in
+  the flow and at 5,576 ohms in sign-off, and the slew at its far register reads 1.51 ns in the
+  flow against 3.21 ns in sign-off. Release 3.0 covered that gap with a 40% margin on every net
+  in the ECO, which added 326 load-slew and 112 capacitance buffers over release 1.4.
+- The stages before routing estimate wires from the platform's correlated figures, not from the
+  extraction rules. Against the extracted layout they price clock wire delay at twice its value
+  and wire capacitance 16% low (a trial of r30). In release 3.0 the placement repair sized 2,713
+  cells (1,801 of them up) and inserted 944 buffers, most of them on paths that already met, to
+  take 17 failing endpoints from -0.615 ns to +0.584 ns.
+- The tree builder estimates clock wires as Metal4, while every later step times them with the
+  platform's clock wire figures. On one trial, the tree that the builder balanced to 0.096 ns of
+  skew read 0.242 ns as soon as the stage read its constraints again, and 0.27 to 0.28 ns once
+  routed. The repeater distance of 400 um failed the skew target for this reason (r26, T23,
+  0.262 ns), although it drew 0.62 mW less than the trial that it changed (64.10 against
+  64.72 mW).
+
+The clock also pays for the 66 spare registers, which sit on the free tree and toggle their
+clock pins in every cycle, and the row memories' write data runs 2 mm along the band to gates
+that stand by their macros, so that it switches over the whole width for every word.
+
+Measures
+~~~~~~~~
+
+The measures are ordered by saving against risk. The r29 rows above cover the logic class only
+in part (port buffers, ties and remapped logic are left out), so the savings are set against the
+rows that they aim at. Each saving comes from a pair of r30 trials named in r30 that differ by
+that measure, alone or with others, and trials that differ in nothing that should matter came out
+up to 0.3 mW apart, so a single pair is no more exact than that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - Measure
+     - Cause it aims at
+     - Expected saving
+     - Cost and risk
+   * - Spare registers behind their group's spare clock gate
+     - 66 spare registers on the free tree (0.366 mW)
+     - about 0.3 mW: at most the spare registers' 0.366 mW with their leaf buffers' share, less
+       33 gate clock pins (+0.09 mW)
+     - The group's spare clock gate is taken, so an ECO register that must load with a gated
+       group uses a spare multiplexer as a hold loop. A metal-only change opens the gate (below).
+   * - Row-memory write data gates placed at the writer
+     - the writer's data nets, 1.04 mW of switching over 2 mm
+     - 0.25 to 0.5 mW
+     - About 170 gates gather at the centre gap, and each side of the gap then carries two
+       macros' gated data. One gcell edge at the gap went one track over on one trial of four.
+       Each data bit runs to its macro from the gap, which the writes' setup budget takes easily.
+   * - Tree builder timing clock wires as the later steps do, with repeaters every 400 um
+     - the builder's Metal4 estimate and 299 free-tree buffers at 300 um
+     - about 0.6 mW (T23 against T11a), of which the clk free tree about 0.5 mW and the hclk
+       tree 0.1 mW
+     - Skew must hold 0.25 ns on the routed layout at every corner. The builder's model alone
+       left the routed skew at 0.285 ns on a trial, so the change is taken only with the two
+       measures below, with which the trials kept 0.13 to 0.14 ns.
+   * - The kit's via resistance in the flow's estimates and extraction, and the ECO's repairs
+       without a margin
+     - the 40% margin on every net (+0.58 mW over release 1.4)
+     - 0.2 to 0.4 mW
+     - More repeaters go onto the long nets that do exceed a limit. The ECO keeps 5% for the
+       nets that it routes again, and repairs slew and capacitance again after the power recovery
+       and after its last hold repair, because the recovery sizes cells down and a hold delay cell
+       can sit on a long net (r26's T8 failed at an accumulator input behind one).
+   * - Estimates from the extraction rules in every stage, setup repair on failing paths only,
+       and power recovery after the ECO's repairs, keeping 0.05 ns of setup slack
+     - 1,801 cells sized up and 944 buffers inserted on paths that met
+     - 0.3 to 0.6 mW
+     - Less setup slack. The flow's timer read 0.10 ns less than sign-off's on a trial (+0.017
+       against +0.121 ns), so 0.05 ns kept in the flow leaves about 0.15 ns at sign-off, and the
+       release's record sets the two side by side. These use the layout tool's own commands and
+       options (``tools/``).
+   * - Clock slew aimed at 0.14 ns at the slow corner at the register pins
+     - 420 gated leaf buffers drawing 3.28 mW, fewer than release 3.0's 542 but larger
+     - about 0.3 mW
+     - Sign-off holds clock-pin slew to 150 ps at the typical corner, and slower edges spread the
+       tree; both are judged on the routed layout.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+With every measure, a trial of r30 (P16) drew 62.84 mW, 0.17 mW under the goal. Trials that
+differ in nothing that should matter came out up to 0.3 mW apart, so that margin does not carry
+the release. The release is therefore held to the goal with at least 0.3 mW to spare on its own
+layout, and to the goal on a twin built with the global placer's seed drawn anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Release 3.0 (r27)
+     - Expected
+   * - Clock network
+     - 10.18
+     - 9.6 to 9.9
+   * - Registers
+     - 16.58
+     - 16.0 to 16.3
+   * - Logic
+     - 14.92
+     - 13.9 to 14.3
+   * - SRAM macros
+     - 23.29
+     - 23.29
+   * - Total
+     - 64.97
+     - 62.8 to 63.8, against the goal of 63.0
+
+If the release misses that margin, the fallbacks come in this order: the recovery keeping no
+slack in the flow (the flow reads 0.10 ns less than sign-off), a clock slew aim of 0.20 ns (the
+typical-corner slew was 91 ps against sign-off's 150 ps on a trial), and then a cause found on the
+twin that missed. An RTL patch of the control pipeline is the last, for the reasons under What
+stays.
+
+The same trial kept 0.121 ns of setup slack and 0.120 ns of hold slack at sign-off, 0.141 ns of
+``clk`` skew at the slow corner (0.211 ns in release 3.0) and 1.79 to 1.93 ns of insertion. The
+flow's own timer read the setup slack as +0.017 ns, so the flow is about 0.10 ns pessimistic
+against sign-off. We expect the worst setup paths of release 3.0 (a lane's tap multiply, the
+row-memory reads, the accumulator loop) and hold into the SRAMs' inputs at the fast corner as
+before.
+
+Global route leaves one to three tracks of overflow at design review R77's two places on most
+trials, the pocket's top beside the first accumulator's halo and the row memories' inner corners
+at the centre gap, and the changes tried there moved it without clearing it (r30). The route stage
+of release 3.1 accepts up to three tracks in each of those two places and none anywhere else.
+
+Outcome
+~~~~~~~
+
+Attempt 1, the measures above, drew 62.83 mW, and its twin 63.54 mW (r30). The first fallback
+saved nothing (62.87 mW), and the second left overflow at the centre gap. The twin's free tree
+had 159 more buffers, because the tree builder had split many leaves to five registers or fewer:
+its default leaf span is shorter than eight sliced registers at their 48 um pitch. Attempt 2 lets
+a leaf span 400 um and drew 61.78 mW, its twin 61.97 mW, so release 3.1 is attempt 2 (r31).
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+Each group's two spare registers take their clock from the group's spare clock gate, whose
+``CLK`` is on the free ``clk`` tree and whose ``SCE`` is on ``scan_en``. Its ``GATE`` follows the
+group's second spare register, whose ``D`` is tied low. The reset clears that register and the
+gate stays closed, so in function mode only the gate's clock pin toggles. Scan enable opens the
+gate in shift, and after a scan load the first clock with scan enable low loads the tied zero and
+closes the gate again. ``GATE`` is not tied, because the timer would then take the registers for
+unclocked in both modes and leave the scan hops after them untimed. The register file's group
+keeps one register on ``hclk``, ungated, as in release 3.0.
+
+A metal-only ECO that uses a spare register of a group moves the gate's ``GATE`` from the holding
+net (``spare_gNN_gate_hold``) to the group's spare tie-high, or to the enable that the new
+register needs, and then wires the register's ``D`` as before. The second register then no
+longer holds the gate and can be used as well. The spare check (``--gated-registers``) checks
+this wiring on the routed layout and lists the move for each group.
+
+What stays
+~~~~~~~~~~
+
+The floorplan of release 3.0 stays: the macro places and orientations, the core margin, the
+pocket and its mouth, the slices, the pins and the grid. The trials of r30 found the measures
+above sufficient, so the lanes' order, the kernel SRAM's place at the east end of the south row
+and the macros' orientation were weighed and not changed. The window nets that cross the lanes
+grew most (142 mm), but they switch only when their entry is written (0.81 mW of switching on
+1,359 nets), and a new lane order would move the slices and the pocket's traffic for a saving
+that no trial measured. Clock gates were weighed too: half of them stand within 16 um of the mean
+of their registers, and only the four lane gates reach two regions (their select registers lie
+800 to 1,500 um from the rest of their lane). The tree builder's option to clone gates made no
+clone, and with the tree timed as routed those registers are no longer the latest. The hold
+cells on the scan hops draw under 0.1 mW. An RTL power patch was weighed for the control
+pipeline (about 265 ungated flops, 1.3 mW), but the lanes are busy 90% of the time at the
+workload (section Low-power build) and a pipeline gated by its valid bits cannot be proved
+equal register by register, so the RTL stays release 3.0's.
+
 Measured figures
 ----------------
 
