@@ -64,6 +64,22 @@ tdi_corrector_compact,setup_slack_ns,0.117732
 tdi_corrector_compact,synth_cells,26766
 tdi_corrector_compact,timed_endpoints,19301
 tdi_corrector_compact,wire_length_um,3.88934e+06
+tdi_corrector_compact-r31,bench_lanes,4
+tdi_corrector_compact-r31,bench_line_cycles,1040
+tdi_corrector_compact-r31,cell_area_um2,549362
+tdi_corrector_compact-r31,core_area_um2,2.2689e+06
+tdi_corrector_compact-r31,die_area_um2,2.36141e+06
+tdi_corrector_compact-r31,excepted_endpoints,896
+tdi_corrector_compact-r31,exceptions,12
+tdi_corrector_compact-r31,hold_slack_ns,0.122758
+tdi_corrector_compact-r31,line_cycles_at_four_lanes,1040
+tdi_corrector_compact-r31,max_delays_ns,8.333
+tdi_corrector_compact-r31,period_ns,8.333
+tdi_corrector_compact-r31,power_mw,61.7818
+tdi_corrector_compact-r31,setup_slack_ns,0.137176
+tdi_corrector_compact-r31,synth_cells,26766
+tdi_corrector_compact-r31,timed_endpoints,19383
+tdi_corrector_compact-r31,wire_length_um,3.84053e+06
 tdi_corrector_lp,bench_lanes,4
 tdi_corrector_lp,bench_line_cycles,1040
 tdi_corrector_lp,cell_area_um2,539773
