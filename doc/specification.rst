@@ -2304,3 +2304,8 @@ draws 64.97 mW at the workload, over its goal of 63.0 mW, with +0.118 ns of setu
 +0.130 ns of hold slack (fast), and a ``clk`` skew of 0.211 ns and insertion of 2.22 ns at the slow
 corner. Its starting utilization is 62.17% (62.62% with the spares) and its routed utilization
 67.0%.
+
+Release 3.1 (r31) lays release 3.0's netlist out again in the same outline. It draws 61.78 mW at
+the workload, 1.22 mW under its goal, with +0.137 ns of setup slack (slow), +0.123 ns of hold slack
+(fast), and a ``clk`` skew of 0.172 ns and insertion of 2.03 ns at the slow corner. Its routed
+utilization is 66.1%.

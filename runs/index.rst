@@ -269,3 +269,73 @@ one. Area is standard-cell area without macros.
      - 0
      - 35,449
      - 549,934
+   * - `r26 <r26_compact_trials.rst>`_
+     - (see record)
+     - release 3.0 trials in the 700 um outline
+     - (see record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r27 <r27_compact_signoff.rst>`_
+     - f56a719
+     - release 3.0 sign-off, open on the power goal (64.97 mW)
+     - +0.118
+     - 0.000
+     - +0.387
+     - 2
+     - 0
+     - 37,269
+     - 569,110
+   * - `r28 <r28_release.rst>`_
+     - ec018a1
+     - release 3.0, compact derivative, two clean builds
+     - +0.118
+     - 0.000
+     - +0.387
+     - 2
+     - 0
+     - 37,269
+     - 569,110
+   * - `r29 <r29_power_split.rst>`_
+     - 6921f01
+     - power and wire split, release 3.0 against 1.4
+     - (see record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r30 <r30_power_trials.rst>`_
+     - 5aaaaa8
+     - release 3.1 trials and attempts for the power goal
+     - (see record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r31 <r31_compact31_signoff.rst>`_
+     - 5aaaaa8
+     - release 3.1 sign-off passed (61.78 mW)
+     - +0.137
+     - 0.000
+     - +0.348
+     - 1 (accepted)
+     - 0
+     - 35,526
+     - 549,360
+   * - `r32 <r32_release.rst>`_
+     - d432a1a
+     - release 3.1, two clean builds
+     - +0.137
+     - 0.000
+     - +0.348
+     - 1 (accepted)
+     - 0
+     - 35,526
+     - 549,360

@@ -77,7 +77,7 @@ Each probe changed one cause, or one on top of the probe named.
      - P5 with the ECO's margin at 10% and power recovery keeping 0.1 ns
      - 63.805
      - +0.098, +0.109
-     - the recovery was taken back (one end under its margin); as P4
+     - the recovery sized 587 cells down; ``electrical`` as P4
    * - P7
      - P6 without the cloning option, the spare gates free
      - 64.067
@@ -97,7 +97,8 @@ Each probe changed one cause, or one on top of the probe named.
      - P7 with estimates from the extraction rules and the self-closing spare gates
      - 63.673
      - +0.685, +0.126, 0.278
-     - ``electrical``: 6 slews over (kernel taps), 4 tracks of overflow
+     - ``electrical``: 6 slews over (kernel taps), 4 tracks of overflow; the recovery was taken
+       back, one end ending under its 0.1 ns margin
    * - P11
      - P10 with setup repair at placement on failing paths only
      - 63.596
