@@ -1105,3 +1105,139 @@ the trees and chains: ``CLK`` on the free ``clk`` tree, ``RESET_B`` on the synch
 in the register file's group is on ``hclk``, ``hresetn`` and chain 7 instead. A metal-only ECO
 then uses a spare register by moving its ``D`` alone. ``make compact-spares-check`` lists, for each
 group, the free clock leaves and reset nets nearby with room for more loads.
+
+Release 3.1: compact derivative at its power goal
+-------------------------------------------------
+
+Release 3.1 is release 3.0's netlist laid out again for the same slot, to meet the power goal
+that release 3.0 missed (specification, section Release 3.1). Its registers, addresses, reset
+values, scan ports and shift rules are release 3.0's, and so are its outline, ports, pins and pin
+order (sign-off ``[frozen]`` against release 3.0). Its base layers are new, so it is not a mask
+change of release 3.0, and the chip takes its views in place of release 3.0's without a change to
+its floorplan or strap plans. Its figures come from run r31.
+
+Abstract and views
+~~~~~~~~~~~~~~~~~~
+
+The LEF is release 3.0's line for line but for antenna figures, which differ at 197 pins (the
+generated table "LEF antenna figures of release 3.1" gives each). The supply pins are release
+3.0's TopMetal1 stripes, and the feed points of all six strap plans are release 3.0's
+(``make compact31-power``). The Liberty models differ in their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.0
+     - Release 3.1
+   * - LEF
+     - ``c80a6a6f...``
+     - ``19a43d61...``
+   * - Liberty, slow
+     - ``5255493d...``
+     - ``d0e7c43a...``
+   * - Liberty, fast
+     - ``6692a617...``
+     - ``2a009e30...``
+
+The worst port slack of each group in function mode against the same budgets
+(``checks/port_slack.tcl``, r31, release 3.0's in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, fast
+   * - ``pix_*`` in
+     - +3.478 (+3.109) ns, at ``pix_data[8]``
+     - +0.183 (+0.157) ns
+   * - ``enc_*`` in
+     - +0.824 (+0.872) ns, at ``enc_x[3]``
+     - +0.195 (+0.154) ns
+   * - ``line_*`` out
+     - +2.300 (+1.672) ns, at ``line_partial``
+     - +0.174 (+0.120) ns
+   * - ``bist_*``
+     - +1.183 (+1.135) ns, at ``bist_rdata[9]``
+     - +0.136 (+0.156) ns
+   * - ``scan_in``, ``scan_out``
+     - +0.557 (+0.771) ns, at ``scan_out[0]``
+     - +0.142 (+0.179) ns
+   * - AHB and ``irq`` (``hclk``)
+     - +6.188 (+5.766) ns, at ``haddr[2]``
+     - +0.123 (+0.147) ns
+
+The clock reaches the registers earlier than in release 3.0: ``clk`` 1.86 to 2.03 ns after the
+pin at the slow corner (release 3.0: 2.01 to 2.22 ns), and ``hclk`` 0.80 to 0.84 ns. These figures
+are timed with the technology LEF's via resistance, as sign-off extracts, where release 3.0's
+views were extracted with the platform's lower figure. A chip that balances its clocks to the
+block's must read release 3.1's SDC views or Liberty.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the sign-off workload release 3.1 draws 61.78 mW at the typical corner, against release 3.0's
+64.97 mW and the goal of 63.0 mW: clock network 8.69 mW, registers 16.08 mW, logic 13.72 mW and
+SRAMs 23.29 mW. The IR check ran with each of the chip's strap plans (``make compact31-ir``; r31):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan (pair centres)
+     - VDD drop
+     - VSS drop
+   * - three (150, 350, 550 um)
+     - 0.79 mV (0.07%)
+     - 1.00 mV (0.08%)
+   * - two (175, 525 um)
+     - 0.94 mV (0.08%)
+     - 1.09 mV (0.09%)
+   * - edges (50, 650 um)
+     - 1.12 mV (0.09%)
+     - 1.16 mV (0.10%)
+   * - mid (350 um)
+     - 1.23 mV (0.10%)
+     - 1.86 mV (0.15%)
+   * - south (50 um)
+     - 2.57 mV (0.21%)
+     - 3.17 mV (0.26%)
+   * - north (650 um)
+     - 2.18 mV (0.18%)
+     - 2.10 mV (0.17%)
+
+As for release 3.0, three pairs or any of the sparser plans will do; the worst single pair leaves
+0.26% of drop against the 3% limit.
+
+Scan
+~~~~
+
+Chains 0 to 6 on ``clk`` hold 493 and six times 494 flops and chain 7 on ``hclk`` 279, 3,736 in
+all, 70 of them spare registers. The chains are stitched by location in the new layout, so test
+patterns must be generated from release 3.1's routed netlist.
+
+Spare groups
+~~~~~~~~~~~~
+
+35 groups of release 1.3's 16 kinds (560 spares, 2.09% of the synthesized cells) and 140 tie cells
+stand among the design's cells, every register within 249.6 um of a complete group, named as in
+release 3.0. Each group's two spare registers take their clock from the group's spare clock gate
+``spare_gNN_slgcp_0``, whose ``CLK`` is on the free ``clk`` tree and whose ``SCE`` is on
+``scan_en``. Its ``GATE`` is driven by the group's second register ``spare_gNN_sdfrbpq_1`` through
+the net ``spare_gNN_gate_hold``; that register's ``D`` is tied low, so reset closes the gate and it
+stays closed in function mode. Scan enable opens it in shift. ``RESET_B`` of both registers is on
+the synchronized reset tree, ``SCE`` on ``scan_en``, and ``SCD`` and ``Q`` in a chain.
+``spare_g01_sdfrbpq_0`` in the register file's group is on ``hclk``, ``hresetn`` and chain 7, ungated,
+as in release 3.0.
+
+A metal-only ECO uses a spare register of group NN in two moves:
+
+#. Move the gate's ``GATE`` pin from ``spare_gNN_gate_hold`` to the output of the group's spare
+   tie-high ``spare_gNN_tiehi_0``, or to the enable that the new register needs if it must load
+   with a gated group. ``spare_gNN_sdfrbpq_1`` then no longer holds the gate, and its ``Q`` keeps
+   only its scan hop.
+#. Move the register's ``D`` from its tie to the new logic, built from the group's other spares.
+
+The register keeps its clock, reset and chain. ``make compact31-spares-check`` lists for each
+group the gate's move, and the reset nets nearby with room for more loads (counted with the reset
+tree's four loads a leaf); groups 10, 25 and 30 have none within 250 um.
