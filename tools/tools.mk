@@ -63,3 +63,8 @@ C31_CTS_ARGS = -max_skew 0.06 -max_slew 0.14 -sink_clustering_max_diameter 400
 # to change the cells of failing paths alone. Release 3.0's sized 2,713 cells for 17 failing
 # endpoints (r27); release 3.1 repairs the failing paths alone (r30).
 C31_REPAIR_ARGS = -few_cells
+
+# Release 4.0 starts from release 3.1's tree and repair options (specification, section
+# Release 4.0)
+C4_CTS_ARGS = $(C31_CTS_ARGS)
+C4_REPAIR_ARGS = $(C31_REPAIR_ARGS)
