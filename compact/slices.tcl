@@ -13,4 +13,14 @@ $mouth setMaxDensity $pocket_mouth_density
 $mouth setSoft
 puts [format "pocket mouth: (%.1f, %.1f) to (%.1f, %.1f) um at %d%%" $x0 $y0 $x1 $y1 $pocket_mouth_density]
 
+# Further areas of the band that a build fills only to a set density, each {x0 y0 x1 y1 percent}
+foreach area [expr {[info exists band_blockages] ? $band_blockages : {}}] {
+  lassign $area x0 y0 x1 y1 density
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setMaxDensity $density
+  $blockage setSoft
+  puts [format "band blockage: (%.1f, %.1f) to (%.1f, %.1f) um at %d%%" $x0 $y0 $x1 $y1 $density]
+}
+
 write_db $results/04_slices.odb

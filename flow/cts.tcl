@@ -21,10 +21,32 @@ if {$cts_wire_layer ne ""} {
 # strip (160 um in the release; the builder takes nothing under 40 rows, 151 um).
 # CTS_ARGS carries the layout tool's own options, such as its bound on skew.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -apply_ndr none {*}[setting CTS_ARGS {}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Roots behind clock gates
+# The builder gives every clock net that it builds the root buffer, each clock gate's output
+# too, where the root drives a few buffers nearby. A build may give those roots a smaller
+# buffer; the trunks of clk and hclk keep theirs.
+if {$cts_gated_root_buffer ne ""} {
+  set block [ord::get_db_block]
+  set root_master [[ord::get_db] findMaster $cts_gated_root_buffer]
+  set swapped 0
+  foreach gate [get_cells -filter "ref_name =~ *lgcp*"] {
+    set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    foreach load [get_pins -of_objects $gated -filter "direction == input"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+      if {[string match clkbuf_0_* [$inst getName]] && [[$inst getMaster] getName] eq $cts_root_buffer} {
+        $inst swapMaster $root_master
+        incr swapped
+      }
+    }
+  }
+  puts "roots behind clock gates: $swapped of $cts_root_buffer swapped for $cts_gated_root_buffer"
+  estimate_parasitics -placement
+}
 
 # Register clock latency at the slow corner, SRAMs left out
 proc register_latency {clock} {
@@ -48,15 +70,16 @@ set block [ord::get_db_block]
 set register_mean [register_latency clk]
 
 # The net up the branch from NET whose driver's output is at least LEAD ns ahead of the mean,
-# or the root's net if none is. Nets that already drive eight pins are passed over.
-proc sram_lead_net {net mean lead} {
+# or the root's net if none is. Nets without room for PINS more loads within eight are passed
+# over.
+proc sram_lead_net {net mean lead {pins 1}} {
   while {1} {
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     if {$driver eq ""} {
       return $net
     }
     set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-    if {$loads < 8 && $mean - [get_property $driver arrival_max_rise] >= $lead} {
+    if {$loads + $pins <= 8 && $mean - [get_property $driver arrival_max_rise] >= $lead} {
       return $net
     }
     set inst [$driver instance]
@@ -82,8 +105,11 @@ foreach name $macros {
   set parent [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
   set buffer_input $parent
   # With a lead set, further up the branch: the first net whose driver is that far ahead
+  # A walk that counts one pin finds nets with room for A_CLK alone, and A_BIST_CLK then
+  # keeps the SRAM on its own buffer; sram_lead_room_for_pins counts both.
   if {$::sram_clock_lead ne ""} {
-    set parent [sram_lead_net $parent $register_mean $::sram_clock_lead]
+    set pins [expr {$::sram_lead_room_for_pins ? [llength $clock_pins] : 1}]
+    set parent [sram_lead_net $parent $register_mean $::sram_clock_lead $pins]
   }
   set alone [expr {[llength $leaf_loads] == [llength $clock_pins]}]
   set parent_loads [llength [get_pins -of_objects $parent -filter "direction == input"]]

@@ -218,6 +218,11 @@ set cts_wire_layer Metal4
 # Clock tree: repeater distance along the strip, in um, and the buffers that the builder may use
 set cts_buffer_distance 160
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The builder puts this buffer at the root of every clock net it builds, each gated net's
+# included
+set cts_root_buffer sg13g2_buf_16
+# Empty: the roots behind clock gates keep that buffer; a cell name: they take that one instead
+set cts_gated_root_buffer ""
 
 # SRAM clock lead in ns ahead of the register mean at the slow corner. Empty: each SRAM is
 # clocked from its own leaf buffer's input, one buffer delay early. A figure moves it further up
@@ -225,6 +230,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_lead ""
 # Window of that lead on the routed layout, in ns: the least at the slow corner, the most at any
 set sram_clock_lead_window {0.0 0.3}
+# The walk up the branch counts room for one clock pin unless this is set, when it counts every
+# clock pin of the SRAM
+set sram_lead_room_for_pins 0
 
 # Clock tree targets at the register clock pins, at every corner: the read budget leaves
 # about 0.25 ns for skew, and the insertion delay is bounded so that OCV on the tree stays

@@ -203,6 +203,10 @@ def main():
     parser.add_argument("--floorplan-report", help="the floorplan stage's report, for the starting utilization")
     parser.add_argument("--anchor-distance", type=float, default=100.0,
                         help="largest distance from a control unit's registers to the centre of its group")
+    parser.add_argument("--farthest", type=int, default=0, metavar="COUNT",
+                        help="list this many registers farthest from a complete group, with the group")
+    parser.add_argument("--farthest-limit", type=float, metavar="UM",
+                        help="fail if any register lies farther than this from a complete group")
     parser.add_argument("--used", metavar="CONNECTIONS", help="the metal ECO's list of pin moves")
     parser.add_argument("--clocked-registers", action="store_true",
                         help="the spare registers are on the clock, reset and scan nets, as the plan may say")
@@ -406,12 +410,15 @@ def main():
         failures.append("reach: no registers in the DEF")
     worst = (0.0, None, None)
     beyond = []
+    reaches = []
     for name, (x, y) in registers:
         best = None
         for group_name, (points, _) in group_centres.items():
             distance = max(abs(x - px) + abs(y - py) for px, py in points)
             if best is None or distance < best[0]:
                 best = (distance, group_name)
+        if best is not None:
+            reaches.append((best[0], name, best[1]))
         if best is None or best[0] > plan["reach"]:
             beyond.append((name, best))
         elif best[0] > worst[0]:
@@ -845,6 +852,14 @@ def main():
     if worst[1]:
         print(f"reach: {len(registers)} registers, farthest {worst[0]:.1f} um from its nearest complete group "
               f"({worst[1]}, {worst[2]}; limit {plan['reach']:.0f} um)")
+    if args.farthest:
+        for distance, name, group in sorted(reaches, reverse=True)[:args.farthest]:
+            print(f"reach: {distance:6.1f} um  {name}  nearest complete group {group}")
+    if args.farthest_limit is not None and reaches:
+        distance, name, group = max(reaches)
+        if distance > args.farthest_limit:
+            failures.append(f"reach: {name} lies {distance:.1f} um from its nearest complete group {group}, "
+                            f"beyond the plan's {args.farthest_limit:.1f} um")
     print(f"area: spares and ties {spare_area:.0f} um2, {100.0 * spare_area / core_area:.2f}% of the core; "
           f"utilization {100.0 * design_area / core_area:.2f}% without them, "
           f"{100.0 * (design_area + spare_area) / core_area:.2f}% with them")
