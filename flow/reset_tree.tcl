@@ -106,6 +106,11 @@ while {1} {
   lappend level_sizes "[llength $nodes] $cell"
   if {[llength $nodes] == 1} break
   set span [expr {min(1 << $level_bits, [llength $nodes])}]
+  # The top levels may pair their nodes instead, so that each buffer stands halfway between its
+  # two children and the long top branches come out equal
+  if {$reset_tree_top_fanout ne "" && [llength $nodes] <= (1 << $level_bits)} {
+    set span [expr {min($reset_tree_top_fanout, [llength $nodes])}]
+  }
   set groups {}
   for {set first 0} {$first < [llength $nodes]} {incr first $span} {
     lappend groups [lrange $nodes $first [expr {$first + $span - 1}]]

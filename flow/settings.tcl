@@ -128,6 +128,8 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_release_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 # Bound in ns on the insertion spread from the mux output to the reset pins, at any corner
 set reset_tree_spread_limit 0.3
+# Fanout of the levels that join the last few groups at the top, empty for reset_tree_fanout
+set reset_tree_top_fanout ""
 
 proc reset_tree_root {} {
   set stage [get_cells $::reset_sync_last]
