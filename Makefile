@@ -58,7 +58,9 @@ include lp/past_sampling.mk
 include metal/metal.mk
 include compact/compact.mk
 include compact31/compact31.mk
+include compact135/compact135.mk
 include flow/power_split.mk
+include flow/path_compare.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \
@@ -87,7 +89,8 @@ CI_STEPS := check-selftest check-sim-selftest prove-counter-hold-bad grade-port-
 	prove-window-file-bad spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case \
 	past-sampling-case-bad eco-compare-views-missing metal-bench-release13 metal-drain metal-spares-check-bad \
 	metal-masks-bad prove-full-seen-bad compact-model-check compact-bench compact-early compact-pins-check-bad \
-	compact-spares-check-bad compact-floorplan-check-bad power-split-bad compact31-spares-check-bad compact31-early
+	compact-spares-check-bad compact-floorplan-check-bad power-split-bad compact31-spares-check-bad compact31-early \
+	path-compare-bad compact135-spares-check-bad compact135-early
 
 model-check:
 	python3 -m unittest discover -s model
@@ -112,9 +115,10 @@ checks-sim-final: $(FINAL_DB)
 
 # Release 1.0, the ECO of release 1.1 (eco/eco.mk), the 135 MHz grade (grade135/grade.mk), the
 # low-power build (lp/lp.mk), its spare build (spares/spares.mk) and the metal-only ECO of that
-# (metal/metal.mk), and the compact derivative (compact/compact.mk), one run at a time
+# (metal/metal.mk), the compact derivative (compact/compact.mk), its release 3.1 (compact31/compact31.mk) and
+# its 135 MHz grade, release 4.0 (compact135/compact135.mk), one run at a time
 signoff: signoff-space signoff-release signoff-eco signoff-135 signoff-lp signoff-spares signoff-metal signoff-compact \
-	signoff-compact31
+	signoff-compact31 signoff-compact135
 
 # A full sign-off from an empty build folder needs this much free space (GiB) on the folder's disk
 # (README, section Building); it stops at once with less, rather than partway through
