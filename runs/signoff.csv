@@ -80,6 +80,23 @@ tdi_corrector_compact-r31,setup_slack_ns,0.137176
 tdi_corrector_compact-r31,synth_cells,26766
 tdi_corrector_compact-r31,timed_endpoints,19383
 tdi_corrector_compact-r31,wire_length_um,3.84053e+06
+tdi_corrector_compact135,bench_lanes,4
+tdi_corrector_compact135,bench_line_cycles,1040
+tdi_corrector_compact135,cell_area_um2,554141
+tdi_corrector_compact135,core_area_um2,2.2689e+06
+tdi_corrector_compact135,die_area_um2,2.36141e+06
+tdi_corrector_compact135,excepted_endpoints,896
+tdi_corrector_compact135,exceptions,12
+tdi_corrector_compact135,hold_slack_ns,0.115949
+tdi_corrector_compact135,line_cycles_at_four_lanes,1040
+tdi_corrector_compact135,lines_per_second,129815
+tdi_corrector_compact135,max_delays_ns,7.407
+tdi_corrector_compact135,period_ns,7.407
+tdi_corrector_compact135,power_mw,69.4446
+tdi_corrector_compact135,setup_slack_ns,0.119641
+tdi_corrector_compact135,synth_cells,26766
+tdi_corrector_compact135,timed_endpoints,19399
+tdi_corrector_compact135,wire_length_um,3.88031e+06
 tdi_corrector_lp,bench_lanes,4
 tdi_corrector_lp,bench_line_cycles,1040
 tdi_corrector_lp,cell_area_um2,539773
