@@ -924,3 +924,112 @@ trials of r30.
      - serious
      - Leaves may span 400 um, enough for eight sliced registers at 48 um.
      - The twins of r30 and sign-off ``goals`` on release 3.1.
+
+
+A review of release 4.0's plan (specification, section Release 4.0), by a reviewer who had no part
+in it and was given only the statement of work, the specification and the records r14 and r29 to
+r32, worked through slow-corner setup after each measure, fast-corner hold with the SRAM lead,
+skew, scan shift through the spare clock gates held off, a metal-only ECO on a spare register,
+congestion at R77's two places, IR with every strap plan, equivalence and the power margin. It
+found R93 to R101 and no fault in hold with the lead, scan shift through the spare gates, the
+metal-only ECO, IR or equivalence. R102 to R104 were found on the trials of r34.
+
+.. list-table:: Findings on release 4.0
+   :header-rows: 1
+   :widths: 8 30 8 27 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R93
+     - The plan said that the configuration includes "the grade's locked limits". Read as release
+       2.0's, those hold the 843.36 um outline and no power goal near 70.8 mW, so on the 700 um
+       die either the die-area goal fails or nothing holds 70.8 mW.
+     - minor
+     - The plan names release 4.0's own locked limits: the grade's period, budgets and line
+       rate with the compact outline and a power goal of 70.8 mW. They were so from the start;
+       the wording was at fault.
+     - Sign-off ``goals`` on release 4.0 (power, die area, line rate).
+   * - R94
+     - The plan held the release layout to 70.4 mW so that "a twin 0.4 mW above it still
+       passes", against a spread of 0.70 mW between equal layouts: a twin at 71.1 mW would fail.
+     - serious
+     - The cap is dropped. The release layout and its twin must each draw at most 70.8 mW,
+       measured, and the record states the margin from the pairs measured at 7.407 ns (0.45 to
+       0.88 mW apart).
+     - Sign-off ``power`` on release 4.0 and its twin (r35).
+   * - R95
+     - At the window's top (0.75 ns) the write data into row memory f0 p1, at +0.583 ns with
+       M1a's lead, would keep -0.03 to +0.03 ns by the reviewer's reckoning, below the plan's
+       +0.02 ns, and the plan did not name attempt 1's worst path.
+     - moderate
+     - Measured: with leads of 0.37 to 0.70 ns the paths into the SRAMs' inputs kept +0.464 ns
+       on attempt 1, because the tree stage's repair sees them. The worst path is named
+       (``ctl_fy_q[13]`` into lane 1's ``blend_q``, +0.041 ns), and the record gives each
+       SRAM's lead with its worst input slack.
+     - Sign-off ``slack``; the SRAM table of r35.
+   * - R96
+     - The smaller root buffer would also replace the ``clk`` and ``hclk`` roots, which the plan
+       did not count, and it was not probed together with the lead, which moves the register
+       mean that the lead is taken from.
+     - moderate
+     - Only the roots behind clock gates take ``sg13g2_buf_8`` (``cts_gated_root_buffer``), the
+       trunks keep ``sg13g2_buf_16``, and the probe with the lead and the roots together drew
+       0.67 mW less than attempt 1 on the same placement.
+     - ``checks/clock_tree.tcl`` at every corner and mode (make compact135-checks); r34.
+   * - R97
+     - The plan expected single tracks of overflow that release 3.1's route stage rejects, and
+       named no acceptance for them.
+     - moderate
+     - The acceptance is written down as a listed miss: three tracks outside R77's places and
+       four in each, the most that the release layout and its twin needed after three attempts.
+     - The route stage's overflow on the release layout and its twin; sign-off ``drc`` and
+       ``routing``.
+   * - R98
+     - The plan gave no expected power; its own figures put a twin at 70.0 to 71.1 mW.
+     - moderate
+     - Expected figures start from attempt 1 less the roots' saving, and the probe with both
+       measures was measured before the release.
+     - r34.
+   * - R99
+     - The lead window was given at the slow corner only, while the clock tree check runs at
+       every corner, where the accumulator banks' lead falls under 0.25 ns at the fast corner.
+     - minor
+     - The specification says what the check holds: the least lead at the slow corner alone,
+       where the reads bind, and the most at every corner.
+     - ``checks/clock_tree.tcl`` at every corner and mode.
+   * - R100
+     - The parts of M1a's increase due to the clock's rate added up to 7.60 mW, not the 7.72 mW
+       stated.
+     - minor
+     - The figures are taken from the power split of M1a against release 3.1 (r33), generated.
+     - ``flow/power_split.py`` (r33).
+   * - R101
+     - The plan named no comparison of release 4.0's LEF with release 3.1's.
+     - minor
+     - ``make compact135-compare-lef`` holds the LEF equal to release 3.1's but for antenna
+       figures, listed in ``doc/compact135_lef_antenna.rst``, under make signoff.
+     - make compact135-compare-lef.
+   * - R102
+     - The band's soft blockages, which cleared the horizontal tracks beside the TopMetal1 via
+       stacks, pushed cells toward the pocket, whose top row took 6 and 15 tracks (attempts 2
+       and 3).
+     - moderate
+     - Not taken. The single tracks stand as a listed miss with the acceptance of R97.
+     - r34.
+   * - R103
+     - At 7.407 ns the reset tree's insertion spread 0.388 ns at the slow corner on R0, over the
+       0.3 ns bound: a ``sg13g2_buf_4`` leaf drove four loads over 0.12 pF in 0.36 ns.
+     - moderate
+     - ``sg13g2_buf_8`` leaves: 0.215 ns on the release layout. The twin keeps 0.395 ns, set by
+       the top level's 1.1 mm branches, and joining the top levels in pairs made both worse; the
+       twin's spread is listed.
+     - ``checks/reset_tree.tcl`` (make compact135-checks); r34.
+   * - R104
+     - The SRAM lead walk counted room for one clock pin, so at 0.30 ns four SRAMs stayed on
+       their own buffers (P1, -0.113 ns).
+     - serious
+     - The walk counts every clock pin of the SRAM (``sram_lead_room_for_pins``).
+     - Sign-off ``slack`` on release 4.0; the tree stage's log of each SRAM's net and lead.

@@ -183,7 +183,7 @@ Each instance has eight chains: ``scan_in[i]`` feeds chain i and ``scan_out[i]``
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 12 12 26 26 24
 
    * - Chains
      - Clock
@@ -1241,3 +1241,128 @@ A metal-only ECO uses a spare register of group NN in two moves:
 The register keeps its clock, reset and chain. ``make compact31-spares-check`` lists for each
 group the gate's move, and the reset nets nearby with room for more loads (counted with the reset
 tree's four loads a leaf); groups 10, 25 and 30 have none within 250 um.
+
+Release 4.0: the compact derivative's 135 MHz grade
+---------------------------------------------------
+
+Release 4.0 is release 3.1's netlist laid out again for the same slot with ``clk`` at 7.407 ns
+(specification, section Release 4.0). Its registers, addresses, reset values, scan ports and shift
+rules are release 3.1's, and so are its outline, ports, pins and pin order (sign-off ``[frozen]``
+against release 3.1). Its base layers are new. In the chip's next revision release 3.1 serves the
+120 MHz grade and release 4.0 the 135 MHz grade, in the same place of the floorplan and with the
+same strap plans; the two differ in their views and in their base layers, so each grade takes its
+own block. Release 2.0 stays the 135 MHz block for the chip that keeps the 843.36 um outline. The
+figures below come from run r35.
+
+Abstract and views
+~~~~~~~~~~~~~~~~~~
+
+The LEF is release 3.1's line for line but for antenna figures, which differ at 189 pins (the
+generated table "LEF antenna figures of release 4.0" gives each). The supply pins are release
+3.0's TopMetal1 stripes, and the feed points of all six strap plans are release 3.0's
+(``make compact135-power``). The Liberty models are timed at 7.407 ns and differ in their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.1
+     - Release 4.0
+   * - LEF
+     - ``19a43d61...``
+     - ``1dcc7758...``
+   * - Liberty, slow
+     - ``d0e7c43a...``
+     - ``b293b571...``
+   * - Liberty, fast
+     - ``2a009e30...``
+     - ``0caa7d47...``
+
+The worst port slack of each group in function mode against the 135 MHz grade's budgets
+(``checks/port_slack.tcl``, r35; release 3.1's against the 120 MHz budgets in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, fast
+   * - ``pix_*`` in
+     - +1.930 (+3.478) ns, at ``pix_sor``
+     - +0.175 (+0.183) ns
+   * - ``enc_*`` in
+     - +0.590 (+0.824) ns, at ``enc_x[0]``
+     - +0.191 (+0.195) ns
+   * - ``line_*`` out
+     - +0.683 (+2.300) ns, at ``line_partial``
+     - +0.102 (+0.174) ns
+   * - ``bist_*``
+     - +0.704 (+1.183) ns, at ``bist_rdata[17]``
+     - +0.171 (+0.136) ns
+   * - ``scan_in``, ``scan_out``
+     - +0.423 (+0.557) ns, at ``scan_out[0]``
+     - +0.146 (+0.142) ns
+   * - AHB and ``irq`` (``hclk``)
+     - +5.539 (+6.188) ns, at ``haddr[2]``
+     - +0.116 (+0.123) ns
+
+The clock reaches the registers later than in release 3.1: ``clk`` 2.04 to 2.26 ns after the pin
+at the slow corner (release 3.1: 1.86 to 2.03 ns) and 0.85 to 0.93 ns at the fast corner, and
+``hclk`` 0.73 to 0.81 ns. A chip that balances its clocks to the block's must read release 4.0's
+SDC views or Liberty, not release 3.1's.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the sign-off workload release 4.0 draws 69.45 mW at the typical corner, against release 3.1's
+61.78 mW at 120 MHz and release 2.0's 77.31 mW at 135 MHz: clock network 9.70 mW, registers
+18.12 mW, logic 15.58 mW and SRAMs 26.04 mW. The IR check ran with each of the chip's strap plans
+(``make compact135-ir``; r35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan (pair centres)
+     - VDD drop
+     - VSS drop
+   * - three (150, 350, 550 um)
+     - 0.84 mV (0.07%)
+     - 1.21 mV (0.10%)
+   * - two (175, 525 um)
+     - 0.92 mV (0.08%)
+     - 1.33 mV (0.11%)
+   * - edges (50, 650 um)
+     - 1.17 mV (0.10%)
+     - 1.29 mV (0.11%)
+   * - mid (350 um)
+     - 1.49 mV (0.12%)
+     - 2.21 mV (0.18%)
+   * - south (50 um)
+     - 2.99 mV (0.25%)
+     - 3.70 mV (0.31%)
+   * - north (650 um)
+     - 2.29 mV (0.19%)
+     - 2.33 mV (0.19%)
+
+As for release 3.1, three pairs or any of the sparser plans will do; the worst single pair leaves
+0.31% of drop against the 3% limit.
+
+Scan
+~~~~
+
+Chains 0 to 6 on ``clk`` hold 494, 494, 495, 494, 495, 494 and 495 flops and chain 7 on ``hclk``
+279, 3,740 in all, 74 of them spare registers. The chains are stitched by location in the new
+layout, so test patterns must be generated from release 4.0's routed netlist; shift runs at
+25 MHz on both clocks, as before.
+
+Spare groups
+~~~~~~~~~~~~
+
+37 groups of release 1.3's 16 kinds (592 spares, 2.21% of the synthesized cells) and 148 tie cells,
+wired as in release 3.1: each group's two spare registers behind the group's self-closing spare
+clock gate, which a metal-only ECO opens by moving its ``GATE`` to the group's tie-high (section
+Release 3.1, Spare groups). Every register lies within 236.1 um of a complete group, the five
+farthest being read-data registers of the accumulator banks (``make compact135-spares-check``
+lists them). Counted with the reset tree's four loads a leaf, groups 11, 14, 21, 26, 30 and 31
+have no reset net with room within 250 um; their own spare registers are on the tree, and a new
+ECO register there needs a longer reset wire or a new leaf.

@@ -2235,6 +2235,257 @@ pipeline (about 265 ungated flops, 1.3 mW), but the lanes are busy 90% of the ti
 workload (section Low-power build) and a pipeline gated by its valid bits cannot be proved
 equal register by register, so the RTL stays release 3.0's.
 
+Release 4.0: the compact derivative's 135 MHz grade
+---------------------------------------------------
+
+The chip's next revision holds release 3.0's abstract in its 3,373.44 x 700.00 um slot and takes
+release 3.1 for its 120 MHz grade. Release 4.0 is the faster grade of the same block: release
+3.1's function, slot and abstract with ``clk`` at 7.407 ns, for 129,815 lines/s, at the compact
+derivative's energy per line. Its locked limits are the 135 MHz grade's (the period, the port
+budgets and the line rate) with the compact outline and a power goal of 70.8 mW at the workload,
+which is release 3.1's 63.0 mW scaled to 7.407 ns. The RTL and its synthesis are release 3.1's,
+which are release 3.0's, and the constraints are the 135 MHz grade's files, whose names and objects
+fit release 3.1's netlist unchanged. The project's constraint comparison holds them against the
+release's files, from which they differ only in titles, the period and the bounds derived from it.
+The settings are in ``compact135/`` and build in ``build/compact135``. The sign-off configuration
+includes the locked limits and release 3.0's strap plans, and keeps release 3.1's ports, pins, pin
+order and outline by its frozen table against release 3.1's routed DEF. The LEF must equal release
+3.1's but for antenna figures (``make compact135-compare-lef``, table in
+``doc/compact135_lef_antenna.rst``).
+
+Where the grade stands
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r33 laid release 3.1's netlist out with release 3.1's settings and the grade's constraints
+(M1a). The table gives sign-off's worst slow-corner setup slack on its routed layout by class of
+path, from sign-off's timing table (``flow/slack_classes.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of path (M1a, slow corner, ``func``)
+     - Worst setup slack (ns)
+   * - SRAM read into the read-data registers (seven macros)
+     - -0.001
+   * - Into the SRAMs' inputs (write data, address, enables, BIST)
+     - +0.583
+   * - Lanes' tap multiply (into ``product_q``)
+     - +0.152
+   * - Row data and ``ctl_fy_q`` into the blend (``blend_q``)
+     - +0.160
+   * - Lanes' sum (``product_q`` into ``sum_q``)
+     - +0.282
+   * - Control broadcast to the lanes (``ctl_word_q``, ``ctl_entry_q``, ``operand_q``)
+     - +0.534
+   * - Round (into ``pixel_q``)
+     - +0.778
+   * - Row fetch (into ``fetch_*_q``)
+     - +0.826
+   * - Accumulator loop (``acc_sum_q``)
+     - +1.215
+   * - Kernel taps (into ``tap_q``)
+     - +2.180
+   * - Ports (``enc_x`` in the worst)
+     - +0.222
+
+Only the reads miss, and only by their clock. The tree hung the SRAMs 0.163 to 0.223 ns ahead of
+the register mean (``sram_clock_lead`` 0.15), and the accumulator bank at 0.163 ns kept -0.001 ns,
+so the reads need about 0.17 ns of lead for zero and 0.27 ns for 0.1 ns of margin. Hold at the
+fast corner kept +0.122 ns. Global route left three single tracks outside review row R77's places,
+horizontal, in the band under the centre gap's east side at (1,821.6, 410.4), (1,814.4, 439.2) and
+(1,576.8, 460.8) um, and two inside R77's pocket place. M1a drew 70.107 mW at the workload, against
+61.782 mW for release 3.1 (r31) and 77.31 mW for release 2.0 in the 843.36 um outline (r14's
+layout, measured again in r33). These runs decide the plan below.
+
+Two probes found two more causes (r33).
+
+- The tree stage walks up each SRAM's branch to the first net that is far enough ahead and has
+  room for one more load within the kit's eight. An SRAM has two clock pins (``A_CLK`` and
+  ``A_BIST_CLK``), so at 0.30 ns the walk stopped at nets with seven loads, and four of the seven
+  SRAMs stayed on their own buffers, about 0.2 ns ahead (P1, -0.113 ns). Counting both pins, the
+  walk hangs the accumulator banks and the last row memory 0.37 to 0.38 ns ahead, and the kernel
+  SRAM and three row memories 0.55 to 0.70 ns ahead, because no net between their leaf and the
+  trunk has room for two (attempt 1).
+- The tree builder puts ``sg13g2_buf_16``, its root buffer, at the root of every clock net that
+  it builds, and so behind each of the 188 clock gates that drive a tree. On attempt 1 those
+  buffers drew about 1.8 mW of the clock network's 10.82 mW.
+
+SRAM read and lead
+~~~~~~~~~~~~~~~~~~
+
+The lead gives the reads what it takes from the paths into the SRAMs' inputs. With the leads of
+0.37 to 0.70 ns the reads kept +0.194 ns and the inputs +0.464 ns (attempt 1, the write data into
+row memory f1 p1), against +0.583 ns at M1a's leads, because the tree stage's repair sees those
+paths. The window that the clock tree check holds is 0.25 ns at least at the slow corner and
+0.75 ns at most at any corner, one trunk level above the target. The least is judged at the slow
+corner alone, where the reads bind. At the fast corner the lead shrinks with the tree, to about
+0.3 ns, which the read-data registers' hold takes (section 135 MHz grade, Hold with the lead,
+gives more than 1 ns there at 0.45 ns), and hold at the SRAMs' inputs gains the same.
+
+Measures
+~~~~~~~~
+
+The measures are ordered by gain against risk, and their estimates start from M1a and the probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 32
+
+   * - Measure
+     - Cause it aims at
+     - Expected gain
+     - Cost and risk
+   * - SRAM lead 0.30 ns, the walk counting both clock pins, window 0.25 to 0.75 ns
+     - reads at -0.001 ns with 0.16 to 0.22 ns of lead; the walk's count of one pin
+     - reads +0.1 to +0.5 ns; no power
+     - Setup into the SRAMs' inputs loses the extra lead, which the tree stage's repair sees.
+       Hold at the read-data registers loses it at the fast corner (over 1 ns left). The SRAM
+       pins load trunk nets, which the skew check judges at every corner.
+   * - ``sg13g2_buf_8`` at the roots behind the clock gates, the trunks of ``clk`` and ``hclk``
+       keeping ``sg13g2_buf_16``
+     - 188 ``sg13g2_buf_16`` behind the clock gates, about 1.8 mW
+     - 0.5 to 0.6 mW
+     - A weaker root slows a gated branch against the free ones by its own delay, so skew and
+       insertion are judged on the routed layout at every corner and mode. The four lanes' gates
+       reach 800 to 1,500 um, where a ``sg13g2_buf_4`` would be weakest.
+   * - Metal2 holds back 40% of its tracks in global routing, in place of 45%
+     - a track over on Metal2 at R77's pocket place
+     - no overflow there on Metal2
+     - The detailed router gets the same tracks, and cleared 1 to 6 tracks of global overflow in
+       every earlier trial (r26, r30).
+   * - Spare plan reach 200 um in place of 210 um
+     - release 3.1's farthest register at 249.6 um
+     - farthest register within release 3.0's 242.4 um
+     - One or two more groups (16 spares each, about 0.01 mW and 0.02% of the core).
+   * - The band under the centre gap's east side and above the pocket's top filled to 60% at most
+       (soft blockages in the placement)
+     - single horizontal tracks over beside the TopMetal1 via stacks, which stand every 30 um
+     - no overflow outside R77's places
+     - The cells move elsewhere, and R77's pocket place may take what the band gives up.
+
+Weighed and kept from release 3.1: the tree's leaf span (400 um) and repeater distance (400 um),
+the skew bound of 0.06 ns, the repair on failing paths alone, and the power recovery's margin of
+0.05 ns. On release 3.1's routed layout the flow reads each of sign-off's ten worst paths 0.04 to
+0.11 ns worse than sign-off, because its extraction gives the data nets 7 to 15% more wire
+capacitance (``flow/path_compare.py``), so the margin stands in the flow's terms. A probe with no
+recovery margin saved 0.05 mW and took 0.03 ns off the worst path (r34), so it was not taken.
+
+Weighed and not taken: the lanes' regions (lane 1 lies in the band and in the west pocket and
+holds four of r31's ten worst paths, but its multiply keeps +0.15 ns and no lane path misses), the
+macros' places (the frozen outline and pins allow moves, but every move changes the grid under the
+macros and R77's places, and no read or loop path is limited by distance, since the read-data
+registers stand within 18.8 um), and an RTL timing patch (no class of path misses but the reads,
+which the lead closes).
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The expected power starts from attempt 1 (70.748 mW, the lead in and release 3.1's roots) less
+the roots' saving, about 0.6 mW: 70.1 to 70.2 mW. Release 3.1's layout and its twin, which differ
+only in the global placer's seed, came out 0.70 mW apart (r30), 0.79 mW at 7.407 ns, so a twin may
+draw up to about 71.0 mW, and the goal holds for both only with the spread below 0.6 mW. The
+release layout and its twin must each meet timing at every corner and draw at most 70.8 mW, and
+the record states the margin from the two.
+
+Outcome
+~~~~~~~
+
+Every layout below laid out release 3.1's netlist at 8 threads and was measured by sign-off's
+timing, power and clock runs (r33, r34). Overflow is counted outside review row R77's places and
+inside them (pocket, centre gap). A layout stopped at global route was not routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 14 16 10
+
+   * - Layout
+     - Settings
+     - Overflow (tracks)
+     - Setup, hold (ns)
+     - Power (mW)
+   * - M1a
+     - release 3.1's
+     - 3; 2, 0
+     - -0.001, +0.122
+     - 70.107
+   * - P1
+     - lead 0.30 ns with the walk counting one pin, spare reach 200 um
+     - routed with overflow
+     - -0.113, +0.107
+     - 70.617
+   * - Attempt 1
+     - lead 0.30 ns counting both pins, window 0.25 to 0.75 ns, Metal2 40%, spare reach 200 um
+     - 2; 1, 0
+     - +0.041, +0.108
+     - 70.748
+   * - Attempt 2
+     - attempt 1, ``sg13g2_buf_8`` behind the clock gates, no recovery margin, band under the
+       centre gap's east side and above the pocket's top at 60%
+     - 2; 3, 1
+     - stopped
+     -
+   * - Probe
+     - attempt 2's roots and recovery margin alone
+     - 1; 2, 0
+     - +0.012, +0.125
+     - 70.078
+   * - Attempt 3
+     - attempt 2 with the centre gap's area alone
+     - 5; 10, 1
+     - stopped
+     -
+   * - Probe
+     - attempt 1 with ``sg13g2_buf_4`` behind the clock gates
+     - 1; 4, 0
+     - stopped
+     -
+   * - R0
+     - attempt 1 with ``sg13g2_buf_8`` behind the clock gates
+     - 1; 2, 0
+     - +0.099, +0.126
+     - 70.083
+   * - R0's twin
+     - R0 with the placer's seed drawn anew
+     - 2; 4, 4
+     - +0.052, +0.122
+     - 69.466
+   * - Release 4.0
+     - R0 with ``sg13g2_buf_8`` leaves in the reset tree
+     - 2; 3, 0
+     - +0.120, +0.116
+     - 69.445
+   * - Release 4.0's twin
+     - the release's settings with the placer's seed drawn anew
+     - 2; 4, 1
+     - +0.061, +0.117
+     - 69.891
+
+The lead closed the reads, and the roots behind the clock gates saved 0.61 mW of clock power
+(probe against attempt 1, the same placement). The recovery without a margin saved 0.05 mW more
+and cost 0.03 ns, so it was not taken. The band's blockages cleared the horizontal tracks beside
+the TopMetal1 via stacks, which stand every 30 um, but pushed cells toward the pocket, whose top
+row then took 6 and 15 tracks, against 1 to 3 without them. Every other change moved the single
+tracks from one via stack to another. After three attempts the band keeps one or two tracks
+outside R77's places, and R77's pocket place takes up to four, against the target of none
+outside and three inside. That miss stands in the pending list, the route stage accepts three
+tracks outside and four in each place, and detailed routing ends with no violation on the release
+layout and its twin.
+
+R0 met every target but the reset tree's spread, 0.388 ns at the slow corner against 0.3 ns: one
+``sg13g2_buf_4`` leaf drove four loads over 0.12 pF in 0.36 ns. Leaves of ``sg13g2_buf_8`` took
+the release layout to 0.215 ns. On the twin the spread is 0.395 ns (0.502 ns on R0's twin), set
+by the tree's top level, whose far branches run 1.1 mm from a root that stands beside a near one.
+Joining the top levels in pairs, so that each buffer stands halfway between its two children,
+made both layouts worse (0.528 and 0.437 ns), so it was not taken. The twin's spread stands as a
+listed miss, with recovery slack over 3.3 ns and removal slack over 2.4 ns at every reset pin of
+both layouts.
+
+Release 4.0 draws 69.445 mW and its twin 69.891 mW, 1.36 and 0.91 mW under the goal, and the two
+differ by 0.45 mW. The three pairs of equal layouts measured at 7.407 ns differ by 0.45 to 0.88 mW,
+so a twin 0.88 mW above the release, the widest spread measured, would still draw 70.33 mW,
+0.47 mW under the goal. The worst setup slack is +0.120 ns on the release and +0.061 ns on the twin, above the
++0.02 ns that the plan asked for.
+
 Measured figures
 ----------------
 
@@ -2309,3 +2560,9 @@ Release 3.1 (r31) lays release 3.0's netlist out again in the same outline. It d
 the workload, 1.22 mW under its goal, with +0.137 ns of setup slack (slow), +0.123 ns of hold slack
 (fast), and a ``clk`` skew of 0.172 ns and insertion of 2.03 ns at the slow corner. Its routed
 utilization is 66.1%.
+
+Release 4.0 (r35) lays release 3.1's netlist out again in the same outline at 7.407 ns. It draws
+69.45 mW at the workload, 1.36 mW under its goal of 70.8 mW, with +0.120 ns of setup slack (slow),
++0.116 ns of hold slack (fast), and a ``clk`` skew of 0.223 ns and insertion of 2.26 ns at the
+slow corner. Its routed utilization is 66.3%. Its twin draws 69.89 mW with +0.061 ns of setup
+slack.
