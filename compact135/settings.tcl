@@ -22,7 +22,7 @@ set sram_clock_lead_window {0.25 0.75}
 
 # Roots behind the clock gates
 # The builder's sg13g2_buf_16 stood behind each of the 188 clock gates that drive a tree and drew
-# 1.79 mW; sg13g2_buf_8 there saved 0.61 mW (r34) and the trunks keep theirs.
+# 1.74 mW on attempt 1; sg13g2_buf_8 there saved 0.61 mW (r34) and the trunks keep theirs.
 set cts_gated_root_buffer sg13g2_buf_8
 
 # Reset tree
