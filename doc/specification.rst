@@ -2308,7 +2308,7 @@ Two probes found two more causes (r33).
   trunk has room for two (attempt 1).
 - The tree builder puts ``sg13g2_buf_16``, its root buffer, at the root of every clock net that
   it builds, and so behind each of the 188 clock gates that drive a tree. On attempt 1 those
-  buffers drew about 1.8 mW of the clock network's 10.82 mW.
+  buffers drew 1.74 mW (1.07 mW of it internal) of the clock network's 10.82 mW.
 
 SRAM read and lead
 ~~~~~~~~~~~~~~~~~~
@@ -2343,7 +2343,7 @@ The measures are ordered by gain against risk, and their estimates start from M1
        pins load trunk nets, which the skew check judges at every corner.
    * - ``sg13g2_buf_8`` at the roots behind the clock gates, the trunks of ``clk`` and ``hclk``
        keeping ``sg13g2_buf_16``
-     - 188 ``sg13g2_buf_16`` behind the clock gates, about 1.8 mW
+     - 188 ``sg13g2_buf_16`` behind the clock gates, 1.74 mW
      - 0.5 to 0.6 mW
      - A weaker root slows a gated branch against the free ones by its own delay, so skew and
        insertion are judged on the routed layout at every corner and mode. The four lanes' gates
