@@ -339,3 +339,43 @@ one. Area is standard-cell area without macros.
      - 0
      - 35,526
      - 549,360
+   * - `r33 <r33_compact135_grade.rst>`_
+     - 2cea58a
+     - release 3.1's layout at 7.407 ns (M1a) and probe P1
+     - -0.001
+     - (see record)
+     - (see record)
+     - 3 outside R77, 2 inside
+     - 0
+     - (see record)
+     - (see record)
+   * - `r34 <r34_compact135_attempts.rst>`_
+     - 1fd021b
+     - release 4.0 attempts, probes and twins
+     - (see record)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r35 <r35_compact135_signoff.rst>`_
+     - 1fd021b
+     - release 4.0 sign-off passed (69.45 mW)
+     - +0.120
+     - 0.000
+     - +0.358
+     - 2 outside R77, 3 inside (accepted, listed)
+     - 0
+     - 36,002
+     - 554,140
+   * - `r36 <r36_release.rst>`_
+     - 1fd021b
+     - release 4.0, two clean builds
+     - +0.120
+     - 0.000
+     - +0.358
+     - 2 outside R77, 3 inside (accepted, listed)
+     - 0
+     - 36,002
+     - 554,140
