@@ -346,7 +346,8 @@ ignored and not counted.
 
 The rules below apply while the block runs (section Running and stopping).
 
-- At its start a frame takes a free buffer, buffer 0 if both are free. With no free buffer the
+- At its start a frame takes a free buffer, buffer 0 if both are free. A buffer is free for a
+  start of frame from the cycle in which its sweep issues its last word. With no free buffer the
   frame is dropped (``CNT_DROPPED`` + 1), its words are ignored until the next start of frame, and
   it gets an accumulator-only pass.
 - A row longer than 128 words (rows 0 to 6) has its words after the 128th dropped, each counted
@@ -403,10 +404,12 @@ ignored and not counted, except that frames that start during a BIST session cou
 ``CNT_DROPPED`` without advancing ``f``.
 
 The block stops when that condition becomes false (``ENABLE`` or ``TABLE_VALID`` cleared, BIST
-entry, or ``hresetn``). The frame being written is abandoned and nothing is counted for it, the
-current pass stops issuing at once, the pass queue is emptied, both buffers are freed and the slot
-counts are cleared. Words already issued drain through the pipeline, and a line whose last word
-was issued still leaves whole.
+entry, or ``hresetn``). The stop cycle is the last in which a word is issued, and no pass starts
+in it. Pixel input is ignored from the cycle before the stop cycle. The frame being written is
+abandoned, even one whose last word arrives in that cycle, and nothing is counted for it. The
+current pass issues no word after the stop cycle, the pass queue is emptied, both buffers are
+freed and the slot counts are cleared. Words already issued drain through the pipeline, and a line
+whose last word was issued still leaves whole.
 
 Every frame that resolves (judged full, made malformed, or dropped at its start for want of a
 buffer) while running advances ``f`` by one, counts in ``CNT_FRAMES`` and gets exactly one pass,
@@ -422,17 +425,20 @@ malformed. Stage ``s`` of frame ``f`` adds into slot ``(f - s) mod 8``.
   ``(f - 7) mod 8`` out as a line, flagged partial, and clears its count. It adds nothing.
 - A slot whose count is 0 is not read, and its old contents count as 0.
 - The pass queue holds four passes that have not issued their first word. The pass being issued
-  is not one of them. A frame that resolves while four wait gets no pass, does not advance ``f``,
-  is not counted in ``CNT_FRAMES``, frees its buffer and counts in ``CNT_DROPPED`` (once, also
-  when it was already dropped for want of a buffer). A malformed frame that meets a full queue
-  counts in ``CNT_MALFORMED`` as well. The queue is judged full even if a pass starts in the
-  same cycle. Since a pass takes at least 128 cycles, this happens only with frames shorter than
-  about 128 cycles.
+  is not one of them. A frame that resolves in cycle t is judged against the queue as it stands in
+  cycle t+2. It meets a full queue if four passes have not issued their first word by cycle t+2,
+  counting a pass that starts in t+2. Such a frame gets no pass, does not advance ``f``, is not
+  counted in ``CNT_FRAMES``, frees its buffer and counts in ``CNT_DROPPED`` (once, also when it
+  was already dropped for want of a buffer). A malformed frame that meets a full queue counts in
+  ``CNT_MALFORMED`` as well. Since a pass takes at least 128 cycles, this happens only with frames
+  shorter than about 128 cycles.
 - With the engine free, a sweep issues its first word and its kernel SRAM read exactly 4 cycles
-  after the cycle in which its frame's last word is at the port. Otherwise it issues its first
-  word when it reaches the head of the queue and the previous pass has issued its last word.
-  Passes may follow each other with no gap. At the minimum frame period of 1,040 cycles (1,024
-  words and 16 idle cycles) no frame is dropped and one line leaves every 1,040 cycles.
+  after the cycle in which its frame's last word is at the port, and an accumulator-only pass
+  issues its first word 4 cycles after the start of frame or the word that queued it. Otherwise a
+  pass issues its first word when it reaches the head of the queue and the previous pass has
+  issued its last word. Passes may follow each other with no gap. At the minimum frame period of
+  1,040 cycles (1,024 words and 16 idle cycles) no frame is dropped and one line leaves every
+  1,040 cycles.
 
 Register file
 -------------
@@ -666,8 +672,9 @@ Low and high half writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``KERNEL_LO[p]`` writes bits [23:0] into one hold register in the register file that serves every
-entry, and p is not kept. ``KERNEL_HI[q]`` commits {``KERNEL_HI`` [23:0], held [23:0]} to entry q.
-So a low write to entry p followed by a high write to entry q writes the held low half into
+entry, and p is not kept. ``KERNEL_HI[q]`` commits {``KERNEL_HI`` [23:0], held [23:0]} as bits
+47:0 of entry q's SRAM word and writes 0 to bits 63:48, which a BIST read with ``bist_sel`` 6
+shows. So a low write to entry p followed by a high write to entry q writes the held low half into
 entry q, and of two low writes before a high write the later one counts. The hold register has no
 reset, so software writes the low half before every high half. A read of ``KERNEL_LO[p]`` returns
 the SRAM's entry, not the held word. A low write that ends in ERROR leaves the held word as it
@@ -786,7 +793,7 @@ t1, the first cycle in which it is presented low.
      - Event
    * - t0+2
      - The session is active and the ``clk`` side stops (section Running and stopping). No word is
-       issued from t0+3, and words already issued drain.
+       issued from t0+3, pixel input from t0+1 on is ignored, and words already issued drain.
    * - t0+24 to t0+26
      - Every ``A_MEN`` and ``A_BIST_MEN`` is held low.
    * - t0+25
@@ -800,7 +807,9 @@ t1, the first cycle in which it is presented low.
    * - t1+3
      - ``A_BIST_EN`` falls.
    * - t1+8
-     - The session ends, and function may run again.
+     - The session ends, and function may run again. ``bist_en`` stays low from t1 until the
+       session ends. It may rise again from t1+8, and the cycle in which it is then presented high
+       is the t0 of a new session.
 
 If ``bist_en`` falls before t0+32, the entry still completes and the exit starts at t0+33.
 ``STATUS.BIST`` reads 1 a few ``hclk`` cycles after the session starts. If ``bist_en`` is already
@@ -810,7 +819,8 @@ domain samples out of reset.
 An access presented in cycle t (``bist_men`` = 1 with ``bist_ren`` or ``bist_wen``) acts on the
 selected macro. A read's word appears on ``bist_rdata`` in cycle t+4 exactly and holds until the
 next read's word replaces it. Accesses may be presented in every cycle. ``bist_wen`` and
-``bist_ren`` together make a write-through, which also updates ``bist_rdata``.
+``bist_ren`` together make a write-through, which also puts the word as stored on ``bist_rdata``,
+with the old bits where the mask is 0.
 
 ``rst_n`` must not be asserted during a session. It drops ``A_BIST_EN`` at once, which breaks the
 macros' rule that every enable is low in the cycle before, of and after a change of ``A_BIST_EN``
@@ -819,9 +829,10 @@ macros' rule that every enable is low in the cycle before, of and after a change
 During a session the writer takes no frame. A frame that starts in a session counts in
 ``CNT_DROPPED`` and does not advance ``f``. A start of frame within a few cycles of either end of
 the session may or may not be counted. ``KERNEL`` and ``SNAPSHOT`` accesses get ERROR while
-``STATUS.BIST`` reads 1, and ``TABLE_VALID`` is held at 0, so the block runs again only after
-software reloads the table and sets ``TABLE_VALID``. The lines in flight are lost, and the
-contents of every SRAM are whatever the session left.
+``STATUS.BIST`` reads 1. One still waiting when a session starts ends with OKAY or ERROR within
+the usual wait states, and one that ends with ERROR changes nothing. ``TABLE_VALID`` is held at 0,
+so the block runs again only after software reloads the table and sets ``TABLE_VALID``. The lines
+in flight are lost, and the contents of every SRAM are whatever the session left.
 
 Resets
 ------

@@ -67,8 +67,10 @@ Units
      - BIST port registers, the switch into and out of BIST, read-data select
      -
 
-SRAMs sit behind ``sram_sp``, which also owns each macro's read-data register ``rdata_q``. The macro
-itself is the instance ``g_macro.u_macro`` of its wrapper (for example
+SRAMs sit behind ``sram_sp``, which also owns each macro's read-data register ``rdata_q``. Its
+input ``hold`` keeps ``A_MEN`` and ``A_BIST_MEN`` low while it is 1, which the BIST port uses for
+its guard cycles. An access presented with ``hold`` = 1 is not executed, and ``rdata_q`` holds.
+The macro itself is the instance ``g_macro.u_macro`` of its wrapper (for example
 ``u_row_mem_f0_p0.g_macro.u_macro``). Clock gates sit behind ``clock_gate`` (the kit's
 ``sg13g2_slgcp_1``), and synchronizers behind ``sync_bit`` and ``reset_sync``. The sizing parameter
 ``LANES`` is the number of pixels corrected per cycle. It is 4, which the first synthesis (r01)
@@ -277,7 +279,7 @@ from row to row. The sensor needs 1,024 cycles to deliver a frame at four pixels
 least 16 cycles of blanking, so the minimum frame period is 1,024 + 16 = 1,040 cycles. With the
 engine free, a sweep issues its first word 4 cycles after its frame's last word (cycle L+4 for a
 last word in cycle L) and its last word at L+1,027. That is 13 cycles before the next frame's last
-word, so at the minimum period every sweep finds the engine free, and the buffer is free again 29
+word, so at the minimum period every sweep finds the engine free, and the buffer is free again 30
 cycles before the frame after next takes it. One line leaves per frame, so the line rate is
 120 MHz / 1,040 = 115,385 lines/s. The workload run measures the period between line starts and
 prints it as ``FIGURE line_cycles``.
@@ -2509,9 +2511,11 @@ same netlist.
 
 Address bit 8 picks the macro. Words 0 to 255 are in ``g_lo`` and words 256 to 511 in ``g_hi``,
 for a functional access by ``addr[8]`` and for a BIST access by ``bist_addr[8]``, and only the
-addressed macro sees ``A_MEN`` or ``A_BIST_MEN`` high. Both macros share the address bits 7:0,
-the data, the mask and ``A_WEN``, ``A_REN`` and the BIST pins. One 48-bit read-data register
-serves both. A register ``half_q`` takes the executed read's address bit 8 with the read, and in
+addressed macro sees ``A_MEN`` or ``A_BIST_MEN`` high. ``hold`` = 1, which the BIST port gives in
+its guard cycles, keeps both macros' ``A_MEN`` and ``A_BIST_MEN`` low, so an access presented with
+it is not executed and the read-data register holds. Both macros share the address bits 7:0, the
+data, the mask and ``A_WEN``, ``A_REN`` and the BIST pins. One 48-bit read-data register serves
+both. A register ``half_q`` takes the executed read's address bit 8 with the read, and in
 the next cycle it selects the macro whose ``A_DOUT`` the register loads, so the register loads in
 the cycle that ``sram_sp``'s does and holds otherwise. For example, a sweep that reads word 255
 and then word 256 reads ``g_lo`` and ``g_hi`` in consecutive cycles, and the register takes
