@@ -65,6 +65,7 @@ include row48/row48.mk
 include flow/power_split.mk
 include flow/path_compare.mk
 include flow/grid.mk
+include flow/sram_energy/sram_energy.mk
 
 # Synthesis
 $(SYNTH_NETLIST).inputs: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) \

@@ -253,7 +253,8 @@ The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 4 um wide
 one VSS stripe in every 60 um along the whole block. They run from y = 30 to 813 um, 55 of each.
 There is one supply at 1.2 V, and the SRAMs' ``VDDARRAY`` joins ``VDD`` inside the block. At the
 sign-off workload the block draws 70.1 mW (58.4 mA), of which 24.6 mW is in the SRAMs (r08,
-typical corner).
+typical corner), and 84.5 mW at the SRAM accesses' own energies (section SRAM power at the
+accesses' own energies).
 
 The chip feeds the stripes from TopMetal2 strap pairs that run east to west, along the block's long
 axis. In each pair the VDD strap lies 10 um below the pair's centre and the VSS strap 10 um above
@@ -329,6 +330,70 @@ one line is wider than 5.0 um and they run side by side for more than 50.0 um. T
 checked within IND regions. The two straps of a pair run side by side along the whole block with
 their centres 20 um apart, so each strap may be up to 15 um wide. The kit's DRC deck checks TM2.bR
 only when its recommended rules are switched on.
+
+SRAM power at the accesses' own energies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power tool weights each combination of an SRAM's ``A_MEN``, ``A_WEN`` and ``A_REN`` by
+the product of their duties, as if the three were independent. In this block a macro never reads
+and writes in one cycle, and its enable is high only for an access, so the tool counts the macros'
+clock-pin energy about 40% short. The chip's power budget should take the figures below, which
+cost every clock edge of every macro by the state of its enables in a workload run of the release's
+RTL (run r41, ``make sram-energy``). The rest of the block is costed as sign-off costs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off (mW)
+     - At the accesses' own energies (mW)
+     - Goal (mW)
+   * - 1.0
+     - 70.12
+     - 84.47
+     - none
+   * - 1.1
+     - 70.13
+     - 84.47
+     - none
+   * - 2.0 (135 MHz)
+     - 77.31
+     - 93.47
+     - none
+   * - 1.2
+     - 61.56
+     - 75.90
+     - 63.0
+   * - 1.3
+     - 61.57
+     - 75.92
+     - 63.0
+   * - 1.4
+     - 61.58
+     - 75.93
+     - 63.0
+   * - 3.0
+     - 64.97
+     - 79.32
+     - 63.0
+   * - 3.1
+     - 61.78
+     - 76.13
+     - 63.0
+   * - 4.0 (135 MHz)
+     - 69.45
+     - 85.60
+     - 70.8
+   * - 5.0 (135 MHz)
+     - 63.56
+     - 74.96
+     - 65.0
+
+Every release with a power goal misses it at these figures (README, section Status). The
+difference lies in the SRAMs alone, mostly in the two accumulator banks and the row memories. The
+IR drops in these notes were computed at sign-off's figures. The drop grows with the current, so
+at the accesses' own energies it would be about a fifth to a quarter larger, an estimate that no
+IR run has checked. The largest drop given here, 0.40%, would stay far under the limit of 5%.
 
 Antenna
 -------
@@ -573,7 +638,7 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 At the sign-off workload the grade draws 77.3 mW at the typical corner (release 1.1: 70.1 mW at
-120 MHz), of which 27.5 mW is in the SRAMs and 11.0 mW in the clock tree. The grid, stripes and
+120 MHz; 93.5 and 84.5 mW at the SRAM accesses' own energies), of which 27.5 mW is in the SRAMs and 11.0 mW in the clock tree. The grid, stripes and
 feed points are release 1.1's, and the IR check ran with each strap plan of section Power on the
 grade's layout (``-D straps=-PLAN`` on the grade's configuration, one run a plan):
 
@@ -610,7 +675,8 @@ Low-power build
 ---------------
 
 The low-power build is a third implementation of release 1.1, at 120 MHz like release 1.1, that
-draws less power at the sign-off workload: 61.6 mW at the typical corner against 70.1 mW. It is
+draws less power at the sign-off workload: 61.6 mW at the typical corner against 70.1 mW (75.9
+against 84.5 mW at the SRAM accesses' own energies). It is
 meant for the four instances of the image processor, whose power budget needs about 10% back from
 each. Function, registers as seen at the ports, reset behaviour and port timing budgets are
 release 1.1's, and the constraints are release 1.1's files. The build's first release is 1.2,
@@ -674,7 +740,8 @@ block's must read the build's SDC or Liberty, not release 1.1's.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-At the sign-off workload the build draws 61.6 mW at the typical corner (r18), of which 23.3 mW is
+At the sign-off workload the build draws 61.6 mW at the typical corner (r18; 75.9 mW at the SRAM
+accesses' own energies, over the goal of 63.0 mW), of which 23.3 mW is
 in the SRAMs, 16.0 mW in the registers, 9.8 mW in the clock network and 12.5 mW in logic. Run r17
 splits the saving against release 1.1 by class. The grid, stripes and feed points are release
 1.1's, and the IR check ran with each strap plan of section Power on the build's layout:
@@ -761,7 +828,8 @@ at most 25 ps (``bist_rdata[44]``, setup, slow):
      - +6.285 (+6.285) ns
      - +0.120 (+0.120) ns
 
-Power at the sign-off workload is 61.57 mW (release 1.2: 61.56 mW), of which the 672 spare and
+Power at the sign-off workload is 61.57 mW (release 1.2: 61.56 mW; 75.9 mW at the SRAM accesses'
+own energies), of which the 672 spare and
 tie cells draw 0.12 uW, all leakage. The IR drop with each strap plan of section Power (r21)
 is within 0.01 mV of release 1.2's, 3.51 mV (0.29%) at the worst single pair.
 
@@ -885,7 +953,8 @@ r24, release 1.3's in brackets):
      - +6.285 (+6.285) ns
      - +0.121 (+0.120) ns
 
-Power at the sign-off workload is 61.581 mW (release 1.3: 61.572 mW), of which the new register
+Power at the sign-off workload is 61.581 mW (release 1.3: 61.572 mW; 75.9 mW at the SRAM
+accesses' own energies), of which the new register
 draws about 4 uW. The IR drop with every strap plan of section Power is that of release 1.3
 within 0.01 mV (r24).
 
@@ -1052,7 +1121,8 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 At the sign-off workload the derivative draws 64.97 mW at the typical corner, against release
-1.4's 61.58 mW and the goal of 63.0 mW, which it misses (README, section Status). The chip's
+1.4's 61.58 mW and the goal of 63.0 mW, which it misses (README, section Status), and 79.3 mW at
+the SRAM accesses' own energies. The chip's
 TopMetal2 strap plans are redrawn for the 700 um height with the same 200 um pair pitch, and the
 IR check ran with each of them (``make compact-ir``; r27):
 
@@ -1178,7 +1248,7 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 At the sign-off workload release 3.1 draws 61.78 mW at the typical corner, against release 3.0's
-64.97 mW and the goal of 63.0 mW: clock network 8.69 mW, registers 16.08 mW, logic 13.72 mW and
+64.97 mW and the goal of 63.0 mW (76.1 mW at the SRAM accesses' own energies, over the goal): clock network 8.69 mW, registers 16.08 mW, logic 13.72 mW and
 SRAMs 23.29 mW. The IR check ran with each of the chip's strap plans (``make compact31-ir``; r31):
 
 .. list-table::
@@ -1315,7 +1385,8 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 At the sign-off workload release 4.0 draws 69.45 mW at the typical corner, against release 3.1's
-61.78 mW at 120 MHz and release 2.0's 77.31 mW at 135 MHz: clock network 9.70 mW, registers
+61.78 mW at 120 MHz and release 2.0's 77.31 mW at 135 MHz (85.6 mW at the SRAM accesses' own
+energies, over the goal of 70.8 mW): clock network 9.70 mW, registers
 18.12 mW, logic 15.58 mW and SRAMs 26.04 mW. The IR check ran with each of the chip's strap plans
 (``make compact135-ir``; r35):
 
@@ -1456,9 +1527,9 @@ Power and IR drop
 
 At the sign-off workload release 5.0 draws 63.56 mW at the typical corner against release 4.0's
 69.45 mW: SRAMs 20.34 mW (26.04), registers 17.61 mW (18.10), clock network 9.83 mW (9.70), repair
-cells 6.53 mW and other logic 9.21 mW. Sign-off's power tool costs an SRAM access with its enables
-taken as independent, which counts the row macros under the energy of their accesses (run r37);
-at the accesses' own energies the row memories save about 10.8 mW. The IR check ran with each of
+cells 6.53 mW and other logic 9.21 mW. At the SRAM accesses' own energies release 5.0 draws
+74.96 mW against release 4.0's 85.60 mW, over the goal of 65.0 mW (section SRAM power at the
+accesses' own energies). The IR check ran with each of
 the chip's strap plans on release 5.0's stripes (``make row48-ir``; r40):
 
 .. list-table::

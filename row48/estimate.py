@@ -325,7 +325,23 @@ def estimate(arguments):
 
     old, new = macros[OLD], macros[NEW]
     energies = {kind: (old.access(when), new.access(when)) for kind, when in
-                (("write", "A_MEN&A_WEN&!A_REN"), ("read", "A_MEN&!A_WEN&A_REN"), ("both", "A_MEN&A_WEN&A_REN"))}
+                (("write", "A_MEN&A_WEN&!A_REN"), ("read", "A_MEN&!A_WEN&A_REN"), ("both", "A_MEN&A_WEN&A_REN"),
+                 ("read_alone", "!A_MEN&!A_WEN&A_REN"), ("write_alone", "!A_MEN&A_WEN&!A_REN"))}
+
+    # Every macro's A_CLK power at its accesses' own energies and as the tool takes it: the
+    # difference is what the tool leaves out of release 4.0's figure
+    # An access is a read or a write. The kernel table's A_REN also stands high for part of some
+    # cycles without A_MEN (it follows the hclk side's request), so a macro's reads are taken as
+    # A_MEN's duty less A_WEN's where A_REN's is higher.
+    for row in rows:
+        if row["men"] > row["reads"] + row["writes"] + 2e-3:
+            fail(f"{row['name']}: A_MEN {row['men']:.4f} is high beyond A_REN {row['reads']:.4f} and A_WEN {row['writes']:.4f}")
+        accesses = min(row["reads"], row["men"] - row["writes"])
+        model = macros[row["cell"]]
+        row["clock_tool"] = sum((rise + fall) / 2 * 1e-12 * duty(when, row["pins"]) * row["pins"]["A_CLK"][0]
+                                for when, rise, fall in model.energy["A_CLK"])
+        row["clock_own"] = (accesses * model.access("A_MEN&!A_WEN&A_REN")
+                            + row["writes"] * model.access("A_MEN&A_WEN&!A_REN")) * 1e-12 * row["pins"]["A_CLK"][0] / 2
 
     # Release 5.0's banks: at the run's access rates, and as the power tool would take them
     banks = []
@@ -334,7 +350,9 @@ def estimate(arguments):
         if abs(row["men"] - row["reads"] - row["writes"]) > 2e-3:
             fail(f"{row['name']}: A_MEN {row['men']:.4f} is not A_REN {row['reads']:.4f} plus A_WEN {row['writes']:.4f}")
         access_old = (row["reads"] * energies["read"][0] + row["writes"] * energies["write"][0]) * 1e-12 * frequency
-        access_new = (row["reads"] * energies["read"][1] + row["writes"] * energies["write"][1]) * 1e-12 * frequency
+        # The other half sees the bank's A_REN or A_WEN without its A_MEN in every access
+        access_new = (row["reads"] * (energies["read"][1] + energies["read_alone"][1])
+                      + row["writes"] * (energies["write"][1] + energies["write_alone"][1])) * 1e-12 * frequency
         halves = [half_activity(row["pins"], share) for share in (0.5, 0.5)]
         tool_new = sum(internal_w(new, pins) for pins in halves)
         # A split other than half and half gives the same sum, since every when holds A_MEN once
@@ -550,12 +568,13 @@ def record(figures, path, command):
          "gives both the same A_WEN and A_REN, so the other macro sees A_WEN or A_REN without A_MEN.", "",
          "Row banks in release 5.0",
          "------------------------", "",
-         "At the access rates, a read saves the difference of the read energies and a write that of the",
-         "write energies. For the tool's figure, each half gets the bank's A_WEN, A_REN, address bits 7:0",
+         "At the accesses' own energies, a read saves the difference of the read energies and a write that",
+         "of the write energies, less what the other half takes for A_REN or A_WEN without its A_MEN. For",
+         "the tool's figure, each half gets the bank's A_WEN, A_REN, address bits 7:0",
          "and data bits 47:0 with their activity, and its share of A_MEN. Each combination holds A_MEN",
          "once, plain or inverted, so the bank's sum does not depend on how the accesses split between",
          "the halves (the generator checks an even split against 20 and 80%).", ""])
-    add(table(["Bank", "Access rates, 512x64 (mW)", "Access rates, two 256x48 (mW)", "Tool, 512x64 (mW, run)",
+    add(table(["Bank", "Own energies, 512x64 (mW)", "Own energies, two 256x48 (mW)", "Tool, 512x64 (mW, run)",
                "Tool, two 256x48 (mW)"],
               [[f"``{bank['name']}``", mw(bank["access_old"]), mw(bank["access_new"]), mw(bank["tool_old"]),
                 mw(bank["tool_new"])] for bank in banks] +
@@ -573,26 +592,45 @@ def record(figures, path, command):
               [[label, f"{value * 1e3:+.4f}"] for label, value in costs] + [["Net (a saving where negative)", f"{net_cost * 1e3:+.4f}"]]))
     add(["Outcome",
          "-------", ""])
-    add(table(["Figure", "Access rates (mW)", "Power tool (mW)"],
+    clock_extra = sum(row["clock_own"] - row["clock_tool"] for row in rows)
+    release40_own = RELEASE40_MW + clock_extra * 1e3
+    release50_own = release40_own - access_net * 1e3
+    release50_tool = RELEASE40_MW - tool_net * 1e3
+    add(["Each column keeps to one costing. The tool's column starts from release 4.0's sign-off figure.",
+         "The column at the accesses' own energies starts from that figure with every macro's A_CLK power",
+         "costed at the accesses' own energies instead of the tool's: the seven macros' A_CLK power is",
+         f"{mw(sum(row['clock_tool'] for row in rows))} mW as the tool takes it and "
+         f"{mw(sum(row['clock_own'] for row in rows))} mW at the accesses' energies, "
+         f"{mw(clock_extra)} mW more, of which",
+         f"the four row macros take {mw(sum(row['clock_own'] - row['clock_tool'] for row in rows[:4]))} mW "
+         f"and the two accumulator banks {mw(sum(row['clock_own'] - row['clock_tool'] for row in rows[4:6]))} mW. "
+         "The other",
+         "pins' energies and the rest of the block are costed alike in both columns. On the kernel table",
+         "A_REN also stands high for part of some cycles without A_MEN, so its reads are taken as A_MEN's",
+         "duty less A_WEN's.", ""])
+    add(table(["Figure", "Accesses' own energies (mW)", "Power tool (mW)"],
               [["Saving of the row macros", mw(access_saving), mw(tool_saving)],
                ["Saving less the net cost", mw(access_net), mw(tool_net)],
-               ["Release 5.0 at the workload", f"{RELEASE40_MW - access_net * 1e3:.3f}",
-                f"{RELEASE40_MW - tool_net * 1e3:.3f}"],
-               [f"Margin to the goal of {GOAL_MW} mW (needs {needed:.3f})", f"{access_net * 1e3 - needed:+.3f}",
-                f"{tool_net * 1e3 - needed:+.3f}"],
+               ["Release 4.0 at the workload", f"{release40_own:.3f}", f"{RELEASE40_MW:.3f}"],
+               ["Release 5.0 at the workload", f"{release50_own:.3f}", f"{release50_tool:.3f}"],
+               [f"Margin to the goal of {GOAL_MW} mW", f"{GOAL_MW - release50_own:+.3f}",
+                f"{GOAL_MW - release50_tool:+.3f}"],
                [f"Margin to the goal's drop of {goal_drop:.1f} mW", f"{access_net * 1e3 - goal_drop:+.3f}",
                 f"{tool_net * 1e3 - goal_drop:+.3f}"]]))
     holds = tool_net * 1e3 >= goal_drop
-    add([f"The estimate holds. As sign-off costs the macros, the new banks save {mw(tool_net)} mW net, which",
-         f"brings release 5.0 to about {RELEASE40_MW - tool_net * 1e3:.2f} mW, {tool_net * 1e3 - needed:.2f} mW "
-         f"under the goal. That is {abs(tool_net * 1e3 - goal_drop):.2f} mW",
-         f"{'more' if holds else 'less'} than the goal's drop of {goal_drop:.1f} mW, so release 5.0 keeps "
-         "about the margin that release 4.0",
-         f"had ({PREVIOUS_GOAL_MW - RELEASE40_MW:.2f} mW) and no more. Release 4.0's twin drew "
-         f"{TWIN_MW - RELEASE40_MW:.3f} mW more than the release",
-         "layout (r35), which is the size of the spread to expect from the new floorplan alone. At the",
-         f"access rates the saving is {mw(access_net)} mW, but sign-off does not count it that way.", "",
-         "What was read and what was not",
+    add([f"As sign-off costs the macros, the new banks save {mw(tool_net)} mW net, which brings release",
+         f"5.0 to about {release50_tool:.2f} mW, {GOAL_MW - release50_tool:.2f} mW under the goal. That is "
+         f"{abs(tool_net * 1e3 - goal_drop):.2f} mW {'more' if holds else 'less'} than",
+         f"the goal's drop of {goal_drop:.1f} mW, so release 5.0 keeps about the margin that release 4.0 had",
+         f"({PREVIOUS_GOAL_MW - RELEASE40_MW:.2f} mW) and no more. Release 4.0's twin drew "
+         f"{TWIN_MW - RELEASE40_MW:.3f} mW more than the release layout",
+         "(r35), which is the size of the spread to expect from the new floorplan alone.", "",
+         f"At the accesses' own energies the saving is larger, {mw(access_net)} mW, but release 4.0 itself",
+         f"draws about {release40_own:.1f} mW there, {release40_own - PREVIOUS_GOAL_MW:.1f} mW over its own goal, "
+         f"and release 5.0 about {release50_own:.1f} mW,",
+         f"{release50_own - GOAL_MW:.1f} mW over the goal of {GOAL_MW} mW. The goal is met only as the tool "
+         "costs the macros.", ""])
+    add(["What was read and what was not",
          "------------------------------", "",
          "Read from the power run: ``report.json``, ``power/instances.tsv``, ``power/power.tcl``,",
          "``activity/activity.tcl``, ``activity/run.log`` and ``layout/final.v`` (the clock gates and",
@@ -607,7 +645,7 @@ def record(figures, path, command):
          "four row macros in the run, is taken as unchanged. No simulation of release 5.0 was run, so",
          "its activity is release 4.0's, split as described above."])
     open(path, "w").write("\n".join(lines) + "\n")
-    return access_net, tool_net, needed
+    return access_net, tool_net, release50_own
 
 
 def main():
@@ -618,12 +656,13 @@ def main():
     try:
         figures = estimate(arguments)
         command = " ".join(["python3", "row48/estimate.py"] + sys.argv[1:])
-        access_net, tool_net, needed = record(figures, arguments.out, command)
+        access_net, tool_net, release50_own = record(figures, arguments.out, command)
     except Failure as error:
         print(f"estimate: {error}", file=sys.stderr)
         sys.exit(1)
-    print(f"estimate: net saving {access_net * 1e3:.3f} mW at access rates, {tool_net * 1e3:.3f} mW as the "
-          f"power tool costs it, {needed:.3f} mW needed; written to {arguments.out}")
+    print(f"estimate: net saving {access_net * 1e3:.3f} mW at the accesses' own energies, {tool_net * 1e3:.3f} mW "
+          f"as the power tool costs it; release 5.0 about {release50_own:.3f} mW at the accesses' own energies; "
+          f"written to {arguments.out}")
 
 
 if __name__ == "__main__":

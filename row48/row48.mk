@@ -18,7 +18,8 @@ R48_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist $(SRAM_MACROS)
 R48_PATCHES := row48/rtl.patch row48/bench.patch
 R48_FILES := row48/rtl/sram_row48.sv
 
-.PHONY: row48-src row48-synth row48-place row48-early row48-equiv row48-layout row48-views row48-bench \
+# row48-estimate writes runs/r37_row48_estimate.rst
+.PHONY: row48-estimate row48-src row48-synth row48-place row48-early row48-equiv row48-layout row48-views row48-bench \
 	row48-bench-short row48-model-check
 
 # Patched copy of release 4.0's sources
@@ -197,6 +198,13 @@ row48-spares-check: row48-layout
 	  --farthest-limit $(C4_SPARE_REACH)
 
 # Power and wire split against release 4.0, from the sign-off runs' tables
+# The estimate of r37 from release 4.0's sign-off power run
+R48_ESTIMATE_RUN := $(C4_BUILD)/signoff_power
+
+row48-estimate: compact135-layout
+	signoff run $(C4_SIGNOFF_CONFIG) --only power --out $(R48_ESTIMATE_RUN)
+	python3 row48/estimate.py
+
 row48-power-split:
 	$(MAKE) --no-print-directory power-split SPLIT_FIRST_SIGNOFF=$(R48_BUILD)/signoff \
 	  SPLIT_FIRST_DEF=$(R48_LAYOUT)/final.def SPLIT_FIRST_NETLIST=$(R48_LAYOUT)/final.v \

@@ -419,3 +419,13 @@ one. Area is standard-cell area without macros.
      - 0
      - 37,245
      - 561,040
+   * - `r41 <r41_sram_energy.rst>`_
+     - 173b5cb
+     - SRAM power of every release at the accesses' own energies: every power goal missed (release 5.0 74.96 mW against 65.0)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
