@@ -90,14 +90,18 @@ early: $(PLACED_DEF)
 # Landing checks, each run even when an earlier one fails, with each step's time and a closing count
 # The frozen releases' benches and mutants run in their own sign-off runs under make signoff, and their
 # early runs and proofs as its prerequisites. CI keeps every check's broken case and selftest, release
-# 3.0's early run for the compact flow, and release 5.0's early run and patched bench (README, CI).
+# 3.0's early run for the compact flow, and for release 5.0 its synthesis and placement with the early
+# sign-off, the equivalence of the placed netlist with the RTL, the floorplan and scan targets on the
+# placed DEF, and its patched bench with mutants and coverage and the bank's coverage (README, section
+# Building and testing).
 CI_STEPS := check-selftest check-sim-selftest prove-counter-hold-bad grade-port-buffers-bad grade-sdc-match-bad \
 	prove-window-file-bad spares-check-bad signoff-space-bad prove-queue-head-bad past-sampling-case \
 	past-sampling-case-bad eco-compare-views-missing metal-bench-release13 metal-drain metal-spares-check-bad \
 	metal-masks-bad prove-full-seen-bad compact-model-check compact-early compact-pins-check-bad \
 	compact-spares-check-bad compact-floorplan-check-bad power-split-bad compact31-spares-check-bad \
 	path-compare-bad compact135-spares-check-bad checks-route-bad grid-tracks-bad row48-bench-patch-check-bad \
-	row48-bench-short row48-unit row48-equiv-units-bad row48-early
+	row48-unit row48-equiv-units-bad sram-energy-bad row48-early row48-equiv row48-place-checks row48-bench \
+	row48-coverage
 
 model-check:
 	python3 -m unittest discover -s model

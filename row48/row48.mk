@@ -20,7 +20,7 @@ R48_FILES := row48/rtl/sram_row48.sv
 
 # row48-estimate writes runs/r37_row48_estimate.rst
 .PHONY: row48-estimate row48-src row48-synth row48-place row48-early row48-equiv row48-layout row48-views row48-bench \
-	row48-bench-short row48-model-check
+	row48-bench-short row48-model-check row48-place-checks
 
 # Patched copy of release 4.0's sources
 $(R48_SRC)/applied.inputs: $(CP_SRC)/applied $(R48_PATCHES) $(R48_FILES) FORCE
@@ -136,6 +136,10 @@ row48-twin: $(R48_SOURCES)
 
 # Own checks with the derivative's floorplan targets and release 3.0's routed utilization bound
 R48_CHECK_ENV = CHECK_TARGETS=row48/targets.tcl MAX_UTILIZATION_PCT=68 FLOW_SETTINGS_EXTRA=$(R48_SETTINGS)
+
+# The same floorplan, scan, slice and read-data checks on the DEF that placement wrote, for CI
+row48-place-checks: $(R48_SOURCES)
+	$(R48_CHECK_ENV) $(R48_MAKE) layout-checks
 
 row48-checks: row48-layout
 	$(R48_CHECK_ENV) $(R48_MAKE) layout-checks checks-route checks-views checks-sim checks-sim-final
