@@ -204,7 +204,7 @@ Earlier releases
 
 With every shared-script change of release 5.0 in (the two tiers, the grid options, the reset
 repeaters and channel grouping, the checks' acceptances, the scan trace's depth, the synthesis
-script's macro list), ``make backend`` at commit ccd1feb, run in this session's build folder, which
+script's macro list), ``make backend`` at commit ccd1feb, run in a build folder which
 started empty, rebuilt releases 1.0, 1.1, 2.0, 1.2, 1.3, 1.4, 3.0 and 3.1, and release 4.0 was
 rebuilt in ``build/c135_check``: all 125 files whose checksums r36 records came out identical
 (synthesized netlists, DEFs, GDS, routed netlists and views). This is not the clean-clone release
