@@ -92,10 +92,10 @@ each clock pin. With a fast clock edge at the pin they read as follows (ns).
      - 0.454
      - 0.473
 
-The earliest ``clk`` sinks are the SRAMs, which are clocked 0.13 to 0.26 ns ahead of the mean of
-the registers on purpose (slow corner). The port budgets below count from the mean arrival at the block's
-registers, 2.506 ns for ``clk`` and 1.141 ns for ``hclk`` at the slow corner (0.977 and 0.464 ns
-at the fast corner are the reference registers' early arrivals). The hand-off SDC names the
+The earliest ``clk`` sinks are the SRAMs, which are clocked 0.13 to 0.26 ns ahead of the mean of the
+registers on purpose (slow corner). The port budgets below count from the mean arrival at the
+block's registers, 2.506 ns for ``clk`` and 1.141 ns for ``hclk`` at the slow corner (0.977 and
+0.464 ns at the fast corner are the reference registers' early arrivals). The hand-off SDC names the
 reference register of each clock.
 
 .. list-table::
@@ -637,10 +637,11 @@ grade's SDC or Liberty, not release 1.1's.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-At the sign-off workload the grade draws 77.3 mW at the typical corner (release 1.1: 70.1 mW at
-120 MHz; 93.5 and 84.5 mW at the SRAM accesses' own energies), of which 27.5 mW is in the SRAMs and 11.0 mW in the clock tree. The grid, stripes and
-feed points are release 1.1's, and the IR check ran with each strap plan of section Power on the
-grade's layout (``-D straps=-PLAN`` on the grade's configuration, one run a plan):
+At the sign-off workload the grade draws 77.3 mW at the typical corner (release 1.1: 70.1 mW at 120
+MHz; 93.5 and 84.5 mW at the SRAM accesses' own energies), of which 27.5 mW is in the SRAMs and 11.0
+mW in the clock tree. The grid, stripes and feed points are release 1.1's, and the IR check ran with
+each strap plan of section Power on the grade's layout (``-D straps=-PLAN`` on the grade's
+configuration, one run a plan):
 
 .. list-table::
    :header-rows: 1
@@ -772,9 +773,9 @@ splits the saving against release 1.1 by class. The grid, stripes and feed point
      - 2.72 mV (0.23%)
 
 Each plan ran as ``signoff run signoff/tdi_corrector_lp.toml -D straps=-PLAN --only ir``, one run a
-plan. The worst single pair, along the south edge, leaves 3.51 mV, the same as release 1.0's and about
-a tenth of the limit, with the worst VDD point in lane 2's part of the middle band (x 1,741 um,
-y 638 um). A single pair at any height still serves the build.
+plan. The worst single pair, along the south edge, leaves 3.51 mV, the same as release 1.0's and
+about a tenth of the limit, with the worst VDD point in lane 2's part of the middle band (x 1,741
+um, y 638 um). A single pair at any height still serves the build.
 
 Which measures would carry to the 135 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1167,14 +1168,14 @@ Spare groups
 
 33 groups of release 1.3's 16 kinds (528 spares, 1.97% of the synthesized cells) and 132 tie cells
 stand among the design's cells, every register within 242.4 um of a complete group, with groups
-beside the sequencer, the register file and its counters, the kernel table's control and each
-lane's control. They are named as in release 1.3 (``spare_gNN_KIND_N``, ties ``spare_gNN_tielo_N``
-on nets ``spare_gNN_loN``). Unlike release 1.3's, each group's two spare registers are already on
-the trees and chains: ``CLK`` on the free ``clk`` tree, ``RESET_B`` on the synchronized reset,
-``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in a chain, with ``D`` tied low; ``spare_g01_sdfrbpq_0``
-in the register file's group is on ``hclk``, ``hresetn`` and chain 7 instead. A metal-only ECO
-then uses a spare register by moving its ``D`` alone. ``make compact-spares-check`` lists, for each
-group, the free clock leaves and reset nets nearby with room for more loads.
+beside the sequencer, the register file and its counters, the kernel table's control and each lane's
+control. They are named as in release 1.3 (``spare_gNN_KIND_N``, ties ``spare_gNN_tielo_N`` on nets
+``spare_gNN_loN``). Unlike release 1.3's, each group's two spare registers are already on the trees
+and chains: ``CLK`` on the free ``clk`` tree, ``RESET_B`` on the synchronized reset, ``SCE`` on
+``scan_en`` and ``SCD`` and ``Q`` in a chain, with ``D`` tied low; ``spare_g01_sdfrbpq_0`` in the
+register file's group is on ``hclk``, ``hresetn`` and chain 7 instead. A metal-only ECO then uses a
+spare register by moving its ``D`` alone. ``make compact-spares-check`` lists, for each group, the
+free clock leaves and reset nets nearby with room for more loads.
 
 Release 3.1: compact derivative at its power goal
 -------------------------------------------------
@@ -1248,8 +1249,9 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 At the sign-off workload release 3.1 draws 61.78 mW at the typical corner, against release 3.0's
-64.97 mW and the goal of 63.0 mW (76.1 mW at the SRAM accesses' own energies, over the goal): clock network 8.69 mW, registers 16.08 mW, logic 13.72 mW and
-SRAMs 23.29 mW. The IR check ran with each of the chip's strap plans (``make compact31-ir``; r31):
+64.97 mW and the goal of 63.0 mW (76.1 mW at the SRAM accesses' own energies, over the goal): clock
+network 8.69 mW, registers 16.08 mW, logic 13.72 mW and SRAMs 23.29 mW. The IR check ran with each
+of the chip's strap plans (``make compact31-ir``; r31):
 
 .. list-table::
    :header-rows: 1
@@ -1297,8 +1299,8 @@ release 3.0. Each group's two spare registers take their clock from the group's 
 the net ``spare_gNN_gate_hold``; that register's ``D`` is tied low, so reset closes the gate and it
 stays closed in function mode. Scan enable opens it in shift. ``RESET_B`` of both registers is on
 the synchronized reset tree, ``SCE`` on ``scan_en``, and ``SCD`` and ``Q`` in a chain.
-``spare_g01_sdfrbpq_0`` in the register file's group is on ``hclk``, ``hresetn`` and chain 7, ungated,
-as in release 3.0.
+``spare_g01_sdfrbpq_0`` in the register file's group is on ``hclk``, ``hresetn`` and chain 7,
+ungated, as in release 3.0.
 
 A metal-only ECO uses a spare register of group NN in two moves:
 
@@ -1565,15 +1567,15 @@ the chip's strap plans on release 5.0's stripes (``make row48-ir``; r40):
      - 2.29, 2.33 mV
 
 Every plan keeps the drop at 0.40% or less; the worst, a single pair along the north edge, leaves
-2.6% of the 3% limit. The wider stripes every 120 um take about twice release 4.0's drop, as r38 measured
-on release 4.0's layout.
+2.6% of the 3% limit. The wider stripes every 120 um take about twice release 4.0's drop, as r38
+measured on release 4.0's layout.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
 
 Chains 0 to 6 on ``clk`` hold 485, 485, 485, 486, 485, 485 and 486 flops and chain 7 on ``hclk``
-279, 3,676 in all. Test patterns must be generated from release 5.0's routed netlist; shift runs
-at 25 MHz on both clocks. 35 groups of release 1.3's 16 kinds (560 spares, 2.06% of the
-synthesized cells) are wired as in release 3.1, seven of them in the channels between the row
-memories' halves (one or two a bank) and three in the gaps beside them, and every register lies within 227.5 um of a complete group (``make row48-spares-check``
-lists the five farthest).
+279, 3,676 in all. Test patterns must be generated from release 5.0's routed netlist; shift runs at
+25 MHz on both clocks. 35 groups of release 1.3's 16 kinds (560 spares, 2.06% of the synthesized
+cells) are wired as in release 3.1, seven of them in the channels between the row memories' halves
+(one or two a bank) and three in the gaps beside them, and every register lies within 227.5 um of a
+complete group (``make row48-spares-check`` lists the five farthest).
