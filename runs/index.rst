@@ -429,3 +429,13 @@ one. Area is standard-cell area without macros.
      -
      -
      -
+   * - `r42 <r42_release_builds.rst>`_
+     - fa234fb
+     - release 5.0, two clean builds (139 files equal)
+     - +0.055
+     - 0.000
+     - +0.400
+     - 35 (accepted, listed)
+     - 0
+     - 37,245
+     - 561,040
