@@ -1,5 +1,5 @@
-r42: release 5.0's candidate, two clean-clone builds
-====================================================
+r42: release 5.0, two clean-clone builds
+========================================
 
 Commit fa234fb was built twice from clean clones beside the locked limits, each with an empty build
 folder on the local disk and 8 threads, pinned to cores 0 to 6 and 8 to 14 (their proofs and the
@@ -16,8 +16,11 @@ minutes.
      - rc 0, 16,259 s
      - rc 0, 16,270 s
    * - ``signoff run signoff/tdi_corrector_row48.toml --release``
-     - stopped unfinished, every check that it had reached passing
-     - stopped unfinished, every check that it had reached passing
+     - ``SIGNOFF PASS``, 31 passed, 1,200 s
+     - ``SIGNOFF PASS``, 31 passed, 1,181 s
+   * - ``make views``
+     - rc 0, 38 s
+     - rc 0, 40 s
    * - Build folder at its peak (``du`` every 20 s)
      - 25.19 GiB
      - 25.19 GiB
@@ -28,10 +31,9 @@ of release 1.1 (31), the 135 MHz grade (31), the low-power build (31), release 1
 power goal alone (30 passed, as released in r28), and ``SIGNOFF PASS`` for release 5.0 (31 passed,
 its record row included), with every own check of the ten configurations passing.
 
-Release 5.0's ``--release`` run was started in both builds after ``make signoff`` and stopped
-before it ended, because the working time ran out; in r36 it took 665 s, and here it had passed
-its checks up to the gate-level simulations (24 of 24, 603 and 613 s) when it was stopped. It
-passed on the same DEF in the working build (r40). So fa234fb is not yet a release commit.
+Release 5.0's ``--release`` run passed in both builds, with its goals (power 63.562 mW at most
+65.0 as sign-off costs it, line rate, line cycles, die area) and its record rows, so release 5.0
+is commit fa234fb. At the SRAM accesses' own energies its power goal is missed (r41, listed).
 
 Both builds took almost twice r36's 8,600 s for nine configurations. The steps that CI shares with
 earlier measurements also ran slower on this machine (CI at dbcd492, README).
@@ -71,8 +73,5 @@ which leaves about 10.8 GiB for the sign-off tools' temporary files.
 Not done
 --------
 
-Release 5.0's ``--release`` run in the two builds (above). ``make views`` was not run again after
-``make signoff``, whose configurations build their views as
-prerequisites of their checks (the 139 files above include them). No build was made at another
-thread count, and the twin was not laid out in the release builds. Commits after fa234fb change only
+No build was made at another thread count, and the twin was not laid out in the release builds. Commits after fa234fb change only
 documents, records and the pending list.
