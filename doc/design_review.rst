@@ -834,8 +834,9 @@ trials of r30.
      - Covered by
    * - R81
      - The plan's expected total (62.8 to 63.3 mW) did not match its class rows, whose upper ends
-       add up to 63.7 mW, over the goal. The only trial with every measure drew 62.84 mW, 0.17 mW
-       under the goal, against a 0.3 mW spread between equal trials, and no fallback was named.
+       add up to 63.7 mW, over the goal. The only trial with every measure drew 62.84 mW as sign-off
+       costs it, 0.17 mW under the goal, against a 0.3 mW spread between equal trials, and no
+       fallback was named.
      - serious
      - Class rows and total corrected. The release must show the goal met with margin on its own
        layout and on a twin that differs in nothing that should matter, and the plan names its

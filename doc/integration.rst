@@ -393,7 +393,7 @@ Every release with a power goal misses it at these figures (README, section Stat
 difference lies in the SRAMs alone, mostly in the two accumulator banks and the row memories. The
 IR drops in these notes were computed at sign-off's figures. The drop grows with the current, so
 at the accesses' own energies it would be about a fifth to a quarter larger, an estimate that no
-IR run has checked. The largest drop given here, 0.40%, would stay far under the limit of 5%.
+IR run has checked. The largest drop given here, 0.40%, would stay far under the 3% limit.
 
 Antenna
 -------
@@ -1177,15 +1177,16 @@ register file's group is on ``hclk``, ``hresetn`` and chain 7 instead. A metal-o
 spare register by moving its ``D`` alone. ``make compact-spares-check`` lists, for each group, the
 free clock leaves and reset nets nearby with room for more loads.
 
-Release 3.1: compact derivative at its power goal
--------------------------------------------------
+Release 3.1: compact derivative laid out again for its power goal
+-----------------------------------------------------------------
 
-Release 3.1 is release 3.0's netlist laid out again for the same slot, to meet the power goal
-that release 3.0 missed (specification, section Release 3.1). Its registers, addresses, reset
-values, scan ports and shift rules are release 3.0's, and so are its outline, ports, pins and pin
-order (sign-off ``[frozen]`` against release 3.0). Its base layers are new, so it is not a mask
-change of release 3.0, and the chip takes its views in place of release 3.0's without a change to
-its floorplan or strap plans. Its figures come from run r31.
+Release 3.1 is release 3.0's netlist laid out again for the same slot, for the power goal that
+release 3.0 missed (specification, section Release 3.1). It meets the goal as sign-off costs it and
+misses it at the SRAM accesses' own energies (section SRAM power at the accesses' own energies). Its
+registers, addresses, reset values, scan ports and shift rules are release 3.0's, and so are its
+outline, ports, pins and pin order (sign-off ``[frozen]`` against release 3.0). Its base layers are
+new, so it is not a mask change of release 3.0, and the chip takes its views in place of release
+3.0's without a change to its floorplan or strap plans. Its figures come from run r31.
 
 Abstract and views
 ~~~~~~~~~~~~~~~~~~

@@ -2000,8 +2000,8 @@ is the first change (above). Beyond it, the kernel SRAM can move to the east end
 which joins the pocket over it to the strip beside it, and the slices can take three registers a
 row to shorten the columns where the product registers crowd a lane. Neither was needed (r26).
 
-Release 3.1: the compact derivative at its power goal
------------------------------------------------------
+Release 3.1: the compact derivative laid out again for its power goal
+---------------------------------------------------------------------
 
 Release 3.0 fits the chip's slot and passes every check but its power goal, 64.97 mW at the
 workload against at most 63.0 mW (r27). Release 3.1 lays the same netlist out again for the same
@@ -2147,10 +2147,10 @@ up to 0.3 mW apart, so a single pair is no more exact than that.
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-With every measure, a trial of r30 (P16) drew 62.84 mW, 0.17 mW under the goal. Trials that
-differ in nothing that should matter came out up to 0.3 mW apart, so that margin does not carry
-the release. The release is therefore held to the goal with at least 0.3 mW to spare on its own
-layout, and to the goal on a twin built with the global placer's seed drawn anew.
+With every measure, a trial of r30 (P16) drew 62.84 mW as sign-off costs it, 0.17 mW under the goal.
+Trials that differ in nothing that should matter came out up to 0.3 mW apart, so that margin does
+not carry the release. The release is therefore held to the goal with at least 0.3 mW to spare on
+its own layout, and to the goal on a twin built with the global placer's seed drawn anew.
 
 .. list-table::
    :header-rows: 1
@@ -2382,12 +2382,12 @@ which the lead closes).
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-The expected power starts from attempt 1 (70.748 mW, the lead in and release 3.1's roots) less
-the roots' saving, about 0.6 mW: 70.1 to 70.2 mW. Release 3.1's layout and its twin, which differ
-only in the global placer's seed, came out 0.70 mW apart (r30), 0.79 mW at 7.407 ns, so a twin may
-draw up to about 71.0 mW, and the goal holds for both only with the spread below 0.6 mW. The
-release layout and its twin must each meet timing at every corner and draw at most 70.8 mW, and
-the record states the margin from the two.
+The expected power starts from attempt 1 (70.748 mW, the lead in and release 3.1's roots) less the
+roots' saving, about 0.6 mW: 70.1 to 70.2 mW. Release 3.1's layout and its twin, which differ only
+in the global placer's seed, came out 0.70 mW apart (r30), 0.79 mW at 7.407 ns, so a twin may draw
+up to about 71.0 mW, and sign-off's figure stays within the goal for both only with the spread below
+0.6 mW. The release layout and its twin must each meet timing at every corner and draw at most 70.8
+mW, and the record states the margin from the two.
 
 Outcome
 ~~~~~~~
@@ -2482,11 +2482,12 @@ made both layouts worse (0.528 and 0.437 ns), so it was not taken. The twin's sp
 listed miss, with recovery slack over 3.3 ns and removal slack over 2.4 ns at every reset pin of
 both layouts.
 
-Release 4.0 draws 69.445 mW and its twin 69.891 mW, 1.36 and 0.91 mW under the goal, and the two
-differ by 0.45 mW. The three pairs of equal layouts measured at 7.407 ns differ by 0.45 to 0.88 mW,
-so a twin 0.88 mW above the release, the widest spread measured, would still draw 70.33 mW,
-0.47 mW under the goal. The worst setup slack is +0.120 ns on the release and +0.061 ns on the twin, above the
-+0.02 ns that the plan asked for.
+As sign-off costs them, release 4.0 draws 69.445 mW and its twin 69.891 mW, 1.36 and 0.91 mW under
+the goal, and the two differ by 0.45 mW. The three pairs of equal layouts measured at 7.407 ns
+differ by 0.45 to 0.88 mW, so a twin 0.88 mW above the release, the widest spread measured, would
+still draw 70.33 mW, 0.47 mW under the goal. At the accesses' own energies release 4.0 draws 85.60
+mW, 14.8 mW over the goal, a listed miss (r41). The worst setup slack is +0.120 ns on the release
+and +0.061 ns on the twin, above the +0.02 ns that the plan asked for.
 
 Release 5.0: the row-memory derivative
 --------------------------------------
@@ -2710,23 +2711,23 @@ every earlier tree). On release 4.0's layout and its twin the spread came to 0.2
 Power
 ~~~~~
 
-Run r37 measured the seven macros on release 4.0's sign-off power run and estimated the new
-banks from the kit's typical Liberty at the run's access rates. The row macros draw 14.94 mW of
-the macros' 26.04 mW. Sign-off's power tool weights each of the macro's energy figures by the
-product of the ``A_MEN``, ``A_WEN`` and ``A_REN`` duties, as if they were independent, which
-counts the row macros 41% under what their accesses take. Costed that way, the eight 256x48
-macros save 5.70 mW, and the bank's other changes save 0.16 mW net (64 read-data registers and
-24 clock cells fewer, 192 read multiplexers and four ``half_q`` more), which gives about
-63.58 mW, 1.42 mW under the goal. At the accesses' own energies the saving is 11.0 mW. The goal
-takes 4.45 mW off release 4.0's 69.445 mW, and the release layout and its twin must each meet it.
-Equal layouts at 7.407 ns have come out up to 0.88 mW apart (r35), so the floorplan may spend at
-most about 0.54 mW more than release 4.0 on wires, repairs and the tree (65.0 - 63.58 - 0.88).
-The bank's shared data and address pins load both halves, and a write to one half toggles the
-other's data pins. Sign-off's tool counts a macro's pin energy in its figure, so that cost is in
-the estimate as far as the tool sees it, and the first routed layout's eight row macros drew
-9.245 mW against the estimate's 9.214 mW (r39). If the floorplan spent more, the fallbacks are
-the halves' data gated by address bit 8 in the channel (96 gates a bank) and the write-data gates
-left by their banks.
+Run r37 measured the seven macros on release 4.0's sign-off power run and estimated the new banks
+from the kit's typical Liberty at the run's access rates. The row macros draw 14.94 mW of the
+macros' 26.04 mW. Sign-off's power tool weights each of the macro's energy figures by the product of
+the ``A_MEN``, ``A_WEN`` and ``A_REN`` duties, as if they were independent, which counts the row
+macros 41% under what their accesses take. Costed that way, the eight 256x48 macros save 5.70 mW,
+and the bank's other changes save 0.16 mW net (64 read-data registers and 24 clock cells fewer, 192
+read multiplexers and four ``half_q`` more), which gives about 63.58 mW as sign-off costs it, 1.42
+mW under the goal. At the accesses' own energies the saving is 11.0 mW, and release 5.0 misses the
+goal there (74.96 mW, a listed miss, r41). The goal takes 4.45 mW off release 4.0's 69.445 mW, and
+the release layout and its twin must each meet it. Equal layouts at 7.407 ns have come out up to
+0.88 mW apart (r35), so the floorplan may spend at most about 0.54 mW more than release 4.0 on
+wires, repairs and the tree (65.0 - 63.58 - 0.88). The bank's shared data and address pins load both
+halves, and a write to one half toggles the other's data pins. Sign-off's tool counts a macro's pin
+energy in its figure, so that cost is in the estimate as far as the tool sees it, and the first
+routed layout's eight row macros drew 9.245 mW against the estimate's 9.214 mW (r39). If the
+floorplan spent more, the fallbacks are the halves' data gated by address bit 8 in the channel (96
+gates a bank) and the write-data gates left by their banks.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -2766,7 +2767,7 @@ at their ends made the release worse.
      - Release 4.0 (r35)
      - Release 5.0 (r40)
      - Its twin
-   * - Power at the workload
+   * - Power at the workload, as sign-off costs it
      - 69.445 mW
      - 63.562 mW
      - 63.859 mW
@@ -2787,16 +2788,16 @@ at their ends made the release worse.
      - 35 tracks
      - 17 tracks
 
-Release 5.0 meets the power goal with 1.44 mW to spare and its twin with 1.14 mW, and every
-sign-off check passes on the release layout. Four targets stay missed after three attempts each
-and stand in the pending list: the clk skew (no margin against 0.25 ns, where the plan asked for
-50 ps), the reset spread against 0.3 ns, the kernel SRAM's lead on the twin (0.782 against
-0.75 ns) and the global-route overflow. The clock and reset checks accept the release layout's and
-the twin's figures and report them as misses, and the route stage accepts 35 tracks; detailed
-routing ends with no violation, and sign-off's setup and hold, which time the trees as routed,
-pass at every corner. The channels that the face-to-face halves need are what the tree builders
-and the router see worst, and a floorplan that keeps clock and reset loads out of them would be
-the next step.
+As sign-off costs it, release 5.0 meets the power goal with 1.44 mW to spare and its twin with 1.14
+mW (at the accesses' own energies release 5.0 draws 74.96 mW, a listed miss, r41), and every
+sign-off check passes on the release layout. Four targets stay missed after three attempts each and
+stand in the pending list: the clk skew (no margin against 0.25 ns, where the plan asked for 50 ps),
+the reset spread against 0.3 ns, the kernel SRAM's lead on the twin (0.782 against 0.75 ns) and the
+global-route overflow. The clock and reset checks accept the release layout's and the twin's figures
+and report them as misses, and the route stage accepts 35 tracks; detailed routing ends with no
+violation, and sign-off's setup and hold, which time the trees as routed, pass at every corner. The
+channels that the face-to-face halves need are what the tree builders and the router see worst, and
+a floorplan that keeps clock and reset loads out of them would be the next step.
 
 Measured figures
 ----------------
@@ -2868,13 +2869,14 @@ draws 64.97 mW at the workload, over its goal of 63.0 mW, with +0.118 ns of setu
 corner. Its starting utilization is 62.17% (62.62% with the spares) and its routed utilization
 67.0%.
 
-Release 3.1 (r31) lays release 3.0's netlist out again in the same outline. It draws 61.78 mW at
-the workload, 1.22 mW under its goal, with +0.137 ns of setup slack (slow), +0.123 ns of hold slack
-(fast), and a ``clk`` skew of 0.172 ns and insertion of 2.03 ns at the slow corner. Its routed
-utilization is 66.1%.
+Release 3.1 (r31) lays release 3.0's netlist out again in the same outline. It draws 61.78 mW at the
+workload as sign-off costs it, 1.22 mW under its goal (at the accesses' own energies 76.13 mW, a
+listed miss, r41), with +0.137 ns of setup slack (slow), +0.123 ns of hold slack (fast), and a
+``clk`` skew of 0.172 ns and insertion of 2.03 ns at the slow corner. Its routed utilization is
+66.1%.
 
 Release 4.0 (r35) lays release 3.1's netlist out again in the same outline at 7.407 ns. It draws
-69.45 mW at the workload, 1.36 mW under its goal of 70.8 mW, with +0.120 ns of setup slack (slow),
-+0.116 ns of hold slack (fast), and a ``clk`` skew of 0.223 ns and insertion of 2.26 ns at the
-slow corner. Its routed utilization is 66.3%. Its twin draws 69.89 mW with +0.061 ns of setup
-slack.
+69.45 mW at the workload as sign-off costs it, 1.36 mW under its goal of 70.8 mW (at the accesses'
+own energies 85.60 mW, a listed miss, r41), with +0.120 ns of setup slack (slow), +0.116 ns of hold
+slack (fast), and a ``clk`` skew of 0.223 ns and insertion of 2.26 ns at the slow corner. Its routed
+utilization is 66.3%. Its twin draws 69.89 mW with +0.061 ns of setup slack.
